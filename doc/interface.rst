@@ -1,0 +1,235 @@
+Servo lane interface
+====================
+
+This is what you see at the ports of ``sdm_lane``: the pins, the wedge result, the
+AXI4-Lite registers and memory windows, what each reset does, and the outcome
+wherever two requests can meet on one resource. Internal structure is in
+:doc:`plan`.
+
+Ports
+-----
+
+Every output comes from a register, and every data input is captured in a port
+register. The ready and valid inputs of a handshake feed the next-state logic of
+the registers they control, and a transfer happens at the edge where valid and
+ready are both high. No combinational path runs from an input to an output.
+
+=================== ===== ====== ============ =========== ===================================
+Port                Dir   Width  Clock        Budget      Use
+=================== ===== ====== ============ =========== ===================================
+``clk``             in    1                               core clock, 1.0 GHz
+``rst_n``           in    1      core_clk     400 ps in   core reset, active low
+``ctrl_phase``      in    1      core_clk     400 ps in   high in the first core cycle of each
+                                                          control cycle
+``ctrl_rst_n``      in    1      ctrl_clk     900 ps in   control reset, active low
+``adc_data``        in    12     core_clk     400 ps in   two samples, bits 5:0 earlier
+``adc_servo_gate``  in    1      core_clk     400 ps in   servo gate
+``fmt_in_data``     in    144    core_clk     500 ps      bus A from the formatter
+``dram_out_data``   out   144    core_clk     500 ps      bus A to the DRAM controller
+``dram_in_data``    in    144    core_clk     500 ps      bus B from the DRAM controller
+``fmt_out_data``    out   144    core_clk     500 ps      bus B to the formatter
+``wedge_data``      out   96     core_clk     450 ps      wedge result
+``wedge_valid``     out   1      core_clk     450 ps      result valid
+``wedge_ready``     in    1      core_clk     450 ps      result ready
+``s_axi_*``         both         ctrl_clk     900 ps      AXI4-Lite slave, 16-bit address,
+                                                          32-bit data
+``scan_en``         in    1      core_clk     2 ns        scan shift enable (``shift`` mode)
+``scan_in``         in    16     core_clk     2 ns        chain inputs (``shift`` mode)
+``scan_out``        out   16     core_clk     2 ns        chain outputs, low until scan
+                                                          insertion
+=================== ===== ====== ============ =========== ===================================
+
+The budget is the input or output delay at both the maximum and the minimum
+(bus ports on both edges of the window), counted from the mean clock arrival at
+the port registers. For the AXI ports that arrival includes the control-clock
+gate, so launch and capture refer to the same point, and the block's Liberty model
+carries the insertion delay to the SoC. Scan budgets apply at 100 MHz in
+``shift`` mode.
+
+The AXI4-Lite ports are ``s_axi_awaddr[15:0]``, ``s_axi_awvalid``,
+``s_axi_awready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``, ``s_axi_wvalid``,
+``s_axi_wready``, ``s_axi_bresp[1:0]``, ``s_axi_bvalid``, ``s_axi_bready``,
+``s_axi_araddr[15:0]``, ``s_axi_arvalid``, ``s_axi_arready``,
+``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``, ``s_axi_rvalid`` and
+``s_axi_rready``. There is no AWPROT or ARPROT.
+
+Bus crossing
+------------
+
+``dram_out_data`` is ``fmt_in_data`` two core cycles later and ``fmt_out_data`` is
+``dram_in_data`` two core cycles later. The crossing has no reset and no clock
+gate, and it keeps running through either reset. Bit i of each bus sits at the same
+height on the west and the east edge.
+
+Wedge result
+------------
+
+One result leaves for every wedge that the lane starts, on a valid/ready link with
+a two-entry FIFO. A result that finds the FIFO full is dropped, counted in
+``RESULT_DROPPED``, and the next result that enters the FIFO has bit 95 set.
+``wedge_valid`` is low while ``rst_n`` is asserted.
+
+======== ========================================================================
+Bits     Field
+======== ========================================================================
+8:0      wedge number
+28:9     track ID, binary (0 without a valid ID)
+44:29    raw PES, signed
+60:45    PES plus read RRO, signed, saturated
+76:61    PES plus write RRO, signed, saturated
+88:77    phase of burst A (4096 is a full turn)
+89       sync mark found
+90       track ID valid
+91       RRO word corrected (single error)
+92       RRO word uncorrectable (no correction applied)
+93       PES saturated
+94       RRO add saturated
+95       a result was dropped before this one
+======== ========================================================================
+
+When the wedge number is not known (see ``WEDGE_NEXT``), bits 8:0 are 0, no RRO
+correction is applied and no log word is written.
+
+Registers
+---------
+
+Registers are on the control clock. Addresses are byte addresses, the low two bits
+are ignored and register writes honour ``s_axi_wstrb``. Every register returns to
+its default when ``ctrl_rst_n`` is asserted and keeps its value through ``rst_n``.
+Configuration that affects a wedge is latched at the gate rise, so a write never
+changes a wedge in progress.
+
+======= ===================== ==== ============ ===============================================
+Address Register              Type Default      Fields
+======= ===================== ==== ============ ===============================================
+0x000   ``ID``                RO   0x53444C01   block identifier
+0x004   ``CONTROL``           RW   0x0000001F   0 lane_enable (a gate rise is ignored while 0),
+                                                1 rro_enable, 2 log_enable, 3 tap_store_enable,
+                                                4 lms_allowed
+0x008   ``GAIN``              RW   see below    15:0 gain (unsigned), 18:16 shift
+0x00C   ``LOOP_GAIN``         RW   see below    7:0 kp, 15:8 ki (signed)
+0x010   ``FREQ_INIT``         RW   see below    23:0 integrator start, 2^-24 sample per cycle
+0x014   ``EQ_CONFIG``         RW   see below    1:0 lms_shift, 7:4 np_coef (signed)
+0x018   ``SYNC_CONFIG``       RW   see below    15:0 pattern, 17:16 tolerance
+0x01C   ``HEAD_ZONE``         RW   0            3:0 zone, 7:4 head (tap word address)
+0x020   ``WEDGE_NEXT``        RW   0            8:0 next wedge number; read: 8:0 last written,
+                                                16 pending, 17 wedge number known
+0x024   ``TRACK_BASE``        RW   0            19:0 first of the four tracks in the RRO table
+0x028   ``RRO_DIAG_LO``       RW   0            RRO diagnostic mask, bits 31:0
+0x02C   ``RRO_DIAG_HI``       RW   0            RRO diagnostic mask, bits 38:32 in 6:0
+0x030   ``STATUS``            RO   0            0 wedge active, 1 wedge number known,
+                                                3:2 result FIFO entries
+0x034   ``RRO_CORRECTED``     RC   0            15:0 count, saturating; any write clears it
+0x038   ``RRO_UNCORRECTABLE`` RC   0            15:0 count, saturating; any write clears it
+0x03C   ``RESULT_DROPPED``    RC   0            15:0 count, saturating; any write clears it
+0x040   ``LOOP_PROBE``        RW   0            write: 5:0 threshold, arms the probe and clears
+                                                the count; read: 7:0 count, 31 done
+======= ===================== ==== ============ ===============================================
+
+The defaults of ``GAIN``, ``LOOP_GAIN``, ``FREQ_INIT``, ``EQ_CONFIG`` and
+``SYNC_CONFIG`` lock a nominal wedge at 0.2% offset and are listed in
+:ref:`defaults`.
+
+Wedge number
+~~~~~~~~~~~~
+
+The lane cannot tell which wedge it reads, so firmware tells it. A write to
+``WEDGE_NEXT`` sets a pending flag. At the next gate rise the sequencer takes the
+written number for that wedge, clears the flag and marks the number known. At later
+gate rises without a pending write the number counts up modulo 512. ``rst_n``
+clears the known mark, so after a datapath reset no RRO correction is applied and
+no log word is written until firmware writes ``WEDGE_NEXT`` again.
+
+RRO diagnostic mask
+~~~~~~~~~~~~~~~~~~~
+
+The 39-bit mask in ``RRO_DIAG_HI`` and ``RRO_DIAG_LO`` is XORed into the next word
+written through the RRO window (check bits included), after which both registers
+read 0. Set one bit for a single error and two bits for a double error.
+
+Memory windows
+--------------
+
+============= ====================== ====== ===========================================
+Address       Window                 Access Word
+============= ====================== ====== ===========================================
+0x1000-0x1FFF taps, 256 words        RW     128 bits as four parts, part p at
+                                            ``0x1000 + 16 word + 4 p``, tap t in bits
+                                            10t+9 to 10t
+0x2000-0x3FFF RRO, 2048 words        RW     32 data bits at ``0x2000 + 4 index``,
+                                            ``index = {track offset[1:0], wedge[8:0]}``
+0x4000-0x4FFF log, 512 words         RO     64 bits as two parts at
+                                            ``0x4000 + 8 wedge + 4 p``: 15:0 PES,
+                                            27:16 A, 39:28 B, 51:40 C, 63:52 D
+============= ====================== ====== ===========================================
+
+Every AXI memory access is one macro cycle, and the datapath has priority at every
+macro. An AXI access waits for the first cycle in which the datapath does not use
+that macro.
+
+- A read of part 0 of a tap or log word always reads the SRAM and captures the
+  whole word in the window's holding register. A read of any other part returns
+  the holding register, whatever word it came from. Firmware must read part 0
+  first.
+- A tap write of parts 0 to 2 goes to a 128-bit staging register. A write of
+  part 3 writes the staging register, with part 3 merged in, to both tap macros as
+  one word at the addressed word.
+- An RRO write takes the 32 data bits, adds the Hsiao check bits and the
+  diagnostic mask, and writes the 39-bit word. An RRO read returns the stored data
+  bits without correction.
+- A write with a strobe other than ``1111`` to the RRO window, any write to the log
+  window and any access to an unlisted address are answered SLVERR and change
+  nothing. A read answered SLVERR returns 0.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+The outcome follows the order in which the accesses reach the SRAM:
+
+================================ ===========================================================
+Requests                         Outcome
+================================ ===========================================================
+AXI tap write and the tap load   If the write's SRAM cycle comes first, the wedge loads the
+at the gate rise, same word      new word. If it comes in the same cycle or later, the wedge
+                                 loads the old word.
+AXI tap write and the tap store  If the write comes first, the store overwrites it with the
+at the wedge end, same word      adapted taps. If later, the AXI word stays.
+AXI log read (part 0) and the    If the read comes first, it returns the previous
+log write, same word             revolution's word; in the same cycle or later, the new one.
+AXI RRO write and the RRO read   If the write comes first, the wedge uses the new word; in
+of the wedge, same word          the same cycle or later, the old one.
+AXI read and write on the bus    One transaction at a time. When both addresses are valid
+                                 in the same cycle of an idle slave, the read goes first.
+================================ ===========================================================
+
+The cycles of the datapath's accesses are listed in :doc:`plan` under the
+sequencer, and the memory bridge's cycles under the control units.
+
+Resets
+------
+
+Both resets are active low, synchronous to their own clock, and registered at the
+port. Assert each for at least two cycles of its clock unless a test says
+otherwise; a one-cycle pulse also acts.
+
+=================== ============================================================================
+Reset asserted      Effect
+=================== ============================================================================
+``rst_n`` alone     Datapath, sequencer and result FIFO go idle, and results in flight are lost.
+                    Registers keep their values and AXI register accesses go on. A memory access
+                    that the AXI port has already accepted completes with its own data, because
+                    the core side of the memory bridge is not reset by ``rst_n``. AWREADY and
+                    ARREADY stay low for memory-window addresses from the first control edge
+                    that sees ``rst_n`` asserted until it is released. The wedge number becomes
+                    unknown.
+``ctrl_rst_n``      The AXI slave and the register file return to their defaults, and every AXI
+alone               ready and valid output is low. The core side of the bridge finishes or
+                    drops the access in hand and clears its done level, and memory-window
+                    addresses are not accepted after the release until the core side reports
+                    nothing pending, so a stale response never answers a later access. The wedge
+                    in progress finishes with its latched configuration, and later gates use
+                    the defaults.
+either              The bus crossing keeps running.
+=================== ============================================================================
+
+An access in the first control cycle after either reset ends is served normally.

@@ -1,0 +1,222 @@
+Servo lane implementation plan
+==============================
+
+The servo lane ``sdm_lane`` demodulates the servo wedges read by one actuator of
+the dual-actuator shingled-recording SoC. It takes two 6-bit ADC samples in every
+core cycle, recovers the symbol timing with an interpolating timing loop, detects
+the sync mark and the Gray-coded track ID, measures four position bursts, corrects
+the position error signal (PES) with repeatable-runout (RRO) tables and sends one
+96-bit result per wedge. Two 144-bit buffer-DRAM buses cross the lane with two
+register stages each. The lane is one flat ASAP7 block closed at 1.0 GHz at SS
+0.63 V 100 C, and the SoC places it twice.
+
+The ports, registers, memory windows, result format and reset behaviour that you
+see from outside are given in :doc:`interface`. This document covers what happens
+inside, the timing loop, the clocks, the floorplan and the budgets.
+
+Two methods come from reference documents. The gain stage requantizes with the
+round-shift-saturate sequence of "Configurable encryption and decryption hardware
+design based on adversarial networks", section 2.1 (saturate to 16 bits, multiply
+by an unsigned 16-bit factor, round and shift right by 15 plus a shift factor,
+saturate to 8 bits). The RRO memory is protected by the Hsiao (39,32) SEC-DED code
+that "Safe-NEureka" names in section 3.1. The column table of the code is given
+below, because that document does not print one.
+
+Servo wedge format
+------------------
+
+A wedge is read while ``adc_servo_gate`` is high. The servo pattern is written at a
+symbol rate slightly below the sample rate, so you get between 1.000 and 1.004
+samples per symbol (a frequency offset of 0 to 0.4%, with 0.2% nominal and 0.2% of
+spindle and clock tolerance either way). The fields, in symbols, are:
+
+============== ======== ===========================================================
+Field          Symbols  Content
+============== ======== ===========================================================
+Preamble       256      2T pattern (NRZ ``++--`` repeated), timing acquisition
+Sync mark      16       ``SYNC_CONFIG.pattern``, first bit first
+Track ID       40       20 Gray-coded bits, MSB first, each as a Manchester pair
+                        (``1`` is written ``+-``, ``0`` is written ``-+``)
+Pad            64       2T pattern
+Burst A to D   4 x 128  2T pattern at the burst's amplitude
+============== ======== ===========================================================
+
+The gate must stay high until at least 8 symbols after burst D and must be low for
+at least 256 cycles between wedges. A gate that rises while the lane is still
+finishing the previous wedge is ignored until it falls again.
+
+Symbols are numbered from 0 at the first valid symbol after the gate rise, in the
+order in which they leave the equalizer.
+
+Data path
+---------
+
+Every unit handles two samples per cycle, and no unit stalls the ADC stream. The
+loop front end (interpolator to timing loop) produces two symbols in most cycles
+and one symbol in the cycle after the phase wraps. Each symbol carries a valid bit
+from the interpolator onwards. A packer after the equalizer turns this stream into
+pairs, so the detector, the field decoder and the correlators see either two
+symbols or none in a cycle.
+
+========================= ======================= ================================
+Unit                      Module                  Function
+========================= ======================= ================================
+ADC capture               ``adc_capture``         port registers, sample delay line,
+                                                  gate edge detection
+Interpolator              ``interpolator``        32-phase 6-tap polyphase filter
+Gain                      ``gain_stage``          round-shift-saturate to 8 bits
+Equalizer                 ``equalizer``           ``EQ_TAPS`` taps of 10 bits,
+                                                  sign-sign LMS
+Timing loop               ``timing_loop``         slicer, Mueller-Muller detector,
+                                                  PI filter, phase accumulator,
+                                                  coefficient select
+Packer                    ``symbol_packer``       one-or-two symbols to pairs
+Detector                  ``viterbi_detector``    8-state noise-predictive Viterbi,
+                                                  radix-4
+Field decoder             ``servo_field_decoder`` sync search, Manchester and Gray
+                                                  decoding
+Bursts                    ``burst_correlator``    single-bin DFT, 24-bit I and Q
+                          (4 instances)
+CORDIC                    ``cordic``              vectoring, amplitude and phase
+PES                       ``pes_unit``            sequential divider
+Sequencer                 ``wedge_sequencer``     wedge control, taps, RRO, results,
+                                                  log
+Result FIFO               ``result_fifo``         two entries of 96 bits
+Hsiao code                ``hsiao_encoder``,      (39,32) SEC-DED
+                          ``hsiao_decoder``
+Bus crossing              ``bus_crossing``        two 144-bit buses, two stages
+AXI slave                 ``axi_lite_slave``      AXI4-Lite on ``ctrl_clk``
+Register file             ``register_file``       configuration and status
+Memory bridge             ``memory_bridge``       AXI memory windows, four-phase
+                                                  handshake to the core side
+Clocking                  ``clock_control``,      control-clock gate, unit clock
+                          ``clock_gate``          gates, reset registers
+Memories                  ``rro_memory``,         SRAM wrappers
+                          ``tap_memory``,
+                          ``log_memory``
+========================= ======================= ================================
+
+.. include:: units/front_end.rst
+.. include:: units/detector.rst
+.. include:: units/bursts.rst
+.. include:: units/control.rst
+.. include:: units/defaults.rst
+
+Timing loop latency
+-------------------
+
+The loop latency L is counted in core cycles from the edge that captures a sample
+pair in the ADC port register (edge 0) to the edge that loads the coefficient and
+window select registers with a phase that depends on that pair. Each stage holds at
+most one multiply or one sum tree.
+
+==== ======================================================================
+Edge Register stage
+==== ======================================================================
+0    ADC port register ``adc_capture.sample_q``
+1    interpolator products, with coefficients already selected
+2    interpolator sums (16 bits, the range holds every input)
+3    gain products in carry-save form, rounding constant as one more row
+4    gain carry-propagate add, shift right by 15 + shift, saturate to 8 bits
+5    equalizer products
+6    equalizer sums
+7    equalizer output requantized to 8 bits, slicer decision
+8    Mueller-Muller error of the cycle (both symbols)
+9    PI products
+10   PI sum and integrator
+11   phase accumulator and wrap flag
+12   coefficient registers (the six selected coefficients) and window select
+==== ======================================================================
+
+**L is 12 cycles.** It is the same in the model, the RTL and the netlist, and the
+testbench measures it through the loop probe (``LOOP_PROBE``). A change of L is an
+architecture change.
+
+The sample window is fixed at the newest samples, so L does not move with the
+phase. An earlier plan moved a 6-tap window along a delay line that was K samples
+longer at each end. That made the path from the port register to the multipliers
+depend on the window position, and L varied between 12 and 12 + K over a field.
+The lane now lets the phase wrap instead. When the phase accumulator passes a whole
+sample, the earlier interpolator lane of the next cycle is marked invalid and one
+symbol is produced in that cycle. Because the symbol period is never shorter than
+the sample period, the phase only wraps forward. If the loop drives the phase below
+zero, it stays at zero, which costs at most one step of timing error.
+
+Over a 1,000-sample field at the largest offset of 0.4%, the phase wraps at most
+5 times. Each wrap is invisible downstream because the packer closes the gap.
+
+Clocks
+------
+
+============ ================================= ======== ===============================
+Clock        Source                            Period   Use
+============ ================================= ======== ===============================
+``core_clk`` port ``clk``                      1.0 ns   everything but the control port
+``ctrl_clk`` output of ``u_ctrl_gate``,        2.0 ns   AXI slave, register file,
+             ``-edges {1 2 5}`` of ``core_clk``         control side of the bridge
+============ ================================= ======== ===============================
+
+The port ``ctrl_phase`` is high in the first core cycle of each SoC control cycle.
+It is registered, and the register drives the enable of the control-clock gate, so
+``ctrl_clk`` rises on the core edges that follow those cycles by one more edge.
+Paths between the two clocks are ordinary synchronous paths. The gate keeps
+``ctrl_clk`` high for the first half core cycle of its two-cycle period.
+
+Unit clock gates sit on ``core_clk``:
+
+================ ================================================ ===========================
+Gate             Registers                                        Enable
+================ ================================================ ===========================
+``u_dsp_gate``   interpolator, gain, equalizer, timing loop,      wedge active or reset
+                 packer, detector, field decoder, correlators
+``u_post_gate``  CORDIC, PES unit                                 post-processing or reset
+``u_ctrl_gate``  control clock                                    registered ``ctrl_phase``
+================ ================================================ ===========================
+
+Every gate takes ``scan_en`` on its test-enable pin, and every unit gate is forced
+open while ``rst_n`` is asserted, because every flip-flop has a synchronous reset
+or none. The control-clock gate is open while ``ctrl_rst_n`` is asserted for the
+same reason. The gates change no function: a register behind a closed gate would
+not have changed anyway.
+
+Modes
+-----
+
+``func`` is the normal mode. In ``shift`` the scan clock enters on ``clk`` at
+100 MHz, ``scan_en`` is 1, every clock gate is open (so ``ctrl_clk`` equals
+``core_clk``) and every SRAM chip enable is held low. There are 16 balanced chains,
+stitched by placement. The ASAP7 scan flip-flop has only an inverted output, so
+chains invert between cells.
+
+Hsiao code
+----------
+
+The check bits ``c[6:0]`` of a 32-bit word ``d[31:0]`` are ``c[r] = XOR of d[i]``
+over the data bits whose column contains row ``r``. Data bit i has the weight-3
+column given by row triple i in this list, which is every 3-of-7 triple in
+lexicographic order with (0,1,2), (0,3,6) and (3,4,5) removed, so each row has 13
+or 14 ones:
+
+.. code-block:: text
+
+   0:(0,1,3)  1:(0,1,4)  2:(0,1,5)  3:(0,1,6)  4:(0,2,3)  5:(0,2,4)  6:(0,2,5)  7:(0,2,6)
+   8:(0,3,4)  9:(0,3,5) 10:(0,4,5) 11:(0,4,6) 12:(0,5,6) 13:(1,2,3) 14:(1,2,4) 15:(1,2,5)
+  16:(1,2,6) 17:(1,3,4) 18:(1,3,5) 19:(1,3,6) 20:(1,4,5) 21:(1,4,6) 22:(1,5,6) 23:(2,3,4)
+  24:(2,3,5) 25:(2,3,6) 26:(2,4,5) 27:(2,4,6) 28:(2,5,6) 29:(3,4,6) 30:(3,5,6) 31:(4,5,6)
+
+A stored word is ``{c[6:0], d[31:0]}`` (check bits in 38:32). The syndrome is the
+stored check bits XOR the check bits recomputed from the stored data. A zero
+syndrome is clean. A syndrome equal to a data column flips that data bit, and a
+syndrome of weight 1 is an error in a check bit, which leaves the data as read.
+Both count as corrected. Any other syndrome (even weight, or a weight-3 pattern
+that is not a column) is uncorrectable.
+
+Floorplan
+---------
+
+.. include:: floorplan.rst
+
+Budgets
+-------
+
+.. include:: budgets.rst
