@@ -155,7 +155,7 @@ module wedge_sequencer (
   wire        dropped_step;
 
   // Wedge start and post-processing handshakes
-  assign accept = gate_rise & cfg_lane_enable & (state == IDLE);
+  assign accept = rst_sync_n & gate_rise & cfg_lane_enable & (state == IDLE);
   assign drain_last = (state == DRAIN) & (drain_count == 6'd63);
   assign in_bursts = state == BURSTS;
   assign burst_done = in_bursts & cordic_done;

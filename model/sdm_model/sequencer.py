@@ -126,7 +126,8 @@ class WedgeSequencer:
 
     # combinational terms
     def accept(self, inputs):
-        return int(bool(inputs["gate_rise"] and inputs["cfg_lane_enable"] and self.state == IDLE))
+        started = inputs["rst_sync_n"] and inputs["gate_rise"] and inputs["cfg_lane_enable"]
+        return int(bool(started and self.state == IDLE))
 
     def drain_last(self):
         return self.state == DRAIN and self.drain_count == DRAIN_CYCLES - 1
