@@ -21,7 +21,7 @@ DEFAULT_SYNC_PATTERN = 0x4D3A
 BURST_CENTRES = ((-0.5,), (0.5,), (0.0,), (-1.0, 1.0))
 
 # Transition response shaped so that symbol-spaced samples follow PR4 (1 - D^2)
-ROLL_OFF = 0.5
+ROLL_OFF = 0.2
 RESPONSE_SPAN = 12
 
 

@@ -1,0 +1,276 @@
+#!/usr/bin/env python3
+"""Test case generator"""
+
+import argparse
+import filecmp
+import os
+import random
+import sys
+import tempfile
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from sdm_model.lane import DEFAULTS, START_TAPS, Lane, tap_word
+from sdm_model.wedge_writer import Wedge, idle, render
+
+CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+FILES = ("case.hex", "writes.hex", "adc.hex", "results.hex", "reads.hex")
+
+CONTROL = 0x004
+WEDGE_NEXT = 0x020
+TRACK_BASE = 0x024
+RRO_DIAG_LO = 0x028
+RRO_DIAG_HI = 0x02C
+STATUS = 0x030
+RRO_CORRECTED = 0x034
+RRO_UNCORRECTABLE = 0x038
+RESULT_DROPPED = 0x03C
+LOOP_PROBE = 0x040
+GAIN = 0x008
+LOOP_GAIN = 0x00C
+FREQ_INIT = 0x010
+
+# The probe only counts L when the first equalized pair after the step already
+# crosses the slicer. Full gain and the main tap at 0 make it do so through the
+# small outer coefficients. A step gives a negative Mueller-Muller error of
+# either sign, so a positive kp moves the phase below 2^19 and the coefficient
+# select changes at once, where the tuned negative kp would need 2^15 of phase.
+LATENCY_GAIN = 0x07FFF
+LATENCY_LOOP_GAIN = 0x0060
+LATENCY_TAPS = [128] + [0] * 9
+
+# CONTROL with the LMS off, used where the wedges must carry a valid ID
+CONTROL_NO_LMS = 0x0F
+
+LEAD_CYCLES = 16
+TAIL_CYCLES = 400
+LATENCY = 12
+
+
+class Case:
+    def __init__(self, name):
+        self.name = name
+        self.writes = []
+        self.adc = []
+        self.gate = []
+        self.reads = []
+        self.latency = 0
+
+    def write(self, address, data):
+        self.writes.append((address, data & 0xFFFFFFFF))
+
+    def append(self, stimulus):
+        adc, gate = stimulus
+        self.adc += adc
+        self.gate += gate
+
+
+def base_writes(case, taps=START_TAPS):
+    for address, value in DEFAULTS.items():
+        case.write(address, value)
+    word = tap_word(taps)
+    for part in range(4):
+        case.write(0x1000 + 4 * part, word >> (32 * part))
+
+
+def rro_write(case, track_offset, wedge, read_rro, write_rro, mask=0):
+    if mask:
+        case.write(RRO_DIAG_LO, mask)
+        case.write(RRO_DIAG_HI, mask >> 32)
+    index = (track_offset << 9) | wedge
+    case.write(0x2000 + 4 * index, ((write_rro & 0xFFFF) << 16) | (read_rro & 0xFFFF))
+
+
+def workload():
+    case = Case("workload")
+    rng = random.Random(7)
+    base_writes(case)
+    track_base = 0x1A2B0
+    first_wedge = 505
+    case.write(CONTROL, CONTROL_NO_LMS)
+    case.write(TRACK_BASE, track_base)
+    case.write(WEDGE_NEXT, first_wedge)
+
+    # wedges: offset, phase, track, position; two broken IDs, one without a sync mark
+    # and one track outside the RRO table
+    plans = []
+    for n in range(12):
+        sps = 1.000 + 0.004 * n / 11
+        track = track_base + rng.randrange(4)
+        wedge = Wedge(track_id=track, position=rng.uniform(-0.5, 0.5), samples_per_symbol=sps,
+                      phase=rng.random(), amplitude=rng.uniform(16.5, 19.5),
+                      gap_cycles=rng.randrange(300, 600), gate_delay=rng.randrange(0, 12),
+                      seed=100 + n)
+        if n in (3, 8):
+            wedge.id_broken_pair = rng.randrange(20)
+        if n == 5:
+            wedge.sync_present = False
+        if n == 10:
+            wedge.track_id = track_base + 9
+        plans.append(wedge)
+
+    # RRO words for every wedge that reads one, one of them saturating the add
+    for n, wedge in enumerate(plans):
+        offset = wedge.track_id - track_base
+        if 0 <= offset < 4:
+            number = (first_wedge + n) % 512
+            read_rro = 0x7FF0 if n == 6 else rng.randrange(-2000, 2000)
+            rro_write(case, offset, number, read_rro, rng.randrange(-2000, 2000))
+
+    case.append(idle(LEAD_CYCLES))
+    for wedge in plans:
+        case.append(render(wedge))
+    case.append(idle(TAIL_CYCLES))
+
+    # counters, status, wedge number and a few log words
+    case.reads += [RRO_CORRECTED, RRO_UNCORRECTABLE, RESULT_DROPPED, STATUS, WEDGE_NEXT]
+    for n in (0, 6, 11):
+        number = (first_wedge + n) % 512
+        case.reads += [0x4000 + 8 * number, 0x4000 + 8 * number + 4]
+    return case
+
+
+def latency():
+    case = Case("latency")
+    base_writes(case, LATENCY_TAPS)
+    case.write(CONTROL, CONTROL_NO_LMS)
+    case.write(GAIN, LATENCY_GAIN)
+    case.write(FREQ_INIT, 0)
+    case.write(LOOP_GAIN, LATENCY_LOOP_GAIN)
+    case.write(LOOP_PROBE, 16)
+    case.latency = LATENCY
+
+    # zero samples with the gate high, then a step to 20 on both samples
+    step = 20 | (20 << 6)
+    case.append(idle(LEAD_CYCLES))
+    case.append(([0] * 200, [1] * 200))
+    case.append(([step] * 100, [1] * 100))
+    case.append(idle(TAIL_CYCLES))
+    case.reads += [LOOP_PROBE]
+    return case
+
+
+def phase_limit():
+    case = Case("phase_limit")
+    base_writes(case)
+    case.write(CONTROL, CONTROL_NO_LMS)
+
+    # the start at 2^19 is half a sample off when the symbols fall on the samples
+    case.append(idle(LEAD_CYCLES))
+    for n, (sps, phase) in enumerate([(1.004, 0.0), (1.004, 1 / 32), (1.000, 0.0), (1.000, 31 / 32)]):
+        case.append(render(Wedge(track_id=0x0F0F0 + n, samples_per_symbol=sps, phase=phase,
+                                 gap_cycles=300, gate_delay=0, seed=200 + n)))
+    case.append(idle(TAIL_CYCLES))
+    return case
+
+
+def rro_errors():
+    case = Case("rro_errors")
+    base_writes(case)
+    track_base = 0x00100
+    case.write(CONTROL, CONTROL_NO_LMS)
+    case.write(TRACK_BASE, track_base)
+    case.write(WEDGE_NEXT, 0)
+
+    # clean, data bit, check bit, two data bits, data and check bit, top data bit
+    masks = [0, 1 << 5, 1 << 35, (1 << 3) | (1 << 17), (1 << 0) | (1 << 33), 1 << 31]
+    rng = random.Random(11)
+    for wedge, mask in enumerate(masks):
+        rro_write(case, 1, wedge, rng.randrange(-3000, 3000), rng.randrange(-3000, 3000), mask)
+
+    case.append(idle(LEAD_CYCLES))
+    for wedge in range(len(masks)):
+        case.append(render(Wedge(track_id=track_base + 1, position=0.3 - 0.1 * wedge,
+                                 samples_per_symbol=1.002, phase=0.5, gap_cycles=300,
+                                 seed=300 + wedge)))
+    case.append(idle(TAIL_CYCLES))
+    case.reads += [RRO_CORRECTED, RRO_UNCORRECTABLE]
+    case.reads += [0x2000 + 4 * ((1 << 9) | wedge) for wedge in range(len(masks))]
+    return case
+
+
+def simulate(case):
+    """Run a case on the lane model and return the file contents."""
+    lane = Lane()
+    for address, data in case.writes:
+        if lane.write(address, data) != 0:
+            raise RuntimeError("%s: write to 0x%04x not answered OKAY" % (case.name, address))
+    results = lane.run(case.adc, case.gate)
+    reads = []
+    for address in case.reads:
+        data, response = lane.read(address)
+        if response != 0:
+            raise RuntimeError("%s: read of 0x%04x not answered OKAY" % (case.name, address))
+        reads.append((address, data))
+
+    if case.latency:
+        probe = reads[[address for address, _ in reads].index(LOOP_PROBE)][1]
+        if probe != (1 << 31) | case.latency:
+            raise RuntimeError("%s: LOOP_PROBE reads 0x%08x, expected a count of %d"
+                               % (case.name, probe, case.latency))
+
+    counts = [len(case.adc), len(case.writes), len(results), len(reads), case.latency]
+    files = {
+        "case.hex": ["%08x" % value for value in counts],
+        "writes.hex": ["%04x%08x" % pair for pair in case.writes],
+        "adc.hex": ["%04x" % ((gate << 12) | adc) for adc, gate in zip(case.adc, case.gate)],
+        "results.hex": ["%024x" % value for value in results],
+        "reads.hex": ["%04x%08x" % pair for pair in reads],
+    }
+    return files, results
+
+
+def flags(result):
+    names = ("sync", "id", "corrected", "uncorrectable", "pes_sat", "add_sat", "dropped")
+    return " ".join(name for i, name in enumerate(names) if (result >> (89 + i)) & 1)
+
+
+def write_case(folder, files):
+    os.makedirs(folder, exist_ok=True)
+    for name, lines in files.items():
+        with open(os.path.join(folder, name), "w") as handle:
+            handle.write("".join(line + "\n" for line in lines))
+
+
+def generate(target):
+    for build in (workload, latency, phase_limit, rro_errors):
+        start = time.time()
+        case = build()
+        files, results = simulate(case)
+        write_case(os.path.join(target, case.name), files)
+        print("%-12s %6d cycles %3d writes %2d results in %.1f s"
+              % (case.name, len(case.adc), len(case.writes), len(results), time.time() - start))
+        for result in results:
+            print("    wedge %3d track %05x  %s" % (result & 0x1FF, (result >> 9) & 0xFFFFF, flags(result)))
+
+
+def check():
+    with tempfile.TemporaryDirectory() as scratch:
+        generate(scratch)
+        differ = []
+        for name in sorted(os.listdir(scratch)):
+            for file in FILES:
+                fresh = os.path.join(scratch, name, file)
+                committed = os.path.join(CASES_DIR, name, file)
+                if not os.path.exists(committed) or not filecmp.cmp(fresh, committed, shallow=False):
+                    differ.append(os.path.join(name, file))
+    for path in differ:
+        print("differs: tests/cases/%s" % path)
+    print("check %s" % ("FAILED" if differ else "passed"))
+    return 1 if differ else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--check", action="store_true",
+                        help="regenerate into a temporary folder and compare with tests/cases")
+    arguments = parser.parse_args()
+    if arguments.check:
+        return check()
+    generate(CASES_DIR)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
