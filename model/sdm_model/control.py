@@ -13,12 +13,12 @@ FREQ_INIT_DEFAULT = 0x000000
 EQ_CONFIG_DEFAULT = 0x00
 SYNC_CONFIG_DEFAULT = 0x1_4D3A
 
-# Control edges from the address or data handshake to the response, with the
-# datapath away from the macro
+# Core edges from the read address or write data handshake to the response,
+# with the datapath away from the macro
 READ_LATENCY_REGISTER = 0
-READ_LATENCY_SRAM = 3
-WRITE_LATENCY_REGISTER = 1
-WRITE_LATENCY_SRAM = 3
+READ_LATENCY_SRAM = 6
+WRITE_LATENCY_REGISTER = 2
+WRITE_LATENCY_SRAM = 6
 
 # Register index (address bits 6:2), name, writable field mask, stored default
 REGISTERS = [
