@@ -1,0 +1,65 @@
+.. _defaults:
+
+Default settings
+----------------
+
+The reset values below lock a nominal wedge (0.2% offset, PR4 level of 18 ADC
+steps, 1 step rms noise) in the lane model. The register file must reset to them.
+
+=============== =========== ==================================================
+Register        Default     Fields
+=============== =========== ==================================================
+``GAIN``        0x00000750  gain 1872, shift 0
+``LOOP_GAIN``   0x0000E0A0  kp -96, ki -32
+``FREQ_INIT``   0x00010625  67109, that is 0.004 sample per cycle
+``EQ_CONFIG``   0x00000000  lms_shift 0, np_coef 0
+``SYNC_CONFIG`` 0x00024D3A  pattern 0x4D3A, tolerance 2
+=============== =========== ==================================================
+
+``GAIN`` was set so that the mean magnitude of the equalized symbols with a
+nonzero decision is 64 over the sync mark, track ID and pad. The interpolator has
+a DC gain of 64, so 32768 / 18 = 1820 would do at DC, and the larger value makes
+up for the interpolator's loss at the higher frequencies of those fields.
+
+``LOOP_GAIN`` is negative because the Mueller-Muller error of the timing loop is
+positive when the phase is too large. The detector gives about 400 per sample of
+error in a cycle on the preamble, so kp at -96 closes about 0.037 sample per cycle
+for each sample of error, and the 12-cycle delay costs about 25 degrees at that
+crossover. The integral gain of -32 pulls a residual 0.2% frequency error in
+within the preamble. The pair was the best of a sweep of kp from -32 to -127 and
+ki from -8 to -96 on the loop front end over 24 wedges at 1.000, 1.002 and 1.004
+samples per symbol. On the lane model with the two corrections listed below,
+every one of 64 wedges of the starting phase sweep found its sync mark and track
+ID, with the LMS allowed and with it off.
+
+``FREQ_INIT`` is the nominal offset. At 1.002 samples per symbol the symbols slip
+by 0.004 sample in every cycle of two samples, which is 0.004 x 2^24 in the
+integrator's units.
+
+``EQ_CONFIG`` keeps the smallest LMS step, because the 2T preamble excites the
+taps at one frequency only. The noise predictor is off because the model's noise
+is white after a near-unity equalizer.
+
+The sync pattern ``0x4D3A`` is sent bit 15 first. It differs in at least 7 of 16
+bits from every window of the 2T preamble and from every window that straddles
+the end of the preamble and the start of the mark. A tolerance of 2 then leaves a
+margin of 5 bit errors against a false match in the preamble. The pattern has 8
+ones, and its longest run is 3 symbols.
+
+The tap word that the test cases load has unity (128) at tap 2 and zero
+elsewhere, so the LMS has two taps ahead of the main one.
+
+Known limits
+~~~~~~~~~~~~
+
+With these settings the starting phase sweep does not pass with the rules of
+:doc:`front_end` as they stand. Two rules block it:
+
+- The sign-sign LMS moves each tap by ``+step * sgn(err) * sgn(x)``, which drives
+  the error up. The taps leave unity within the track ID and no wedge keeps its
+  ID while ``CONTROL.lms_allowed`` is set. The update must subtract.
+- The Mueller-Muller detector uses the ternary slicer decision. On the 2T
+  preamble that gives a second stable lock half a sample away, with samples of
+  +90, 0, -90, 0. A wedge that starts within about a quarter sample of that point
+  stays there. The detector locks only at the right phase when it uses the sign
+  of the symbol (+1 for 0 and above, -1 below) as its decision.

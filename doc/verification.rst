@@ -1,0 +1,84 @@
+Verification plan
+=================
+
+The lane is verified against its Python model, which is bit-exact and
+cycle-exact with the RTL register for register. The model is built from one
+class per unit in ``model/sdm_model/``, and ``lane.py`` steps them cycle by
+cycle with the unit clock gates, the SRAM wrappers' datapath timing and the
+register file at transaction level. The model writes the test vectors, and the
+self-checking testbench (``tb/sdm_lane_tb.sv``) replays them on the RTL and on
+the netlists.
+
+Model checks
+------------
+
+============================== ==================================================
+Command                        What it covers
+============================== ==================================================
+``make unit``                  each unit's RTL against its model, every output in
+                               every cycle (front end, detector, back end,
+                               control)
+``make cases-check``           the committed vectors in ``tests/cases/`` are what
+                               the current model writes
+``make phase-sweep``           the starting phase over one sample in 32 steps at
+                               1.000 and 1.004 samples per symbol, a full wedge
+                               each, every wedge must find its sync mark and
+                               track ID
+============================== ==================================================
+
+The phase sweep is the model run that covers the phase range at the largest
+offset of both signs. It exits non-zero when any wedge is lost, and it prints one
+line for each starting phase so that you can see where the loop fails.
+
+The waveforms come from ``wedge_writer.py``. It writes the NRZ wedge format of
+:doc:`plan` through a transition response shaped so that symbol-spaced samples
+follow PR4, samples it with a free-running ADC at the given samples per symbol
+and starting phase, adds white noise and quantizes to 6 bits. Burst amplitudes
+follow the head position as the overlap of a one-track head with each burst. The
+same seed always gives the same samples.
+
+Testbench runs
+--------------
+
+The testbench reads the vectors described in ``tests/cases/README.rst``.
+
+============= ==============================================================
+Run           What it covers
+============= ==============================================================
+workload      twelve wedges at 0 to 0.4% offset with bus traffic, RRO
+              correction, logging and the wedge number counting through 511
+              to 0, results compared in order, gives
+              ``FIGURE samples_per_cycle`` and the activity for power
+latency       the loop probe after a sample step, gives
+              ``FIGURE loop_latency_cycles`` (12)
+phase_limit   wedges at 1.004 and 1.000 samples per symbol with the starting
+              phase at which the loop starts half a sample off
+rro_errors    planted single errors in a data bit and a check bit, and double
+              errors, with the result flags, corrected values, counters and
+              the stored words read back
+resets        ``rst_n`` and ``ctrl_rst_n`` each alone in mid-traffic, pulses of
+              1, 2 and 4 cycles at both control phases, then an access in the
+              first cycle after release
+ordering      an AXI tap write, log read and RRO write swept from -4 to +4 core
+              cycles around the datapath access to the same word
+backpressure  ``wedge_ready``, ``s_axi_bready`` and ``s_axi_rready`` toggled,
+              held high and raised only after valid, every beat exactly once
+registers     every register's default, field mask, strobes and SLVERR cases
+============= ==============================================================
+
+A result that does not match, a missing result and a read that differs from
+``reads.hex`` fail the run. The runs together must stay under 40 seconds on
+Verilator, so the workload is about 11,000 core cycles and the other cases a few
+thousand.
+
+Open points
+-----------
+
+The phase sweep fails with the current front end (see :ref:`defaults`). Every
+wedge loses its track ID while the LMS is allowed, and 27 of 64 wedges still lose
+it with the LMS off, all within about a quarter sample of the half-sample start.
+The vectors are written from the model as it stands, so ``workload``,
+``phase_limit`` and ``rro_errors`` are run with ``CONTROL.lms_allowed`` cleared to
+keep valid IDs and RRO reads in the workload. Several workload wedges and every
+``phase_limit`` wedge still end without a sync mark. The vectors must be
+regenerated when the front end changes, and ``make cases-check`` will show it.
