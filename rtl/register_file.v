@@ -48,11 +48,11 @@ module register_file (
 
     localparam [31:0] ID_VALUE = 32'h53444C01;
     localparam [4:0]  CONTROL_DEFAULT = 5'h1F;
-    localparam [18:0] GAIN_DEFAULT = 19'h0_4000;
-    localparam [15:0] LOOP_GAIN_DEFAULT = 16'h0410;
-    localparam [23:0] FREQ_INIT_DEFAULT = 24'h00_0000;
+    localparam [18:0] GAIN_DEFAULT = 19'h0_0750;
+    localparam [15:0] LOOP_GAIN_DEFAULT = 16'hE0A0;
+    localparam [23:0] FREQ_INIT_DEFAULT = 24'h01_0625;
     localparam [7:0]  EQ_CONFIG_DEFAULT = 8'h00;
-    localparam [17:0] SYNC_CONFIG_DEFAULT = 18'h1_4D3A;
+    localparam [17:0] SYNC_CONFIG_DEFAULT = 18'h2_4D3A;
 
     reg  [4:0]  control_q;
     reg  [18:0] gain_q;
