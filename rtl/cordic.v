@@ -14,14 +14,15 @@ module cordic (
   reg signed [26:0] x;
   reg signed [26:0] y;
   reg        [15:0] z;
+  reg signed [26:0] x_shift;
+  reg signed [26:0] y_shift;
   reg        [4:0]  step;
+  reg               shifted;
   reg               busy;
 
   wire signed [26:0] start_i;
   wire signed [26:0] start_q;
   wire               flip;
-  wire signed [26:0] x_shift;
-  wire signed [26:0] y_shift;
   wire               rotate_down;
   reg         [15:0] atan;
 
@@ -29,8 +30,6 @@ module cordic (
   assign start_q = {{3{cordic_in_q[23]}}, cordic_in_q};
   assign flip = cordic_in_i[23];
 
-  assign x_shift = x >>> step[3:0];
-  assign y_shift = y >>> step[3:0];
   assign rotate_down = ~y[26];
 
   // Look up atan(2^-i) in 1/65536 of a turn
@@ -60,7 +59,10 @@ module cordic (
       x <= 27'sd0;
       y <= 27'sd0;
       z <= 16'd0;
+      x_shift <= 27'sd0;
+      y_shift <= 27'sd0;
       step <= 5'd0;
+      shifted <= 1'b0;
       busy <= 1'b0;
     end else if (cordic_start) begin
       // Turn the left half-plane by half a turn
@@ -68,15 +70,22 @@ module cordic (
       y <= flip ? -start_q : start_q;
       z <= flip ? 16'h8000 : 16'h0000;
       step <= 5'd0;
+      shifted <= 1'b0;
       busy <= 1'b1;
     end else if (busy) begin
       if (step[4]) begin
         busy <= 1'b0;
+      end else if (!shifted) begin
+        // Register the shifted operands, because shift and add do not fit one cycle
+        x_shift <= x >>> step[3:0];
+        y_shift <= y >>> step[3:0];
+        shifted <= 1'b1;
       end else begin
         x <= rotate_down ? x + y_shift : x - y_shift;
         y <= rotate_down ? y - x_shift : y + x_shift;
         z <= rotate_down ? z + atan : z - atan;
         step <= step + 5'd1;
+        shifted <= 1'b0;
       end
     end
   end

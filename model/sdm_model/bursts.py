@@ -103,7 +103,10 @@ class Cordic:
         self.x = 0
         self.y = 0
         self.z = 0
+        self.x_shift = 0
+        self.y_shift = 0
         self.step = 0
+        self.shifted = 0
         self.busy = 0
 
     def outputs(self, inputs):
@@ -131,6 +134,7 @@ class Cordic:
                 self.y = q_value
                 self.z = 0
             self.step = 0
+            self.shifted = 0
             self.busy = 1
             return
 
@@ -141,21 +145,27 @@ class Cordic:
             self.busy = 0
             return
 
+        # each iteration takes two cycles: shift, then add
+        if not self.shifted:
+            self.x_shift = self.x >> self.step
+            self.y_shift = self.y >> self.step
+            self.shifted = 1
+            return
+
         i = self.step
-        x_shift = self.x >> i
-        y_shift = self.y >> i
         if self.y >= 0:
-            x = self.x + y_shift
-            y = self.y - x_shift
+            x = self.x + self.y_shift
+            y = self.y - self.x_shift
             z = self.z + CORDIC_ATAN[i]
         else:
-            x = self.x - y_shift
-            y = self.y + x_shift
+            x = self.x - self.y_shift
+            y = self.y + self.x_shift
             z = self.z - CORDIC_ATAN[i]
         self.x = wrap(x, CORDIC_WIDTH)
         self.y = wrap(y, CORDIC_WIDTH)
         self.z = z & 0xFFFF
         self.step += 1
+        self.shifted = 0
 
 
 class PesUnit:
