@@ -1,15 +1,15 @@
 Memories
 ~~~~~~~~
 
-====================== ======================= ============ ===================================
-Instance               Macro                   Organisation Content
-====================== ======================= ============ ===================================
-``u_rro_memory.u_rro`` ``fakeram7_2048x39``    2048 x 39    read and write RRO, 7 check bits
-``u_tap_memory.u_tap0``,  ``fakeram_256x64``   256 x 128    taps for 10 heads x 16 zones,
-``u_tap_memory.u_tap1``                                     ``u_tap0`` holds bits 63:0
-``u_log_memory.u_log0``,  ``fakeram_256x64``   512 x 64     PES and amplitudes, ``u_log0``
-``u_log_memory.u_log1``                                     holds wedges 0 to 255
-====================== ======================= ============ ===================================
+========================= ====================== ============ ===================================
+Instance                  Macro                  Organisation Content
+========================= ====================== ============ ===================================
+``u_rro_memory.u_rro``    ``fakeram7_2048x39``   2048 x 39    read and write RRO, 7 check bits
+``u_tap_memory.u_tap0``,  ``fakeram_256x64``     256 x 128    taps for 10 heads x 16 zones,
+``u_tap_memory.u_tap1``                                       ``u_tap0`` holds bits 63:0
+``u_log_memory.u_log0``,  ``fakeram_256x64``     512 x 64     PES and amplitudes, ``u_log0``
+``u_log_memory.u_log1``                                       holds wedges 0 to 255
+========================= ====================== ============ ===================================
 
 Each wrapper has a datapath port (``dp_``) and a bridge port (``bridge_``), and
 registers the address, write enable, write data and chip enable at the macro
@@ -100,10 +100,9 @@ holds the registers of :doc:`interface`, and ``memory_bridge`` serves the memory
 windows through the wrappers. The slave raises a ready output only after it has
 seen the matching valid, so every ready is a one-cycle register pulse except
 ``s_axi_wready``, which is raised with ``s_axi_awready`` and held until the data
-beat arrives. In this section an edge is a control edge unless it is called a core
-edge, and H is the edge of the address handshake of a read or of the data
-handshake of a write. H is a core edge that is also a control edge, and
-the later control edges are H+2, H+4 and so on in core edges.
+beat arrives. H is the control edge of the address handshake of a read or of the
+data handshake of a write. Times are counted in core edges from H, so the later
+control edges are H+2, H+4 and so on.
 
 Slave states
 ^^^^^^^^^^^^
@@ -138,8 +137,7 @@ valid high sees one transaction every three edges at best.
 Cycle timing
 ^^^^^^^^^^^^
 
-All numbers are core edges counted from H, for a macro that the datapath leaves
-free.
+The table holds for a macro that the datapath leaves free.
 
 ================================ ======== ======== ======== ===================
 Access                           Request  SRAM     Done     Response valid
