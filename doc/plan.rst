@@ -175,8 +175,8 @@ Gate             Registers                                        Enable
 
 Every gate takes ``scan_en`` on its test-enable pin, and every unit gate is forced
 open while ``rst_n`` is asserted, because every flip-flop has a synchronous reset
-or none. The control-clock gate is open while ``ctrl_rst_n`` is asserted for the
-same reason. The gates change no function: a register behind a closed gate would
+or none. The control-clock gate needs no such term, because it passes every
+other core edge whatever the reset does. The gates change no function: a register behind a closed gate would
 not have changed anyway.
 
 Modes
