@@ -1,0 +1,76 @@
+# Servo lane, functional mode
+
+# Core clock
+create_clock -name core_clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+
+# Control clock
+# The control-clock gate passes every other core edge (ctrl_phase), so ctrl_clk is the
+# core clock divided by two and high for half a core cycle.
+set ctrl_gate [get_cells -filter "ref_name == ICGx2_ASAP7_75t_L" *u_ctrl_gate*]
+create_generated_clock -name ctrl_clk -source [get_pins -of_objects $ctrl_gate -filter "name == CLK"] \
+    -edges {1 2 5} [get_pins -of_objects $ctrl_gate -filter "name == GCLK"]
+set_clock_uncertainty -setup 30 [get_clocks ctrl_clk]
+set_clock_uncertainty -hold 10 [get_clocks ctrl_clk]
+
+# Mode
+# Hold scan_en low, which opens every functional path and leaves the clock gates to their enables.
+set_case_analysis 0 [get_ports scan_en]
+
+# Variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM models have only a typical view, so they take twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_2048x39 */fakeram_256x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_2048x39 */fakeram_256x64}]
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Port budgets from the mean register clock arrival
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set ctrl_outside [at_mean_arrival ctrl_clk]
+
+# ADC
+set adc_inputs [get_ports {adc_data[*] adc_servo_gate}]
+set_input_delay {*}$core_outside -max 400 $adc_inputs
+set_input_delay {*}$core_outside -min 0 $adc_inputs
+
+# Formatter and DRAM buses
+set bus_inputs [get_ports {fmt_in_data[*] dram_in_data[*]}]
+set bus_outputs [get_ports {fmt_out_data[*] dram_out_data[*]}]
+set_input_delay {*}$core_outside -max 500 $bus_inputs
+set_input_delay {*}$core_outside -min 0 $bus_inputs
+set_output_delay {*}$core_outside -max 500 $bus_outputs
+set_output_delay {*}$core_outside -min 0 $bus_outputs
+
+# Wedge results
+set_input_delay {*}$core_outside -max 450 [get_ports wedge_ready]
+set_input_delay {*}$core_outside -min 0 [get_ports wedge_ready]
+set_output_delay {*}$core_outside -max 450 [get_ports {wedge_data[*] wedge_valid}]
+set_output_delay {*}$core_outside -min 0 [get_ports {wedge_data[*] wedge_valid}]
+
+# Core reset and control phase
+set_input_delay {*}$core_outside -max 400 [get_ports {rst_n ctrl_phase}]
+set_input_delay {*}$core_outside -min 0 [get_ports {rst_n ctrl_phase}]
+
+# AXI4-Lite and control reset
+set axi_inputs [get_ports {s_axi_*addr[*] s_axi_wdata[*] s_axi_wstrb[*] s_axi_*valid s_axi_*ready ctrl_rst_n} -filter "direction == input"]
+set axi_outputs [get_ports {s_axi_*} -filter "direction == output"]
+set_input_delay {*}$ctrl_outside -max 900 $axi_inputs
+set_input_delay {*}$ctrl_outside -min 0 $axi_inputs
+set_output_delay {*}$ctrl_outside -max 900 $axi_outputs
+set_output_delay {*}$ctrl_outside -min 0 $axi_outputs
+
+# Scan data
+# The chains shift at 100 MHz, but their end links still face the core clock here,
+# so they get the bus budget.
+set_input_delay {*}$core_outside -max 500 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max 500 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]

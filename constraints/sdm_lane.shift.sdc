@@ -1,0 +1,58 @@
+# Servo lane, scan shift mode
+
+# Scan clock
+create_clock -name core_clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+
+# Control clock
+# scan_en holds the control-clock gate open, so ctrl_clk follows the scan clock edge for edge.
+set ctrl_gate [get_cells -filter "ref_name == ICGx2_ASAP7_75t_L" *u_ctrl_gate*]
+create_generated_clock -name ctrl_clk -source [get_pins -of_objects $ctrl_gate -filter "name == CLK"] \
+    -divide_by 1 [get_pins -of_objects $ctrl_gate -filter "name == GCLK"]
+set_clock_uncertainty -setup 30 [get_clocks ctrl_clk]
+set_clock_uncertainty -hold 10 [get_clocks ctrl_clk]
+
+# Mode
+# Hold scan_en high, which selects every scan input and opens every clock gate.
+set_case_analysis 1 [get_ports scan_en]
+
+# Variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM models have only a typical view, so they take twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_2048x39 */fakeram_256x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_2048x39 */fakeram_256x64}]
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Port budgets from the mean register clock arrival
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set ctrl_outside [at_mean_arrival ctrl_clk]
+
+# Scan chains
+set_input_delay {*}$core_outside -max 2000 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max 2000 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+
+# Functional ports
+# Port registers still capture in shift, so every other data port keeps the scan budget
+# and no register is left unconstrained.
+set core_inputs [get_ports {adc_* fmt_in_data[*] dram_in_data[*] wedge_ready rst_n ctrl_phase}]
+set core_outputs [get_ports {fmt_out_data[*] dram_out_data[*] wedge_data[*] wedge_valid}]
+set_input_delay {*}$core_outside -max 2000 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 2000 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+set axi_inputs [get_ports {s_axi_*addr[*] s_axi_wdata[*] s_axi_wstrb[*] s_axi_*valid s_axi_*ready ctrl_rst_n} -filter "direction == input"]
+set axi_outputs [get_ports {s_axi_*} -filter "direction == output"]
+set_input_delay {*}$ctrl_outside -max 2000 $axi_inputs
+set_input_delay {*}$ctrl_outside -min 0 $axi_inputs
+set_output_delay {*}$ctrl_outside -max 2000 $axi_outputs
+set_output_delay {*}$ctrl_outside -min 0 $axi_outputs

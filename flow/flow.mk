@@ -1,0 +1,43 @@
+# Servo lane physical flow
+
+FLOW_HOME ?= /opt/orfs/flow
+DESIGN ?= sdm_lane
+FLOW_DIR ?= flow
+FLOW_BUILD ?= build/flow
+NUM_CORES ?= 4
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FUNC ?= constraints/$(DESIGN).func.sdc
+SDC_SHIFT ?= constraints/$(DESIGN).shift.sdc
+
+SYNTH_NETLIST = $(FLOW_BUILD)/synth.v
+FLOORPLAN_ODB = $(FLOW_BUILD)/floorplan.odb
+PLACED_ODB = $(FLOW_BUILD)/place.odb
+
+export FLOW_HOME DESIGN FLOW_DIR FLOW_BUILD NUM_CORES SDC_FUNC SDC_SHIFT
+
+BLOCK_TCL = $(wildcard $(FLOW_DIR)/$(DESIGN)/*.tcl)
+OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
+
+.PHONY: synth floorplan place check-floorplan-selftest clean-flow
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(FLOORPLAN_ODB)
+place: $(PLACED_ODB)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(FLOW_DIR)/lib/synth.tcl $(FLOW_DIR)/$(DESIGN)/setup.tcl
+	@mkdir -p $(FLOW_BUILD)
+	@echo "synth: $(words $(RTL_FILES)) files"
+	RTL_FILES="$(RTL_FILES)" yosys -q -l $(FLOW_BUILD)/synth.log -c $(FLOW_DIR)/lib/synth.tcl
+	@grep -m1 -A1 "Number of cells" $(FLOW_BUILD)/synth_stat.txt || true
+
+$(FLOORPLAN_ODB): $(SYNTH_NETLIST) $(FLOW_DIR)/lib/floorplan.tcl $(FLOW_DIR)/lib/common.tcl $(FLOW_DIR)/lib/scan.tcl $(BLOCK_TCL) $(SDC_FUNC)
+	$(OPENROAD) -log $(FLOW_BUILD)/floorplan.log $(FLOW_DIR)/lib/floorplan.tcl
+
+$(PLACED_ODB): $(FLOORPLAN_ODB) $(FLOW_DIR)/lib/place.tcl $(FLOW_DIR)/lib/common.tcl $(BLOCK_TCL) $(SDC_FUNC)
+	$(OPENROAD) -log $(FLOW_BUILD)/place.log $(FLOW_DIR)/lib/place.tcl
+
+clean-flow:
+	rm -f $(SYNTH_NETLIST) $(FLOORPLAN_ODB) $(PLACED_ODB)
+
+check-floorplan-selftest: $(PLACED_ODB)
+	python3 tests/flow/check_floorplan_selftest.py $(PLACED_ODB)

@@ -1,0 +1,183 @@
+# Common flow steps
+
+source $::env(FLOW_DIR)/$::env(DESIGN)/setup.tcl
+set build $::env(FLOW_BUILD)
+set reports $build/reports
+file mkdir $reports
+set_thread_count $::env(NUM_CORES)
+source $platform_dir/liberty_suppressions.tcl
+suppress_message STA 1111
+suppress_message STA 1140
+suppress_message PPL 70
+suppress_message PDN 195
+
+# Read technology, cells and macros at the slow and fast corners
+proc read_libraries {} {
+    global tech_lef cell_lefs macro_lefs macro_libs
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    define_corners slow fast
+    foreach corner {slow fast} tag {SS FF} {
+        foreach lib [concat [corner_libs $tag] $macro_libs] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+proc apply_dont_use {} {
+    global placement_dont_use
+    foreach pattern $placement_dont_use {
+        set_dont_use [get_lib_cells */$pattern]
+    }
+}
+
+# Load a stage and its constraints
+proc load_stage {stage} {
+    global build
+    read_libraries
+    read_db $build/$stage.odb
+    read_constraints
+}
+
+proc save_stage {stage} {
+    global build
+    puts "flow: writing $build/$stage.odb"
+    write_db $build/$stage.odb
+}
+
+# Read the functional constraints and stop on any pattern that matches nothing
+proc read_constraints {} {
+    set ::unmatched 0
+    rename ::sta::sta_warn ::sta::sta_warn_plain
+    proc ::sta::sta_warn {id msg} {
+        if {[string match "*not found*" $msg] || [string match "*matches nothing*" $msg]} {
+            incr ::unmatched
+        }
+        ::sta::sta_warn_plain $id $msg
+    }
+    read_sdc $::env(SDC_FUNC)
+    rename ::sta::sta_warn {}
+    rename ::sta::sta_warn_plain ::sta::sta_warn
+    if {$::unmatched} {
+        error "flow: $::unmatched constraint patterns match nothing in $::env(SDC_FUNC)"
+    }
+    source $::platform_dir/setRC.tcl
+}
+
+# Fail on an endpoint that no clock or budget reaches
+proc check_constraints {stage} {
+    global reports
+    set file $reports/$stage.check_setup.txt
+    check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $file
+    report_checks -unconstrained -format end -path_delay max -group_path_count 1000000 > $reports/$stage.unconstrained.txt
+    set handle [open $file]
+    set text [string trim [read $handle]]
+    close $handle
+    if {$text ne ""} {
+        puts $text
+        error "flow: check_setup reports problems, see $file"
+    }
+    set unconstrained [sta::endpoint_violation_count max]
+    puts "flow: constraints clean"
+}
+
+# Fail on a supply pin left off the grid
+proc check_supplies {} {
+    global_connect
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} continue
+            if {[$iterm getNet] eq "NULL"} {
+                incr open
+                if {$open <= 10} {
+                    puts "flow: [$inst getName]/[[$iterm getMTerm] getName] has no supply net"
+                }
+            }
+        }
+    }
+    if {$open} {
+        error "flow: $open supply pins unconnected"
+    }
+    puts "flow: every supply pin connected"
+}
+
+# Fail on a macro outside the core, off the grid, overlapping or in an orientation its LEF forbids
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        lappend macros $inst
+        set name [$inst getName]
+        set master [$inst getMaster]
+        set orient [$inst getOrient]
+        if {![$inst isFixed]} {
+            error "flow: macro $name is not fixed"
+        }
+        set allowed {R0}
+        if {[$master getSymmetryX]} { lappend allowed MX }
+        if {[$master getSymmetryY]} { lappend allowed MY }
+        if {[$master getSymmetryX] && [$master getSymmetryY]} { lappend allowed R180 }
+        if {[$master getSymmetryR90]} {
+            lappend allowed R90
+            if {[$master getSymmetryX] && [$master getSymmetryY]} { lappend allowed R270 MXR90 MYR90 }
+        }
+        if {$orient ni $allowed} {
+            error "flow: macro $name in $orient, LEF allows $allowed"
+        }
+        set box [$inst getBBox]
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            error "flow: macro $name lies outside the core"
+        }
+        lassign [$inst getOrigin] x y
+        if {$x % $grid || $y % $grid} {
+            error "flow: macro $name is off the manufacturing grid"
+        }
+    }
+    foreach first $macros {
+        foreach second $macros {
+            if {$first eq $second} continue
+            set a [$first getBBox]
+            set b [$second getBBox]
+            if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+                error "flow: macros [$first getName] and [$second getName] overlap"
+            }
+        }
+    }
+    puts "flow: [llength $macros] macros legal"
+}
+
+# Find instances by master name
+proc instances_of {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [[$inst getMaster] getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# Report timing, area and cell counts of a stage
+proc report_stage {stage} {
+    global reports
+    set file $reports/$stage.timing.txt
+    report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 > $file
+    report_checks -path_delay min -group_path_count 5 -corner fast -digits 1 >> $file
+    set setup [sta::worst_slack_cmd max]
+    set hold_slow [sta::worst_slack_corner [sta::find_corner slow] min]
+    set hold_fast [sta::worst_slack_corner [sta::find_corner fast] min]
+    set tns [sta::total_negative_slack_cmd max]
+    set unit [sta::time_sta_ui 1.0]
+    puts [format "flow: %s WNS %.1f ps TNS %.1f ps hold slow %.1f ps hold fast %.1f ps" $stage \
+        [sta::time_sta_ui $setup] [sta::time_sta_ui $tns] [sta::time_sta_ui $hold_slow] [sta::time_sta_ui $hold_fast]]
+    report_design_area
+    report_cell_usage > $reports/$stage.cells.txt
+}

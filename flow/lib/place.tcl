@@ -1,0 +1,39 @@
+# Placement stage
+
+source $::env(FLOW_DIR)/lib/common.tcl
+set block_dir $::env(FLOW_DIR)/$::env(DESIGN)
+
+# Load the floorplan
+load_stage floorplan
+apply_dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+source $block_dir/clock.tcl
+
+# Place globally
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+report_stage global_place
+
+# Buffer ports and repair slew and load
+buffer_ports
+repair_design
+estimate_parasitics -placement
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+save_stage detail_place
+
+# Clone registers with many sinks
+source $block_dir/eco.tcl
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Check and report
+check_macros
+check_supplies
+check_constraints place
+report_stage place
+save_stage place

@@ -1,0 +1,182 @@
+# Servo lane register cloning
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set inverter_master [$db findMaster INVx2_ASAP7_75t_$primary_vt]
+
+proc is_repeater {inst} {
+    regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+
+proc is_inverter {inst} {
+    string match INV* [[$inst getMaster] getName]
+}
+
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+# Collect the sink pins behind a net, walking through buffers and inverters
+# Each sink is {iterm parity}; ports come back as {bterm 0}. The repeaters walked are listed in tree.
+proc collect_sinks {net parity driver} {
+    upvar tree tree
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {$inst eq $driver && [[$iterm getMTerm] getName] eq "SI"} continue
+        if {[is_repeater $inst]} {
+            set out [output_iterm $inst]
+            if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
+            lappend tree $inst
+            lappend sinks {*}[collect_sinks [$out getNet] [expr {$parity ^ [is_inverter $inst]}] $driver]
+        } else {
+            lappend sinks [list $iterm $parity]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        lappend sinks [list $bterm 0]
+    }
+    return $sinks
+}
+
+proc sink_location {sink} {
+    set object [lindex $sink 0]
+    if {[$object getObjectType] eq "dbBTerm"} {
+        set box [$object getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return [[$object getInst] getLocation]
+}
+
+# Split sinks into count groups of near-equal size by recursive bisection along the longer side
+proc split_sinks {sinks count} {
+    if {$count <= 1} { return [list $sinks] }
+    set xs {}
+    set ys {}
+    set located {}
+    foreach sink $sinks {
+        lassign [sink_location $sink] x y
+        lappend xs $x
+        lappend ys $y
+        lappend located [list $x $y $sink]
+    }
+    set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$spread_x >= $spread_y ? 0 : 1}]
+    set located [lsort -integer -index $axis $located]
+    set first_count [expr {$count / 2}]
+    set cut [expr {int(round(double([llength $sinks]) * $first_count / $count))}]
+    set first [lmap item [lrange $located 0 [expr {$cut - 1}]] {lindex $item 2}]
+    set second [lmap item [lrange $located $cut end] {lindex $item 2}]
+    return [concat [split_sinks $first $first_count] [split_sinks $second [expr {$count - $first_count}]]]
+}
+
+proc centroid {sinks} {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+        lassign [sink_location $sink] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set n [llength $sinks]
+    return [list [expr {$sum_x / $n}] [expr {$sum_y / $n}]]
+}
+
+# Hang a group of sinks on a register output, with an inverter for the inverted ones
+proc connect_group {group net name} {
+    global block inverter_master
+    set inverted {}
+    foreach sink $group {
+        lassign $sink object parity
+        if {$parity} {
+            lappend inverted $object
+        } else {
+            $object connect $net
+        }
+    }
+    if {![llength $inverted]} return
+    set inverter [odb::dbInst_create $block $inverter_master ${name}_inv]
+    $inverter setLocation {*}[centroid [lmap object $inverted {list $object 1}]]
+    $inverter setPlacementStatus PLACED
+    set inverted_net [odb::dbNet_create $block ${name}_inv]
+    [$inverter findITerm A] connect $net
+    [$inverter findITerm Y] connect $inverted_net
+    foreach object $inverted {
+        $object connect $inverted_net
+    }
+}
+
+# Clone every register that drives more than the limit
+set registers [lsearch -all -inline -glob [lmap inst [$block getInsts] {
+    expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : ""}
+}] ?*]
+set cloned 0
+set clones 0
+foreach inst $registers {
+    set qn [[$inst findITerm QN] getNet]
+    if {$qn eq "NULL"} continue
+    set tree {}
+    set sinks [collect_sinks $qn 0 $inst]
+    if {[llength $sinks] <= $clone_fanout_limit} continue
+
+    # Remove the repeater tree
+    set tree_nets [lmap repeater $tree {[output_iterm $repeater] getNet}]
+    foreach repeater $tree {
+        odb::dbInst_destroy $repeater
+    }
+    foreach sink $sinks {
+        [lindex $sink 0] disconnect
+    }
+    foreach net $tree_nets {
+        if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+            odb::dbNet_destroy $net
+        }
+    }
+
+    # Split the sinks by location, the group nearest the register staying on it
+    set count [expr {int(ceil(double([llength $sinks]) / $clone_fanout_limit))}]
+    set groups [split_sinks $sinks $count]
+    set name [$inst getName]
+    lassign [$inst getLocation] home_x home_y
+    set nearest 0
+    set best inf
+    set index 0
+    foreach group $groups {
+        lassign [centroid $group] x y
+        set distance [expr {abs($x - $home_x) + abs($y - $home_y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $index
+        }
+        incr index
+    }
+    set index 0
+    foreach group $groups {
+        if {$index == $nearest} {
+            connect_group $group $qn $name
+        } else {
+            set clone [odb::dbInst_create $block [$inst getMaster] ${name}_clone$index]
+            set clone_net [odb::dbNet_create $block ${name}_clone$index]
+            foreach pin {CLK D SE} {
+                [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            [$clone findITerm QN] connect $clone_net
+            [$clone findITerm SI] connect $clone_net
+            $clone setLocation {*}[centroid $group]
+            $clone setPlacementStatus PLACED
+            connect_group $group $clone_net ${name}_clone$index
+            incr clones
+        }
+        incr index
+    }
+    incr cloned
+}
+puts "flow: $cloned registers split into $clones clones"
+
+# Rebuild slew and load on the split nets
+repair_design
