@@ -22,3 +22,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain flops after synthesis and the chains are stitched after placement"
+
+# SRAM macros from the kit
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "fakeram_256x64"
