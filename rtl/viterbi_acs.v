@@ -22,8 +22,8 @@ module viterbi_acs (
     wire [11:0] candidate2 = metric2 + {3'd0, branch2};
     wire [11:0] candidate3 = metric3 + {3'd0, branch3};
 
-    // compare modulo 2^12 without waiting for the sums: the sign of
-    // metric_j + branch_j - metric_i - branch_i comes from two carry-save rows and one carry chain
+    // Compare modulo 2^12 without waiting for the sums. The sign of
+    // metric_j + branch_j - metric_i - branch_i comes from two carry-save rows and one carry chain.
     function later_smaller;
         input [11:0] metric_later;
         input [8:0]  branch_later;
@@ -62,7 +62,7 @@ module viterbi_acs (
     wire take0 = !beats10 && !beats20 && !beats30;
     wire take1 = beats10 && !beats21 && !beats31;
     wire take2 = beats20 && beats21 && !beats32;
-    wire take3 = !take0 && !take1 && !take2;
+    wire take3 = beats30 && beats31 && beats32;
     wire [1:0]  choice = {take2 || take3, take1 || take3};
     wire [11:0] survivor_metric = ({12{take0}} & candidate0) | ({12{take1}} & candidate1) | ({12{take2}} & candidate2) | ({12{take3}} & candidate3);
 

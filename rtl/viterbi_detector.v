@@ -30,15 +30,8 @@ module viterbi_detector (
             diff21 = metrics[35:24] - metrics[23:12];
             diff31 = metrics[47:36] - metrics[23:12];
             diff32 = metrics[47:36] - metrics[35:24];
-            if (!diff10[11] && !diff20[11] && !diff30[11]) begin
-                lowest_of_four = 2'd0;
-            end else if (diff10[11] && !diff21[11] && !diff31[11]) begin
-                lowest_of_four = 2'd1;
-            end else if (diff20[11] && diff21[11] && !diff32[11]) begin
-                lowest_of_four = 2'd2;
-            end else begin
-                lowest_of_four = 2'd3;
-            end
+            lowest_of_four[1] = (diff20[11] && diff21[11] && !diff32[11]) || (diff30[11] && diff31[11] && diff32[11]);
+            lowest_of_four[0] = (diff10[11] && !diff21[11] && !diff31[11]) || (diff30[11] && diff31[11] && diff32[11]);
         end
     endfunction
 
@@ -223,10 +216,10 @@ module viterbi_detector (
     generate
         for (state = 0; state < 8; state = state + 1) begin : exchange
             localparam integer BASE = 4 * (state & 1);
-            localparam [1:0] NEW_BITS = 2 * ((state >> 1) & 1) + ((state >> 2) & 1);
-            wire [1:0]  choice = decision[2*state +: 2];
-            wire [31:0] source = survivor[32*(BASE + choice) +: 32];
-            assign survivor_next[32*state +: 32] = {source[29:0], NEW_BITS};
+            localparam integer NEW_BITS = 2 * ((state >> 1) & 1) + ((state >> 2) & 1);
+            wire [2:0]  source_state = BASE[2:0] + {1'b0, decision[2*state +: 2]};
+            wire [31:0] source = survivor[32*source_state +: 32];
+            assign survivor_next[32*state +: 32] = {source[29:0], NEW_BITS[1:0]};
         end
     endgenerate
 
@@ -246,7 +239,7 @@ module viterbi_detector (
         if (run && acs_valid) begin
             survivor <= survivor_next;
             half_state <= {upper_state, lower_state};
-            half_metric <= {path_metric[12*(4+upper_state) +: 12], path_metric[12*lower_state +: 12]};
+            half_metric <= {path_metric[12*{1'b1, upper_state} +: 12], path_metric[12*lower_state +: 12]};
             survivor_index <= acs_index;
         end
     end

@@ -32,17 +32,21 @@ def metric_less(first, second):
     return bool(((first - second) & METRIC_MASK) & METRIC_SIGN)
 
 
-def select_lowest(candidates):
-    """Index of the smallest of four modulo metrics, lowest index on a tie."""
+def lowest_takes(candidates):
+    """One-hot choice of the smallest of four modulo metrics, lowest index on a tie."""
     c = candidates
     beats = {(j, i): metric_less(c[j], c[i]) for i in range(4) for j in range(i + 1, 4)}
-    if not (beats[1, 0] or beats[2, 0] or beats[3, 0]):
-        return 0
-    if beats[1, 0] and not beats[2, 1] and not beats[3, 1]:
-        return 1
-    if beats[2, 0] and beats[2, 1] and not beats[3, 2]:
-        return 2
-    return 3
+    return [
+        not beats[1, 0] and not beats[2, 0] and not beats[3, 0],
+        beats[1, 0] and not beats[2, 1] and not beats[3, 1],
+        beats[2, 0] and beats[2, 1] and not beats[3, 2],
+        beats[3, 0] and beats[3, 1] and beats[3, 2],
+    ]
+
+
+def select_lowest(candidates):
+    take = lowest_takes(candidates)
+    return 2 * (take[2] or take[3]) + (take[1] or take[3])
 
 
 def branch_metric(white, level, level_previous, np_coef):
@@ -223,9 +227,13 @@ class ViterbiDetector:
                 base = 4 * bit(state, 0)
                 candidates = [(self.path_metric[base + j] + self.branch_sum[4 * state + j]) & METRIC_MASK
                               for j in range(4)]
-                choice = select_lowest(candidates)
-                metrics.append(candidates[choice])
-                decisions.append(choice)
+                take = lowest_takes(candidates)
+                metric = 0
+                for j in range(4):
+                    if take[j]:
+                        metric |= candidates[j]
+                metrics.append(metric)
+                decisions.append(2 * (take[2] or take[3]) + (take[1] or take[3]))
             new["path_metric"] = metrics
             new["decision"] = decisions
             new["acs_index"] = self.sum_index
