@@ -57,29 +57,30 @@ module equalizer #(
 
     genvar t;
     genvar lane;
+
     generate
-        // sample windows and products
+        // Lane 1 takes lane 0's window one symbol older when lane 0 is valid. Select
+        // after the multipliers, so that the late valid bit skips the product tree.
         for (t = 0; t < T; t = t + 1) begin : g_tap
-            wire [7:0] x0;
-            wire [7:0] x1;
+            wire signed [9:0]  weight = tap[10 * t +: 10];
+            wire signed [7:0]  current;
+            wire signed [7:0]  older;
             if (t == 0) begin : g_newest
-                assign x0 = z0;
-                assign x1 = z1;
+                assign current = z0;
+                assign older = z1;
             end else if (t == 1) begin : g_second
-                assign x0 = hist[7:0];
-                assign x1 = v0 ? z0 : hist[7:0];
+                assign current = hist[7:0];
+                assign older = z0;
             end else begin : g_older
-                assign x0 = hist[8 * (t - 1) +: 8];
-                assign x1 = v0 ? hist[8 * (t - 2) +: 8] : hist[8 * (t - 1) +: 8];
+                assign current = hist[8 * (t - 1) +: 8];
+                assign older = hist[8 * (t - 2) +: 8];
             end
 
-            wire signed [9:0]  weight = tap[10 * t +: 10];
-            wire signed [7:0]  sample0 = x0;
-            wire signed [7:0]  sample1 = x1;
-            wire signed [17:0] term0 = weight * sample0;
-            wire signed [17:0] term1 = weight * sample1;
+            wire signed [17:0] term0 = weight * current;
+            wire signed [17:0] term_older = weight * older;
+            wire               use_older = (t == 0) || v0;
             assign product_next[18 * t +: 18] = term0;
-            assign product_next[18 * (T + t) +: 18] = term1;
+            assign product_next[18 * (T + t) +: 18] = use_older ? term_older : term0;
         end
 
         // requantize and slice
@@ -132,18 +133,60 @@ module equalizer #(
     assign sign_next[1] = z0[7];
     assign sign_next[0] = z1[7];
 
-    // sum stage
-    integer i;
-    reg signed [21:0] sum0;
-    reg signed [21:0] sum1;
-    always @(*) begin
-        sum0 = 22'sd0;
-        sum1 = 22'sd0;
-        for (i = 0; i < T; i = i + 1) begin
-            sum0 = sum0 + {{4{eq_product[18 * i + 17]}}, eq_product[18 * i +: 18]};
-            sum1 = sum1 + {{4{eq_product[18 * (T + i) + 17]}}, eq_product[18 * (T + i) +: 18]};
+    // sum stage, products padded to 12 rows for one carry-save tree
+    function [21:0] carry_row;
+        input [21:0] x;
+        input [21:0] y;
+        input [21:0] z;
+        begin
+            carry_row = {(x[20:0] & y[20:0]) | (x[20:0] & z[20:0]) | (y[20:0] & z[20:0]), 1'b0};
         end
-    end
+    endfunction
+
+    wire [43:0] sum_next;
+    generate
+        for (lane = 0; lane < 2; lane = lane + 1) begin : g_sum
+            wire [263:0] rows;
+            for (t = 0; t < 12; t = t + 1) begin : g_row
+                if (t < T) begin : g_used
+                    wire [17:0] term = eq_product[18 * (T * lane + t) +: 18];
+                    assign rows[22 * t +: 22] = {{4{term[17]}}, term};
+                end else begin : g_pad
+                    assign rows[22 * t +: 22] = 22'd0;
+                end
+            end
+
+            // 12 rows to 8
+            wire [21:0] sum1_0 = rows[0 +: 22] ^ rows[22 +: 22] ^ rows[44 +: 22];
+            wire [21:0] carry1_0 = carry_row(rows[0 +: 22], rows[22 +: 22], rows[44 +: 22]);
+            wire [21:0] sum1_1 = rows[66 +: 22] ^ rows[88 +: 22] ^ rows[110 +: 22];
+            wire [21:0] carry1_1 = carry_row(rows[66 +: 22], rows[88 +: 22], rows[110 +: 22]);
+            wire [21:0] sum1_2 = rows[132 +: 22] ^ rows[154 +: 22] ^ rows[176 +: 22];
+            wire [21:0] carry1_2 = carry_row(rows[132 +: 22], rows[154 +: 22], rows[176 +: 22]);
+            wire [21:0] sum1_3 = rows[198 +: 22] ^ rows[220 +: 22] ^ rows[242 +: 22];
+            wire [21:0] carry1_3 = carry_row(rows[198 +: 22], rows[220 +: 22], rows[242 +: 22]);
+
+            // 8 rows to 6
+            wire [21:0] sum2_0 = sum1_0 ^ carry1_0 ^ sum1_1;
+            wire [21:0] carry2_0 = carry_row(sum1_0, carry1_0, sum1_1);
+            wire [21:0] sum2_1 = carry1_1 ^ sum1_2 ^ carry1_2;
+            wire [21:0] carry2_1 = carry_row(carry1_1, sum1_2, carry1_2);
+
+            // 6 rows to 4
+            wire [21:0] sum3_0 = sum2_0 ^ carry2_0 ^ sum2_1;
+            wire [21:0] carry3_0 = carry_row(sum2_0, carry2_0, sum2_1);
+            wire [21:0] sum3_1 = carry2_1 ^ sum1_3 ^ carry1_3;
+            wire [21:0] carry3_1 = carry_row(carry2_1, sum1_3, carry1_3);
+
+            // 4 rows to 3, then 2
+            wire [21:0] sum4_0 = sum3_0 ^ carry3_0 ^ sum3_1;
+            wire [21:0] carry4_0 = carry_row(sum3_0, carry3_0, sum3_1);
+            wire [21:0] sum5_0 = sum4_0 ^ carry4_0 ^ carry3_1;
+            wire [21:0] carry5_0 = carry_row(sum4_0, carry4_0, carry3_1);
+
+            assign sum_next[22 * lane +: 22] = sum5_0 + carry5_0;
+        end
+    endgenerate
 
     assign eq_out0 = eq_out[7:0];
     assign eq_out1 = eq_out[15:8];
@@ -157,7 +200,7 @@ module equalizer #(
     always @(posedge clk) begin
         eq_product <= product_next;
         window_sign5 <= sign_next;
-        eq_sum <= {sum1, sum0};
+        eq_sum <= sum_next;
         window_sign6 <= window_sign5;
         eq_out <= eq_out_next;
         decision <= decision_next;

@@ -27,6 +27,15 @@ module interpolator (
     wire [167:0] product_next;
     wire [31:0]  interp_next;
 
+    function [15:0] carry_row;
+        input [15:0] x;
+        input [15:0] y;
+        input [15:0] z;
+        begin
+            carry_row = {(x[14:0] & y[14:0]) | (x[14:0] & z[14:0]) | (y[14:0] & z[14:0]), 1'b0};
+        end
+    endfunction
+
     genvar lane;
     genvar t;
     generate
@@ -38,14 +47,22 @@ module interpolator (
                 assign product_next[14 * (6 * lane + t) +: 14] = term;
             end
 
-            // sum of the six products
-            wire signed [13:0] p0 = product[14 * (6 * lane + 0) +: 14];
-            wire signed [13:0] p1 = product[14 * (6 * lane + 1) +: 14];
-            wire signed [13:0] p2 = product[14 * (6 * lane + 2) +: 14];
-            wire signed [13:0] p3 = product[14 * (6 * lane + 3) +: 14];
-            wire signed [13:0] p4 = product[14 * (6 * lane + 4) +: 14];
-            wire signed [13:0] p5 = product[14 * (6 * lane + 5) +: 14];
-            wire signed [15:0] total = p0 + p1 + p2 + p3 + p4 + p5;
+            // sum of the six products in carry-save form
+            wire [15:0] p0 = {{2{product[14 * (6 * lane) + 13]}}, product[14 * (6 * lane) +: 14]};
+            wire [15:0] p1 = {{2{product[14 * (6 * lane + 1) + 13]}}, product[14 * (6 * lane + 1) +: 14]};
+            wire [15:0] p2 = {{2{product[14 * (6 * lane + 2) + 13]}}, product[14 * (6 * lane + 2) +: 14]};
+            wire [15:0] p3 = {{2{product[14 * (6 * lane + 3) + 13]}}, product[14 * (6 * lane + 3) +: 14]};
+            wire [15:0] p4 = {{2{product[14 * (6 * lane + 4) + 13]}}, product[14 * (6 * lane + 4) +: 14]};
+            wire [15:0] p5 = {{2{product[14 * (6 * lane + 5) + 13]}}, product[14 * (6 * lane + 5) +: 14]};
+            wire [15:0] sum1_0 = p0 ^ p1 ^ p2;
+            wire [15:0] carry1_0 = carry_row(p0, p1, p2);
+            wire [15:0] sum1_1 = p3 ^ p4 ^ p5;
+            wire [15:0] carry1_1 = carry_row(p3, p4, p5);
+            wire [15:0] sum2_0 = sum1_0 ^ carry1_0 ^ sum1_1;
+            wire [15:0] carry2_0 = carry_row(sum1_0, carry1_0, sum1_1);
+            wire [15:0] sum3_0 = sum2_0 ^ carry2_0 ^ carry1_1;
+            wire [15:0] carry3_0 = carry_row(sum2_0, carry2_0, carry1_1);
+            wire [15:0] total = sum3_0 + carry3_0;
             assign interp_next[16 * lane +: 16] = total;
         end
     endgenerate

@@ -10,6 +10,8 @@ module front_end_tb;
     reg          clk;
     reg  [255:0] stimulus [0:DEPTH-1];
     reg  [319:0] expected [0:DEPTH-1];
+    reg  [383:0] internal [0:DEPTH-1];
+    reg  [1023:0] internal_file;
     reg  [255:0] drive;
     reg  [1023:0] stimulus_file;
     reg  [1023:0] expected_file;
@@ -64,14 +66,26 @@ module front_end_tb;
     wire         skip;
     wire         loop_update;
 
-    adc_capture u_adc_capture (
+    front_end_chain #(
+        .EQ_TAPS (EQ_TAPS)
+    ) u_chain (
         .clk                 (clk),
         .rst_sync_n          (rst_sync_n),
         .adc_data            (adc_data),
         .adc_servo_gate      (adc_servo_gate),
-        .cfg_probe_arm       (cfg_probe_arm),
+        .cfg_gain            (cfg_gain),
+        .cfg_shift           (cfg_shift),
+        .cfg_kp              (cfg_kp),
+        .cfg_ki              (cfg_ki),
+        .cfg_freq_init       (cfg_freq_init),
+        .cfg_lms_shift       (cfg_lms_shift),
+        .cfg_lms_allowed     (cfg_lms_allowed),
         .cfg_probe_threshold (cfg_probe_threshold),
-        .loop_update         (loop_update),
+        .cfg_probe_arm       (cfg_probe_arm),
+        .tap_load            (tap_load),
+        .tap_word            (tap_word),
+        .lms_enable          (lms_enable),
+        .loop_hold           (loop_hold),
         .sample_q            (sample_q),
         .sample_d1           (sample_d1),
         .sample_d2           (sample_d2),
@@ -81,84 +95,25 @@ module front_end_tb;
         .gate_rise           (gate_rise),
         .gate_fall           (gate_fall),
         .probe_count         (probe_count),
-        .probe_done          (probe_done)
-    );
-
-    interpolator u_interpolator (
-        .clk            (clk),
-        .rst_sync_n     (rst_sync_n),
-        .sample_q       (sample_q),
-        .sample_d1      (sample_d1),
-        .sample_d2      (sample_d2),
-        .sample_d3_late (sample_d3_late),
-        .gate_q         (gate_q),
-        .gate_d         (gate_d),
-        .coef           (coef),
-        .skip           (skip),
-        .interp0        (interp0),
-        .interp1        (interp1),
-        .interp_valid0  (interp_valid0),
-        .interp_valid1  (interp_valid1)
-    );
-
-    gain_stage u_gain_stage (
-        .clk           (clk),
-        .rst_sync_n    (rst_sync_n),
-        .gate_rise     (gate_rise),
-        .cfg_gain      (cfg_gain),
-        .cfg_shift     (cfg_shift),
-        .interp0       (interp0),
-        .interp1       (interp1),
-        .interp_valid0 (interp_valid0),
-        .interp_valid1 (interp_valid1),
-        .gain_out0     (gain_out0),
-        .gain_out1     (gain_out1),
-        .gain_valid0   (gain_valid0),
-        .gain_valid1   (gain_valid1)
-    );
-
-    equalizer #(
-        .EQ_TAPS (EQ_TAPS)
-    ) u_equalizer (
-        .clk             (clk),
-        .rst_sync_n      (rst_sync_n),
-        .gate_rise       (gate_rise),
-        .cfg_lms_shift   (cfg_lms_shift),
-        .cfg_lms_allowed (cfg_lms_allowed),
-        .gain_out0       (gain_out0),
-        .gain_out1       (gain_out1),
-        .gain_valid0     (gain_valid0),
-        .gain_valid1     (gain_valid1),
-        .tap_load        (tap_load),
-        .tap_word        (tap_word),
-        .lms_enable      (lms_enable),
-        .eq_out0         (eq_out0),
-        .eq_out1         (eq_out1),
-        .eq_valid0       (eq_valid0),
-        .eq_valid1       (eq_valid1),
-        .decision0       (decision0),
-        .decision1       (decision1),
-        .taps_flat       (taps_flat)
-    );
-
-    timing_loop u_timing_loop (
-        .clk           (clk),
-        .rst_sync_n    (rst_sync_n),
-        .gate_rise     (gate_rise),
-        .gate_q        (gate_q),
-        .cfg_kp        (cfg_kp),
-        .cfg_ki        (cfg_ki),
-        .cfg_freq_init (cfg_freq_init),
-        .eq_out0       (eq_out0),
-        .eq_out1       (eq_out1),
-        .eq_valid0     (eq_valid0),
-        .eq_valid1     (eq_valid1),
-        .decision0     (decision0),
-        .decision1     (decision1),
-        .loop_hold     (loop_hold),
-        .coef          (coef),
-        .skip          (skip),
-        .loop_update   (loop_update)
+        .probe_done          (probe_done),
+        .interp0             (interp0),
+        .interp1             (interp1),
+        .interp_valid0       (interp_valid0),
+        .interp_valid1       (interp_valid1),
+        .gain_out0           (gain_out0),
+        .gain_out1           (gain_out1),
+        .gain_valid0         (gain_valid0),
+        .gain_valid1         (gain_valid1),
+        .eq_out0             (eq_out0),
+        .eq_out1             (eq_out1),
+        .eq_valid0           (eq_valid0),
+        .eq_valid1           (eq_valid1),
+        .decision0           (decision0),
+        .decision1           (decision1),
+        .taps_flat           (taps_flat),
+        .coef                (coef),
+        .skip                (skip),
+        .loop_update         (loop_update)
     );
 
     // observed outputs, LSB first in the same order as run.py
@@ -172,18 +127,33 @@ module front_end_tb;
         sample_d3_late, sample_d2, sample_d1, sample_q
     };
 
+    // registers that the ports do not show, in the same order as run.py
+    wire [87:0]  hist_padded = u_chain.u_equalizer.hist;
+    wire [12:0]  data_sign_padded = u_chain.u_equalizer.data_sign;
+    wire [383:0] registers = {
+        20'd0,
+        u_chain.u_timing_loop.wrap, u_chain.u_timing_loop.phase,
+        u_chain.u_timing_loop.phase_step, u_chain.u_timing_loop.integrator,
+        u_chain.u_timing_loop.int_product, u_chain.u_timing_loop.prop_product,
+        u_chain.u_timing_loop.mm_error,
+        u_chain.u_equalizer.lms_valid, data_sign_padded, u_chain.u_equalizer.error_sign,
+        hist_padded,
+        u_chain.u_gain_stage.gain_carry, u_chain.u_gain_stage.gain_sum
+    };
+
     always #5 clk = ~clk;
 
     initial begin
         clk = 1'b0;
         drive = 256'd0;
         errors = 0;
-        if (!$value$plusargs("stimulus=%s", stimulus_file) || !$value$plusargs("expected=%s", expected_file) || !$value$plusargs("cycles=%d", cycles)) begin
-            $display("FAIL missing +stimulus, +expected or +cycles");
+        if (!$value$plusargs("stimulus=%s", stimulus_file) || !$value$plusargs("expected=%s", expected_file) || !$value$plusargs("internal=%s", internal_file) || !$value$plusargs("cycles=%d", cycles)) begin
+            $display("FAIL missing +stimulus, +expected, +internal or +cycles");
             $finish;
         end
         $readmemh(stimulus_file, stimulus, 0, cycles - 1);
         $readmemh(expected_file, expected, 0, cycles - 1);
+        $readmemh(internal_file, internal, 0, cycles - 1);
 
         // apply after each edge, compare just before the next
         for (cycle = 0; cycle < cycles; cycle = cycle + 1) begin
@@ -191,10 +161,13 @@ module front_end_tb;
             #4;
             // The sample and datapath registers have no reset, so skip the cycles
             // in which they still hold unknown values from power-up.
-            if (cycle >= 16 && observed !== expected[cycle]) begin
+            if (cycle >= 16 && (observed !== expected[cycle] || registers !== internal[cycle])) begin
                 errors = errors + 1;
-                if (errors <= 10) begin
+                if (errors <= 10 && observed !== expected[cycle]) begin
                     $display("MISMATCH %0d %h %h", cycle, observed, expected[cycle]);
+                end
+                if (errors <= 10 && registers !== internal[cycle]) begin
+                    $display("MISMATCH_REGISTERS %0d %h %h", cycle, registers, internal[cycle]);
                 end
             end
             if (cycle % 1000 == 999) begin

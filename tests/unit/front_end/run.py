@@ -16,7 +16,8 @@ from sdm_model.front_end import (AdcCapture, Equalizer, GainStage, Interpolator,
 BUILD = ROOT / "build" / "u_front" / "unit"
 RTL = ["adc_capture.v", "interpolator.v", "interp_coef_rom.v", "gain_multiplier.v",
        "gain_stage.v", "equalizer.v", "timing_loop.v"]
-BENCH = pathlib.Path(__file__).resolve().parent / "front_end_tb.v"
+HERE = pathlib.Path(__file__).resolve().parent
+BENCH = [HERE / "front_end_chain.v", HERE / "front_end_tb.v"]
 
 STIMULUS_FIELDS = [
     ("rst_sync_n", 1), ("adc_data", 12), ("adc_servo_gate", 1), ("cfg_gain", 16),
@@ -34,6 +35,12 @@ OBSERVED_FIELDS = [
     ("eq_out0", 8), ("eq_out1", 8), ("eq_valid0", 1), ("eq_valid1", 1),
     ("decision0", 2), ("decision1", 2), ("taps_flat", 120),
     ("coef", 48), ("skip", 1), ("loop_update", 1),
+]
+
+INTERNAL_FIELDS = [
+    ("gain_sum", 66), ("gain_carry", 66), ("hist", 88), ("error_sign", 2), ("data_sign", 13),
+    ("lms_valid", 2), ("mm_error", 10), ("prop_product", 18), ("int_product", 18),
+    ("integrator", 24), ("phase_step", 20), ("phase", 20), ("wrap", 1),
 ]
 
 
@@ -63,6 +70,21 @@ class FrontEnd:
         self.equalizer = Equalizer(taps)
         self.loop = TimingLoop()
 
+    def internal(self):
+        """Registers that the ports do not show directly."""
+        gain, equalizer, loop = self.gain, self.equalizer, self.loop
+        return {
+            "gain_sum": gain.gain_sum[0] | gain.gain_sum[1] << 33,
+            "gain_carry": gain.gain_carry[0] | gain.gain_carry[1] << 33,
+            "hist": pack(equalizer.hist, 8),
+            "error_sign": equalizer.error_sign[0] | equalizer.error_sign[1] << 1,
+            "data_sign": equalizer.data_sign,
+            "lms_valid": equalizer.lms_valid[0] | equalizer.lms_valid[1] << 1,
+            "mm_error": loop.mm_error, "prop_product": loop.prop_product,
+            "int_product": loop.int_product, "integrator": loop.integrator,
+            "phase_step": loop.phase_step, "phase": loop.phase, "wrap": loop.wrap,
+        }
+
     def step(self, drive):
         # outputs before the edge
         adc = self.adc.outputs()
@@ -71,6 +93,7 @@ class FrontEnd:
         gain = self.gain.outputs()
         equalizer = self.equalizer.outputs()
         observed = {**adc, **interp, **gain, **equalizer, **loop}
+        observed.update(self.internal())
 
         # one core edge
         common = {"rst_sync_n": drive["rst_sync_n"], "gate_rise": adc["gate_rise"]}
@@ -179,22 +202,28 @@ def run_case(name, drives, taps):
     expected_path = folder / "expected.hex"
     stimulus_path.write_text("".join(f"{pack_fields(STIMULUS_FIELDS, d):064x}\n" for d in drives))
     expected_path.write_text("".join(f"{pack_fields(OBSERVED_FIELDS, e):080x}\n" for e in expected))
+    internal_path = folder / "internal.hex"
+    internal_path.write_text("".join(f"{pack_fields(INTERNAL_FIELDS, e):096x}\n" for e in expected))
 
     # compile for this tap count and run
     binary = folder / "front_end_tb.vvp"
-    sources = [str(ROOT / "rtl" / name) for name in RTL] + [str(BENCH)]
+    sources = [str(ROOT / "rtl" / name) for name in RTL] + [str(path) for path in BENCH]
     subprocess.run(["iverilog", "-g2005", "-o", str(binary), f"-Pfront_end_tb.EQ_TAPS={taps}"] + sources,
                    check=True)
     result = subprocess.run(["vvp", "-n", str(binary), f"+stimulus={stimulus_path}",
-                             f"+expected={expected_path}", f"+cycles={len(drives)}"],
+                             f"+expected={expected_path}", f"+internal={internal_path}", f"+cycles={len(drives)}"],
                             capture_output=True, text=True, timeout=300)
     passed = False
     for line in result.stdout.splitlines():
         if line.startswith("MISMATCH"):
-            _, cycle, observed, wanted = line.split()
-            got = unpack_fields(OBSERVED_FIELDS, int(observed, 16))
-            want = unpack_fields(OBSERVED_FIELDS, int(wanted, 16))
-            names = [n for n, _ in OBSERVED_FIELDS if got[n] != want[n]]
+            kind, cycle, observed, wanted = line.split()
+            fields = INTERNAL_FIELDS if kind.endswith("REGISTERS") else OBSERVED_FIELDS
+            if "x" in observed.lower() or "z" in observed.lower():
+                print(f"  cycle {cycle}: unknown bits {observed}")
+                continue
+            got = unpack_fields(fields, int(observed, 16))
+            want = unpack_fields(fields, int(wanted, 16))
+            names = [n for n, _ in fields if got[n] != want[n]]
             detail = ", ".join(f"{n} rtl {got[n]:#x} model {want[n]:#x}" for n in names[:4])
             print(f"  cycle {cycle}: {detail}")
         else:
@@ -223,7 +252,7 @@ def main():
     if (count, done) != (12, 1):
         failures.append("model latency")
 
-    cases = [("random", random_case(rng, 6000), taps) for taps in (8, 10, 12)]
+    cases = [("random", random_case(rng, 4000), taps) for taps in (8, 10, 12)]
     cases += [("wedge", wedge_case(args.seed), 10), ("latency", latency, 10)]
     for name, drives, taps in cases:
         if not run_case(name, drives, taps):

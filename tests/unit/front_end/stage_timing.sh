@@ -1,0 +1,60 @@
+#!/bin/bash
+# Front end synthesis and stage timing at SS LVT
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=$root/build/u_front/timing
+mkdir -p "$out/lib"
+cd "$root"
+
+# unpack the SS LVT libraries once
+platform=$FLOW_HOME/platforms/asap7/lib/NLDM
+for group in AO INVBUF OA SIMPLE; do
+    packed=$(ls $platform/asap7sc7p5t_${group}_LVT_SS_nldm_*.lib.gz)
+    plain=$out/lib/$(basename "$packed" .gz)
+    [ -s "$plain" ] || zcat "$packed" > "$plain"
+done
+sequential=$platform/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+libraries="$(ls $out/lib/*.lib) $sequential"
+liberty_options=$(for lib in $libraries; do printf -- '-liberty %s ' "$lib"; done)
+
+# driver and load of every port, as the flow sets them for abc
+printf 'set_driving_cell BUFx2_ASAP7_75t_L\nset_load 3.898\n' > "$out/abc.constr"
+
+front_end="rtl/adc_capture.v rtl/interpolator.v rtl/interp_coef_rom.v rtl/gain_multiplier.v rtl/gain_stage.v rtl/equalizer.v rtl/timing_loop.v"
+chain=tests/unit/front_end/front_end_chain.v
+
+for top in adc_capture interpolator gain_stage equalizer timing_loop front_end_chain; do
+    echo "stage_timing: synthesizing $top"
+
+    # synthesize alone and flattened, then map for speed as the flow does
+    yosys -q -l "$out/$top.synth.log" -p "
+        read_slang $front_end $chain --top $top
+        synth -top $top -flatten -booth
+        dfflibmap -liberty $sequential
+        opt
+        abc -script $FLOW_HOME/scripts/abc_speed.script -D 1000 -constr $out/abc.constr $liberty_options -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7*
+        opt_clean -purge
+        tee -o $out/$top.stat.txt stat $liberty_options
+        write_verilog -noattr $out/$top.v
+    "
+    cells=$(awk '/cells$/ {print $1; exit}' "$out/$top.stat.txt")
+
+    # time every path against a 1000 ps clock, ports at the clock edge
+    cat > "$out/$top.sta.tcl" <<STA
+foreach lib {$libraries} { read_liberty \$lib }
+read_verilog $out/$top.v
+link_design $top
+create_clock -name core_clk -period 1000 [get_ports clk]
+set_input_delay 0 -clock core_clk [delete_from_list [all_inputs] [get_ports clk]]
+set_output_delay 0 -clock core_clk [all_outputs]
+puts "worst register to register"
+report_checks -from [all_registers -clock_pins] -to [all_registers -data_pins] -path_delay max -fields {fanout net} -digits 1
+puts "worst from an input port"
+report_checks -from [all_inputs] -to [all_registers -data_pins] -path_delay max -fields {net} -digits 1
+STA
+    sta -no_splash -exit "$out/$top.sta.tcl" > "$out/$top.sta.txt" 2>&1
+    register_slack=$(awk '/slack/ {print $1; exit}' "$out/$top.sta.txt")
+    port_slack=$(awk '/slack/ {n++; if (n == 2) {print $1; exit}}' "$out/$top.sta.txt")
+    echo "stage_timing: $top cells $cells, worst register path slack $register_slack ps, from a port $port_slack ps"
+done
