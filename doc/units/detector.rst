@@ -283,3 +283,21 @@ ASAP7 LVT libraries at SS, then places the detector alone with OpenROAD, repairs
 it against 750 ps (the 1.0 ns period less 250 ps for uncertainty, OCV, scan flops
 and wires) and lists the worst stage delay of every register. It fails when any
 stage needs more than 750 ps.
+
+The last run of the script gave these figures. They come from the unit placed
+alone, with estimated wires and LVT cells only, so they are estimates for the
+full block:
+
+======================= ====== ===========
+Module                  Cells  Flip-flops
+======================= ====== ===========
+``symbol_packer``       236    48
+``viterbi_acs`` (one)   796    14
+``viterbi_detector``    10,257 780
+``servo_field_decoder`` 781    149
+======================= ====== ===========
+
+The worst stage is the ACS recursion (``path_metric``) at 749.8 ps, and the
+branch sums and survivors follow at 749.6 and 747.1 ps. The repair stops once
+750 ps is met, so these figures sit at the target. Repaired against 680 ps
+instead, the recursion reaches 698 ps, which leaves about 50 ps in hand.
