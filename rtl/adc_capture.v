@@ -24,7 +24,7 @@ module adc_capture (
     reg        probe_running;
     reg  [5:0] probe_threshold;
 
-    // sample magnitudes of the newest pair
+    // measure the newest pair
     wire [5:0] early = sample_q[5:0];
     wire [5:0] late = sample_q[11:6];
     wire [6:0] early_magnitude = early[5] ? 7'd0 - {early[5], early} : {1'b0, early};
@@ -34,7 +34,7 @@ module adc_capture (
     assign gate_rise = gate_q & ~gate_d;
     assign gate_fall = ~gate_q & gate_d;
 
-    // sample delay line
+    // shift the sample delay line
     always @(posedge clk) begin
         sample_q <= adc_data;
         sample_d1 <= sample_q;
@@ -54,7 +54,7 @@ module adc_capture (
         end
     end
 
-    // loop probe
+    // count the loop probe
     always @(posedge clk) begin
         if (!rst_sync_n) begin
             probe_armed <= 1'b0;

@@ -95,14 +95,14 @@ module equalizer #(
             assign eq_out_next[8 * lane +: 8] = level;
             assign decision_next[2 * lane +: 2] = high ? 2'b01 : (low ? 2'b11 : 2'b00);
 
-            // LMS error sign
+            // take the LMS error sign
             wire signed [9:0] symbol = {{2{eq_out[8 * lane + 7]}}, eq_out[8 * lane +: 8]};
             wire signed [9:0] ideal = {{2{decision[2 * lane + 1]}}, decision[2 * lane +: 2], 6'd0};
             wire signed [9:0] error = symbol - ideal;
             assign error_sign_next[lane] = error[9];
         end
 
-        // sign-sign LMS, one step per agreeing lane
+        // step each tap by sign-sign LMS
         for (t = 0; t < T; t = t + 1) begin : g_adapt
             wire sign0 = data_sign[1 + t];
             wire sign1;
@@ -123,7 +123,7 @@ module equalizer #(
         end
     endgenerate
 
-    // window signs, z1 in bit 0
+    // collect window signs, z1 in bit 0
     genvar k;
     generate
         for (k = 0; k < T - 1; k = k + 1) begin : g_hist_sign
@@ -133,7 +133,7 @@ module equalizer #(
     assign sign_next[1] = z0[7];
     assign sign_next[0] = z1[7];
 
-    // sum stage, products padded to 12 rows for one carry-save tree
+    // pad the products to 12 rows for one carry-save tree
     function [21:0] carry_row;
         input [21:0] x;
         input [21:0] y;
@@ -156,7 +156,7 @@ module equalizer #(
                 end
             end
 
-            // 12 rows to 8
+            // compress 12 rows to 8
             wire [21:0] sum1_0 = rows[0 +: 22] ^ rows[22 +: 22] ^ rows[44 +: 22];
             wire [21:0] carry1_0 = carry_row(rows[0 +: 22], rows[22 +: 22], rows[44 +: 22]);
             wire [21:0] sum1_1 = rows[66 +: 22] ^ rows[88 +: 22] ^ rows[110 +: 22];
@@ -166,19 +166,19 @@ module equalizer #(
             wire [21:0] sum1_3 = rows[198 +: 22] ^ rows[220 +: 22] ^ rows[242 +: 22];
             wire [21:0] carry1_3 = carry_row(rows[198 +: 22], rows[220 +: 22], rows[242 +: 22]);
 
-            // 8 rows to 6
+            // compress 8 rows to 6
             wire [21:0] sum2_0 = sum1_0 ^ carry1_0 ^ sum1_1;
             wire [21:0] carry2_0 = carry_row(sum1_0, carry1_0, sum1_1);
             wire [21:0] sum2_1 = carry1_1 ^ sum1_2 ^ carry1_2;
             wire [21:0] carry2_1 = carry_row(carry1_1, sum1_2, carry1_2);
 
-            // 6 rows to 4
+            // compress 6 rows to 4
             wire [21:0] sum3_0 = sum2_0 ^ carry2_0 ^ sum2_1;
             wire [21:0] carry3_0 = carry_row(sum2_0, carry2_0, sum2_1);
             wire [21:0] sum3_1 = carry2_1 ^ sum1_3 ^ carry1_3;
             wire [21:0] carry3_1 = carry_row(carry2_1, sum1_3, carry1_3);
 
-            // 4 rows to 3, then 2
+            // compress 4 rows to 3, then 2
             wire [21:0] sum4_0 = sum3_0 ^ carry3_0 ^ sum3_1;
             wire [21:0] carry4_0 = carry_row(sum3_0, carry3_0, sum3_1);
             wire [21:0] sum5_0 = sum4_0 ^ carry4_0 ^ carry3_1;
@@ -196,7 +196,7 @@ module equalizer #(
     assign decision1 = decision[3:2];
     assign taps_flat = tap;
 
-    // datapath stages
+    // register the datapath
     always @(posedge clk) begin
         eq_product <= product_next;
         window_sign5 <= sign_next;
@@ -209,7 +209,7 @@ module equalizer #(
         data_sign <= window_sign7;
     end
 
-    // valid bits
+    // pipeline the valid bits
     always @(posedge clk) begin
         if (!rst_sync_n) begin
             valid5 <= 2'b00;
@@ -224,7 +224,7 @@ module equalizer #(
         end
     end
 
-    // history shifts by the number of valid symbols
+    // shift the history by the number of valid symbols
     always @(posedge clk) begin
         if (!rst_sync_n) begin
             hist <= {(8 * T - 8){1'b0}};
@@ -235,7 +235,7 @@ module equalizer #(
         end
     end
 
-    // taps
+    // load or adapt the taps
     always @(posedge clk) begin
         if (!rst_sync_n) begin
             tap <= {{(10 * T - 10){1'b0}}, 10'd128};
@@ -246,7 +246,7 @@ module equalizer #(
         end
     end
 
-    // LMS settings of the wedge
+    // latch LMS settings at the gate rise
     always @(posedge clk) begin
         if (!rst_sync_n) begin
             lms_shift <= 2'd0;

@@ -21,7 +21,7 @@ module gain_multiplier (
     // rounding row, which saves the sign-extension columns of a signed multiplicand.
     wire [32:0] round_row = 33'h1_8000_8000 + (33'd1 << (14 + shift));
 
-    // partial products, row j weighted 2^j
+    // form partial products, row j weighted 2^j
     wire [527:0] rows;
     genvar j;
     generate
@@ -48,7 +48,7 @@ module gain_multiplier (
     wire [32:0] r14 = rows[33 * 14 +: 33];
     wire [32:0] r15 = rows[33 * 15 +: 33];
 
-    // level 1, 17 rows to 12
+    // compress 17 rows to 12
     wire [32:0] sum1_0 = r0 ^ r1 ^ r2;
     wire [32:0] carry1_0 = carry_row(r0, r1, r2);
     wire [32:0] sum1_1 = r3 ^ r4 ^ r5;
@@ -60,7 +60,7 @@ module gain_multiplier (
     wire [32:0] sum1_4 = r12 ^ r13 ^ r14;
     wire [32:0] carry1_4 = carry_row(r12, r13, r14);
 
-    // level 2, 12 rows to 8
+    // compress 12 rows to 8
     wire [32:0] sum2_0 = sum1_0 ^ carry1_0 ^ sum1_1;
     wire [32:0] carry2_0 = carry_row(sum1_0, carry1_0, sum1_1);
     wire [32:0] sum2_1 = carry1_1 ^ sum1_2 ^ carry1_2;
@@ -70,23 +70,23 @@ module gain_multiplier (
     wire [32:0] sum2_3 = carry1_4 ^ r15 ^ round_row;
     wire [32:0] carry2_3 = carry_row(carry1_4, r15, round_row);
 
-    // level 3, 8 rows to 6
+    // compress 8 rows to 6
     wire [32:0] sum3_0 = sum2_0 ^ carry2_0 ^ sum2_1;
     wire [32:0] carry3_0 = carry_row(sum2_0, carry2_0, sum2_1);
     wire [32:0] sum3_1 = carry2_1 ^ sum2_2 ^ carry2_2;
     wire [32:0] carry3_1 = carry_row(carry2_1, sum2_2, carry2_2);
 
-    // level 4, 6 rows to 4
+    // compress 6 rows to 4
     wire [32:0] sum4_0 = sum3_0 ^ carry3_0 ^ sum3_1;
     wire [32:0] carry4_0 = carry_row(sum3_0, carry3_0, sum3_1);
     wire [32:0] sum4_1 = carry3_1 ^ sum2_3 ^ carry2_3;
     wire [32:0] carry4_1 = carry_row(carry3_1, sum2_3, carry2_3);
 
-    // level 5, 4 rows to 3
+    // compress 4 rows to 3
     wire [32:0] sum5_0 = sum4_0 ^ carry4_0 ^ sum4_1;
     wire [32:0] carry5_0 = carry_row(sum4_0, carry4_0, sum4_1);
 
-    // level 6, 3 rows to 2
+    // compress 3 rows to 2
     assign sum_vector = sum5_0 ^ carry5_0 ^ carry4_1;
     assign carry_vector = carry_row(sum5_0, carry5_0, carry4_1);
 

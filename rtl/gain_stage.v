@@ -28,7 +28,7 @@ module gain_stage (
     wire [65:0] carry_next;
     wire [15:0] gain_out_next;
 
-    // carry-save products
+    // multiply in carry-save form
     gain_multiplier u_multiplier0 (
         .multiplicand (interp0),
         .multiplier   (gain),
@@ -45,7 +45,7 @@ module gain_stage (
         .carry_vector (carry_next[65:33])
     );
 
-    // carry-propagate add, shift by 15 + shift, saturate
+    // add, shift by 15 + shift and saturate
     genvar lane;
     generate
         for (lane = 0; lane < 2; lane = lane + 1) begin : g_lane
@@ -63,14 +63,14 @@ module gain_stage (
     assign gain_valid0 = valid4[0];
     assign gain_valid1 = valid4[1];
 
-    // datapath stages
+    // register the datapath
     always @(posedge clk) begin
         gain_sum <= sum_next;
         gain_carry <= carry_next;
         gain_out <= gain_out_next;
     end
 
-    // valid bits
+    // pipeline the valid bits
     always @(posedge clk) begin
         if (!rst_sync_n) begin
             valid3 <= 2'b00;
@@ -81,7 +81,7 @@ module gain_stage (
         end
     end
 
-    // gain and shift of the wedge
+    // latch gain and shift at the gate rise
     always @(posedge clk) begin
         if (!rst_sync_n) begin
             gain <= 16'd0;

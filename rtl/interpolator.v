@@ -22,7 +22,7 @@ module interpolator (
     reg  [31:0]  interp;
     reg  [1:0]   valid2;
 
-    // samples w[0..7], oldest first, w[0] unused
+    // line up samples w[0..7], oldest first, w[0] unused
     wire [47:0]  window = {sample_q, sample_d1, sample_d2, sample_d3_late, 6'd0};
     wire [167:0] product_next;
     wire [31:0]  interp_next;
@@ -47,7 +47,7 @@ module interpolator (
                 assign product_next[14 * (6 * lane + t) +: 14] = term;
             end
 
-            // sum of the six products in carry-save form
+            // add the six products in carry-save form
             wire [15:0] p0 = {{2{product[14 * (6 * lane) + 13]}}, product[14 * (6 * lane) +: 14]};
             wire [15:0] p1 = {{2{product[14 * (6 * lane + 1) + 13]}}, product[14 * (6 * lane + 1) +: 14]};
             wire [15:0] p2 = {{2{product[14 * (6 * lane + 2) + 13]}}, product[14 * (6 * lane + 2) +: 14]};
@@ -72,13 +72,13 @@ module interpolator (
     assign interp_valid0 = valid2[0];
     assign interp_valid1 = valid2[1];
 
-    // product and sum stages
+    // register products and sums
     always @(posedge clk) begin
         product <= product_next;
         interp <= interp_next;
     end
 
-    // Lane 0 is dropped in the cycle after a phase wrap.
+    // drop lane 0 in the cycle after a phase wrap
     always @(posedge clk) begin
         if (!rst_sync_n) begin
             valid1 <= 2'b00;

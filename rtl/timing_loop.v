@@ -32,7 +32,7 @@ module timing_loop (
     reg  [19:0] phase;
     reg         wrap;
 
-    // y * d for a decision of -1, 0 or +1
+    // scale y by a decision of -1, 0 or +1
     function [9:0] scaled;
         input [7:0] symbol;
         input [1:0] level;
@@ -47,21 +47,21 @@ module timing_loop (
         end
     endfunction
 
-    // Mueller-Muller error, lane 1 follows lane 0 when that is valid
+    // form the Mueller-Muller error, lane 1 after a valid lane 0
     wire [7:0] previous_symbol1 = eq_valid0 ? eq_out0 : last_symbol;
     wire [1:0] previous_decision1 = eq_valid0 ? decision0 : last_decision;
     wire [9:0] error0 = scaled(last_symbol, decision0) - scaled(eq_out0, last_decision);
     wire [9:0] error1 = scaled(previous_symbol1, decision1) - scaled(eq_out1, previous_decision1);
     wire [9:0] mm_next = (eq_valid0 ? error0 : 10'd0) + (eq_valid1 ? error1 : 10'd0);
 
-    // PI products
+    // multiply by the loop gains
     wire signed [9:0]  error_value = mm_error;
     wire signed [7:0]  kp_value = kp;
     wire signed [7:0]  ki_value = ki;
     wire signed [17:0] prop_next = error_value * kp_value;
     wire signed [17:0] int_next = error_value * ki_value;
 
-    // PI sum and integrator
+    // sum the PI paths and integrate
     wire signed [24:0] integrator_sum = {integrator[23], integrator} + {{7{int_product[17]}}, int_product};
     wire               integrator_high = integrator_sum[24:23] == 2'b01;
     wire               integrator_low = integrator_sum[24:23] == 2'b10;
@@ -71,12 +71,12 @@ module timing_loop (
     wire               step_low = step_sum[20:19] == 2'b10;
     wire [19:0]        step_next = step_high ? 20'h7FFFF : (step_low ? 20'h80000 : step_sum[19:0]);
 
-    // phase accumulator, clamped at 0 and wrapped at one sample
+    // accumulate the phase, clamp at 0, wrap at one sample
     wire [21:0] phase_sum = {2'b00, phase} + {{2{phase_step[19]}}, phase_step};
     wire        phase_negative = phase_sum[21];
     wire        phase_over = ~phase_sum[21] & phase_sum[20];
 
-    // coefficient select, centre phase at the gate rise and in reset
+    // select coefficients, centre phase at the gate rise and in reset
     wire [4:0]  phase_index = (gate_rise || !rst_sync_n) ? 5'd16 : phase[19:15];
     wire [47:0] coef_select;
     wire        skip_select = gate_rise ? 1'b0 : wrap;
@@ -88,7 +88,7 @@ module timing_loop (
 
     assign loop_update = (coef_select != coef) || (skip_select != skip);
 
-    // edge 8
+    // register the error at edge 8
     always @(posedge clk) begin
         if (!rst_sync_n) begin
             mm_error <= 10'd0;
@@ -109,7 +109,7 @@ module timing_loop (
         end
     end
 
-    // edges 9 and 10
+    // register products, integrator and step
     always @(posedge clk) begin
         if (!rst_sync_n) begin
             prop_product <= 18'd0;
@@ -141,7 +141,7 @@ module timing_loop (
         end
     end
 
-    // edge 12
+    // load coefficients and skip
     always @(posedge clk) begin
         coef <= coef_select;
         if (!rst_sync_n) begin
@@ -151,7 +151,7 @@ module timing_loop (
         end
     end
 
-    // loop gains of the wedge
+    // latch loop gains at the gate rise
     always @(posedge clk) begin
         if (!rst_sync_n) begin
             kp <= 8'd0;

@@ -1,30 +1,40 @@
 #!/bin/bash
-# Front end synthesis and stage timing at SS LVT
+# Front end synthesis and stage timing at SS
 set -euo pipefail
 
+# threshold voltage as the first argument (LVT or SLVT), units as the rest
+vt=${1:-LVT}
+shift || true
+units=${*:-adc_capture interpolator gain_stage equalizer timing_loop front_end_chain}
+case $vt in
+    LVT) tag=L ;;
+    SLVT) tag=SL ;;
+    *) echo "stage_timing: unknown threshold $vt" >&2; exit 1 ;;
+esac
+
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/u_front/timing
+out=$root/build/u_front/timing_$vt
 mkdir -p "$out/lib"
 cd "$root"
 
-# unpack the SS LVT libraries once
+# unpack the SS libraries once
 platform=$FLOW_HOME/platforms/asap7/lib/NLDM
 for group in AO INVBUF OA SIMPLE; do
-    packed=$(ls $platform/asap7sc7p5t_${group}_LVT_SS_nldm_*.lib.gz)
+    packed=$(ls $platform/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz)
     plain=$out/lib/$(basename "$packed" .gz)
     [ -s "$plain" ] || zcat "$packed" > "$plain"
 done
-sequential=$platform/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+sequential=$platform/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 libraries="$(ls $out/lib/*.lib) $sequential"
 liberty_options=$(for lib in $libraries; do printf -- '-liberty %s ' "$lib"; done)
 
 # driver and load of every port, as the flow sets them for abc
-printf 'set_driving_cell BUFx2_ASAP7_75t_L\nset_load 3.898\n' > "$out/abc.constr"
+printf 'set_driving_cell BUFx2_ASAP7_75t_%s\nset_load 3.898\n' "$tag" > "$out/abc.constr"
 
 front_end="rtl/adc_capture.v rtl/interpolator.v rtl/interp_coef_rom.v rtl/gain_multiplier.v rtl/gain_stage.v rtl/equalizer.v rtl/timing_loop.v"
 chain=tests/unit/front_end/front_end_chain.v
 
-for top in adc_capture interpolator gain_stage equalizer timing_loop front_end_chain; do
+for top in $units; do
     echo "stage_timing: synthesizing $top"
 
     # synthesize alone and flattened, then map for speed as the flow does
@@ -56,5 +66,5 @@ STA
     sta -no_splash -exit "$out/$top.sta.tcl" > "$out/$top.sta.txt" 2>&1
     register_slack=$(awk '/slack/ {print $1; exit}' "$out/$top.sta.txt")
     port_slack=$(awk '/slack/ {n++; if (n == 2) {print $1; exit}}' "$out/$top.sta.txt")
-    echo "stage_timing: $top cells $cells, worst register path slack $register_slack ps, from a port $port_slack ps"
+    echo "stage_timing: $top $vt cells $cells, worst register path slack $register_slack ps, from a port $port_slack ps"
 done
