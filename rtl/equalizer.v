@@ -112,8 +112,8 @@ module equalizer #(
                 assign sign1 = lms_valid[0] ? data_sign[t] : data_sign[t + 1];
             end
 
-            wire signed [2:0]  term0 = lms_valid[0] ? ((error_sign[0] == sign0) ? 3'sd1 : -3'sd1) : 3'sd0;
-            wire signed [2:0]  term1 = lms_valid[1] ? ((error_sign[1] == sign1) ? 3'sd1 : -3'sd1) : 3'sd0;
+            wire signed [2:0]  term0 = lms_valid[0] ? ((error_sign[0] == sign0) ? -3'sd1 : 3'sd1) : 3'sd0;
+            wire signed [2:0]  term1 = lms_valid[1] ? ((error_sign[1] == sign1) ? -3'sd1 : 3'sd1) : 3'sd0;
             wire signed [2:0]  delta = term0 + term1;
             wire signed [5:0]  step = {{3{delta[2]}}, delta} <<< lms_shift;
             wire signed [11:0] moved = {{2{tap[10 * t + 9]}}, tap[10 * t +: 10]} + {{6{step[5]}}, step};

@@ -12,6 +12,8 @@ module timing_loop (
     input  wire [7:0]  eq_out1,
     input  wire        eq_valid0,
     input  wire        eq_valid1,
+    // The loop decides by sign, so the slicer decisions are not used here. The
+    // ports stay until the lane top drops their connections.
     input  wire [1:0]  decision0,
     input  wire [1:0]  decision1,
     input  wire        loop_hold,
@@ -21,7 +23,6 @@ module timing_loop (
 );
 
     reg  [7:0]  last_symbol;
-    reg  [1:0]  last_decision;
     reg  [9:0]  mm_error;
     reg  [7:0]  kp;
     reg  [7:0]  ki;
@@ -32,26 +33,23 @@ module timing_loop (
     reg  [19:0] phase;
     reg         wrap;
 
-    // scale y by a decision of -1, 0 or +1
+    // scale y by a sign decision, +1 for zero and above
     function [9:0] scaled;
         input [7:0] symbol;
-        input [1:0] level;
+        input       negative;
         begin
-            if (level == 2'b01) begin
-                scaled = {{2{symbol[7]}}, symbol};
-            end else if (level == 2'b11) begin
+            if (negative) begin
                 scaled = 10'd0 - {{2{symbol[7]}}, symbol};
             end else begin
-                scaled = 10'd0;
+                scaled = {{2{symbol[7]}}, symbol};
             end
         end
     endfunction
 
     // form the Mueller-Muller error, lane 1 after a valid lane 0
     wire [7:0] previous_symbol1 = eq_valid0 ? eq_out0 : last_symbol;
-    wire [1:0] previous_decision1 = eq_valid0 ? decision0 : last_decision;
-    wire [9:0] error0 = scaled(last_symbol, decision0) - scaled(eq_out0, last_decision);
-    wire [9:0] error1 = scaled(previous_symbol1, decision1) - scaled(eq_out1, previous_decision1);
+    wire [9:0] error0 = scaled(last_symbol, eq_out0[7]) - scaled(eq_out0, last_symbol[7]);
+    wire [9:0] error1 = scaled(previous_symbol1, eq_out1[7]) - scaled(eq_out1, previous_symbol1[7]);
     wire [9:0] mm_next = (eq_valid0 ? error0 : 10'd0) + (eq_valid1 ? error1 : 10'd0);
 
     // multiply by the loop gains
@@ -93,18 +91,14 @@ module timing_loop (
         if (!rst_sync_n) begin
             mm_error <= 10'd0;
             last_symbol <= 8'd0;
-            last_decision <= 2'd0;
         end else begin
             mm_error <= loop_hold ? 10'd0 : mm_next;
             if (gate_rise) begin
                 last_symbol <= 8'd0;
-                last_decision <= 2'd0;
             end else if (eq_valid1) begin
                 last_symbol <= eq_out1;
-                last_decision <= decision1;
             end else if (eq_valid0) begin
                 last_symbol <= eq_out0;
-                last_decision <= decision0;
             end
         end
     end

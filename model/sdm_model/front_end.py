@@ -266,6 +266,10 @@ def sign_bit(value):
     return 1 if value < 0 else 0
 
 
+def sign_decision(value):
+    return -1 if value < 0 else 1
+
+
 def slicer(value):
     if value >= 32:
         return 1
@@ -344,7 +348,7 @@ class Equalizer:
                 delta = 0
                 for lane in range(2):
                     if self.lms_valid[lane]:
-                        delta += 1 if self.error_sign[lane] == signs[lane][t] else -1
+                        delta += -1 if self.error_sign[lane] == signs[lane][t] else 1
                 tap[t] = max(-TAP_LIMIT - 1, min(TAP_LIMIT, tap[t] + step * delta))
 
         # LMS error and window signs
@@ -396,7 +400,6 @@ class TimingLoop:
 
     def reset(self):
         self.last_symbol = 0
-        self.last_decision = 0
         self.mm_error = 0
         self.kp = 0
         self.ki = 0
@@ -426,7 +429,6 @@ class TimingLoop:
         reset = not inputs["rst_sync_n"]
         gate_rise = inputs["gate_rise"]
         y = [signed(inputs["eq_out0"], 8), signed(inputs["eq_out1"], 8)]
-        d = [signed(inputs["decision0"], 2), signed(inputs["decision1"], 2)]
         v = [inputs["eq_valid0"], inputs["eq_valid1"]]
 
         # coefficient and window select
@@ -456,15 +458,15 @@ class TimingLoop:
         prop_product = self.mm_error * self.kp
         int_product = self.mm_error * self.ki
 
-        # Mueller-Muller error, lane 1 follows lane 0 when that is valid
+        # Mueller-Muller error with sign decisions, lane 1 follows lane 0 when that is valid
         mm = 0
-        previous = (self.last_symbol, self.last_decision)
+        previous = self.last_symbol
         for lane in range(2):
             if v[lane]:
-                mm += previous[0] * d[lane] - y[lane] * previous[1]
-                previous = (y[lane], d[lane])
+                mm += previous * sign_decision(y[lane]) - y[lane] * sign_decision(previous)
+                previous = y[lane]
         mm_error = 0 if inputs["loop_hold"] else signed(mm, 10)
-        last_symbol, last_decision = (0, 0) if gate_rise else previous
+        last_symbol = 0 if gate_rise else previous
 
         # loop gains at the gate rise
         kp, ki = self.kp, self.ki
@@ -480,5 +482,5 @@ class TimingLoop:
         self.phase_step, self.integrator = phase_step, integrator
         self.prop_product, self.int_product = prop_product, int_product
         self.mm_error = mm_error
-        self.last_symbol, self.last_decision = last_symbol, last_decision
+        self.last_symbol = last_symbol
         self.kp, self.ki = kp, ki

@@ -131,8 +131,8 @@ module front_end_tb;
     wire [87:0]  hist_padded = u_chain.u_equalizer.hist;
     wire [12:0]  data_sign_padded = u_chain.u_equalizer.data_sign;
     wire [383:0] registers = {
-        20'd0,
-        u_chain.u_timing_loop.wrap, u_chain.u_timing_loop.phase,
+        28'd0,
+        u_chain.u_timing_loop.last_symbol, u_chain.u_timing_loop.wrap, u_chain.u_timing_loop.phase,
         u_chain.u_timing_loop.phase_step, u_chain.u_timing_loop.integrator,
         u_chain.u_timing_loop.int_product, u_chain.u_timing_loop.prop_product,
         u_chain.u_timing_loop.mm_error,

@@ -13,7 +13,7 @@ sys.path.insert(0, str(ROOT / "model"))
 from sdm_model.front_end import (AdcCapture, Equalizer, GainStage, Interpolator,  # noqa: E402
                                  TimingLoop, pack)
 
-BUILD = ROOT / "build" / "u_front" / "unit"
+BUILD = ROOT / "build" / "u_front2" / "unit"
 RTL = ["adc_capture.v", "interpolator.v", "interp_coef_rom.v", "gain_multiplier.v",
        "gain_stage.v", "equalizer.v", "timing_loop.v"]
 HERE = pathlib.Path(__file__).resolve().parent
@@ -40,7 +40,7 @@ OBSERVED_FIELDS = [
 INTERNAL_FIELDS = [
     ("gain_sum", 66), ("gain_carry", 66), ("hist", 88), ("error_sign", 2), ("data_sign", 13),
     ("lms_valid", 2), ("mm_error", 10), ("prop_product", 18), ("int_product", 18),
-    ("integrator", 24), ("phase_step", 20), ("phase", 20), ("wrap", 1),
+    ("integrator", 24), ("phase_step", 20), ("phase", 20), ("wrap", 1), ("last_symbol", 8),
 ]
 
 
@@ -83,6 +83,7 @@ class FrontEnd:
             "mm_error": loop.mm_error, "prop_product": loop.prop_product,
             "int_product": loop.int_product, "integrator": loop.integrator,
             "phase_step": loop.phase_step, "phase": loop.phase, "wrap": loop.wrap,
+            "last_symbol": loop.last_symbol,
         }
 
     def step(self, drive):
@@ -182,13 +183,49 @@ def latency_case():
     drives = [dict(idle_drive(), rst_sync_n=0) for _ in range(3)]
     for cycle in range(200):
         drive = idle_drive()
-        drive.update(cfg_gain=30000, cfg_kp=100, cfg_freq_init=0)
+        drive.update(cfg_gain=0x7FFF, cfg_kp=-96 & 0xFF, cfg_ki=-32 & 0xFF, cfg_freq_init=0)
         drive["cfg_probe_arm"] = int(cycle == 5)
         drive["cfg_probe_threshold"] = 16
         drive["adc_servo_gate"] = int(cycle >= 20)
         drive["adc_data"] = (20 | (20 << 6)) if cycle >= 100 else 0
         drives.append(drive)
     return drives
+
+
+def rule_checks():
+    """Hand-worked cycles of the LMS and Mueller-Muller rules on the model."""
+    failures = []
+
+    # step the main tap down when error and sample agree in sign on both lanes
+    equalizer = Equalizer(10)
+    equalizer.lms_allowed = 1
+    equalizer.lms_valid = [1, 1]
+    equalizer.error_sign = [0, 0]
+    equalizer.data_sign = 0
+    drive = dict(idle_drive(), lms_enable=1, gate_rise=0, gain_out0=0, gain_out1=0,
+                 gain_valid0=0, gain_valid1=0)
+    equalizer.clock(drive)
+    print(f"front_end: LMS step of tap 0 from 128 with agreeing signs gives {equalizer.tap[0]}")
+    if equalizer.tap[0] != 126:
+        failures.append("LMS sign")
+
+    # previous symbol 40, then -20 and 0: (40 * -1 - -20 * 1) + (-20 * 1 - 0 * -1) = -40
+    loop = TimingLoop()
+    loop.last_symbol = 40
+    drive = dict(idle_drive(), gate_rise=0, gate_q=1, eq_out0=-20 & 0xFF, eq_out1=0,
+                 eq_valid0=1, eq_valid1=1)
+    loop.clock(drive)
+    print(f"front_end: Mueller-Muller error for 40, -20, 0 is {loop.mm_error}")
+    if loop.mm_error != -40:
+        failures.append("Mueller-Muller sign decision")
+
+    # start a wedge from the previous symbol (0, +1)
+    loop.clock(dict(drive, gate_rise=1))
+    loop.clock(dict(drive, eq_out0=-20 & 0xFF, eq_valid1=0))
+    print(f"front_end: first symbol -20 of a wedge gives {loop.mm_error}")
+    if loop.mm_error != 20:
+        failures.append("first previous symbol")
+    return failures
 
 
 def run_case(name, drives, taps):
@@ -251,6 +288,7 @@ def main():
     print(f"front_end: model loop latency {count} cycles, done {done}")
     if (count, done) != (12, 1):
         failures.append("model latency")
+    failures += rule_checks()
 
     cases = [("random", random_case(rng, 4000), taps) for taps in (8, 10, 12)]
     cases += [("wedge", wedge_case(args.seed), 10), ("latency", latency, 10)]

@@ -13,7 +13,7 @@ case $vt in
 esac
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/u_front/timing_$vt
+out=$root/build/u_front2/timing_$vt
 mkdir -p "$out/lib"
 cd "$root"
 
