@@ -17,7 +17,6 @@ from sdm_model.wedge_writer import Wedge, idle, render
 CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 FILES = ("case.hex", "writes.hex", "adc.hex", "results.hex", "reads.hex")
 
-CONTROL = 0x004
 WEDGE_NEXT = 0x020
 TRACK_BASE = 0x024
 RRO_DIAG_LO = 0x028
@@ -28,19 +27,17 @@ RRO_UNCORRECTABLE = 0x038
 RESULT_DROPPED = 0x03C
 LOOP_PROBE = 0x040
 GAIN = 0x008
-LOOP_GAIN = 0x00C
 FREQ_INIT = 0x010
 
 # The probe only counts L when the first equalized pair after the step already
-# crosses the slicer. Full gain and the main tap at 0 make it do so through the
-# small outer coefficients. A step gives a negative Mueller-Muller error of
-# either sign, so a positive kp moves the phase below 2^19 and the coefficient
-# select changes at once, where the tuned negative kp would need 2^15 of phase.
+# flips a sign decision. Full gain and the main tap at 0 make it do so through the
+# small outer coefficients. The step then gives a positive Mueller-Muller error,
+# so the default negative kp takes the phase below 2^19 and the coefficient
+# select changes at once.
 LATENCY_GAIN = 0x07FFF
-LATENCY_LOOP_GAIN = 0x0060
 LATENCY_TAPS = [128] + [0] * 9
 
-# CONTROL with the LMS off, used where the wedges must carry a valid ID
+CONTROL = 0x004
 CONTROL_NO_LMS = 0x0F
 
 LEAD_CYCLES = 16
@@ -88,7 +85,6 @@ def workload():
     base_writes(case)
     track_base = 0x1A2B0
     first_wedge = 505
-    case.write(CONTROL, CONTROL_NO_LMS)
     case.write(TRACK_BASE, track_base)
     case.write(WEDGE_NEXT, first_wedge)
 
@@ -134,10 +130,8 @@ def workload():
 def latency():
     case = Case("latency")
     base_writes(case, LATENCY_TAPS)
-    case.write(CONTROL, CONTROL_NO_LMS)
     case.write(GAIN, LATENCY_GAIN)
     case.write(FREQ_INIT, 0)
-    case.write(LOOP_GAIN, LATENCY_LOOP_GAIN)
     case.write(LOOP_PROBE, 16)
     case.latency = LATENCY
 
@@ -154,7 +148,6 @@ def latency():
 def phase_limit():
     case = Case("phase_limit")
     base_writes(case)
-    case.write(CONTROL, CONTROL_NO_LMS)
 
     # the start at 2^19 is half a sample off when the symbols fall on the samples
     case.append(idle(LEAD_CYCLES))
@@ -169,6 +162,9 @@ def rro_errors():
     case = Case("rro_errors")
     base_writes(case)
     track_base = 0x00100
+
+    # Keep the LMS off, because the taps stored after each wedge drift over the
+    # six wedges at this offset and the last three lose their track ID.
     case.write(CONTROL, CONTROL_NO_LMS)
     case.write(TRACK_BASE, track_base)
     case.write(WEDGE_NEXT, 0)

@@ -28,9 +28,10 @@ for each sample of error, and the 12-cycle delay costs about 25 degrees at that
 crossover. The integral gain of -32 pulls a residual 0.2% frequency error in
 within the preamble. The pair was the best of a sweep of kp from -32 to -127 and
 ki from -8 to -96 on the loop front end over 24 wedges at 1.000, 1.002 and 1.004
-samples per symbol. On the lane model with the two corrections listed below,
-every one of 64 wedges of the starting phase sweep found its sync mark and track
-ID, with the LMS allowed and with it off.
+samples per symbol. On the lane model every one of the 64 wedges of the starting
+phase sweep finds its sync mark and track ID, both with the LMS allowed and with
+it off, so the pair needs no new tuning for the subtracting LMS update and the
+sign decisions of the Mueller-Muller detector.
 
 ``FREQ_INIT`` is the nominal offset. At 1.002 samples per symbol the symbols slip
 by 0.004 sample in every cycle of two samples, which is 0.004 x 2^24 in the
@@ -52,14 +53,15 @@ elsewhere, so the LMS has two taps ahead of the main one.
 Known limits
 ~~~~~~~~~~~~
 
-With these settings the starting phase sweep does not pass with the rules of
-:doc:`front_end` as they stand. Two rules block it:
+The taps are not held to any target between wedges. With
+``CONTROL.tap_store_enable`` set, each wedge starts from the taps that the last
+good wedge stored, and the sign-sign updates add up as a random walk. In the lane
+model, six wedges in a row at 1.002 samples per symbol take the main tap from 128
+to 61, and the last three lose their track ID. A single wedge from unity taps
+always keeps it. The ``rro_errors`` case therefore clears ``lms_allowed``. When you
+run many wedges on one head and zone with the LMS allowed, reload a known tap word
+now and then or clear ``tap_store_enable``.
 
-- The sign-sign LMS moves each tap by ``+step * sgn(err) * sgn(x)``, which drives
-  the error up. The taps leave unity within the track ID and no wedge keeps its
-  ID while ``CONTROL.lms_allowed`` is set. The update must subtract.
-- The Mueller-Muller detector uses the ternary slicer decision. On the 2T
-  preamble that gives a second stable lock half a sample away, with samples of
-  +90, 0, -90, 0. A wedge that starts within about a quarter sample of that point
-  stays there. The detector locks only at the right phase when it uses the sign
-  of the symbol (+1 for 0 and above, -1 below) as its decision.
+A wedge without a sync mark never reaches the end of its track ID, so its LMS runs
+into the bursts and its taps wander far. They are not stored, because the tap
+store needs a valid ID.
