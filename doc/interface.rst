@@ -126,6 +126,12 @@ Address Register              Type Default      Fields
                                                 the count; read: 7:0 count, 31 done
 ======= ===================== ==== ============ ===============================================
 
+``LOOP_PROBE`` reads the probe in the core domain. ``rst_n`` disarms and clears
+it, so it reads 0 until it is armed again and sees a sample at its threshold.
+``ctrl_rst_n`` does not touch it, so it reads the same count and done flag after
+the control reset as before, and a probe that was armed stays armed with its
+threshold.
+
 The defaults of ``GAIN``, ``LOOP_GAIN``, ``FREQ_INIT``, ``EQ_CONFIG`` and
 ``SYNC_CONFIG`` lock a nominal wedge at 0.2% offset and are listed in
 :ref:`defaults`.
