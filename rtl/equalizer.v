@@ -25,11 +25,29 @@ module equalizer #(
 );
 
     localparam T = EQ_TAPS;
+    localparam SUM_ROWS = T + 1;
 
+    // rows left after each level of 3:2 compressors
+    function integer rows_after;
+        input integer rows;
+        input integer levels;
+        integer n;
+        begin
+            rows_after = rows;
+            for (n = 0; n < levels; n = n + 1) begin
+                if (rows_after > 2) begin
+                    rows_after = 2 * (rows_after / 3) + rows_after % 3;
+                end
+            end
+        end
+    endfunction
+
+    reg  [8*T+7:0]    window;
+    reg  [1:0]        valid4;
     reg  [10*T-1:0]   tap;
-    reg  [8*T-9:0]    hist;
     reg  [36*T-1:0]   eq_product;
     reg  [43:0]       eq_sum;
+    reg  [43:0]       eq_carry;
     reg  [15:0]       eq_out;
     reg  [3:0]        decision;
     reg  [1:0]        valid5;
@@ -45,47 +63,103 @@ module equalizer #(
     reg               lms_allowed;
 
     wire [36*T-1:0]   product_next;
+    wire [43:0]       sum_next;
+    wire [43:0]       carry_next;
     wire [10*T-1:0]   tap_adapted;
     wire [T:0]        sign_next;
     wire [15:0]       eq_out_next;
     wire [3:0]        decision_next;
     wire [1:0]        error_sign_next;
 
-    wire       v0 = gain_valid0;
-    wire [7:0] z0 = gain_out0;
-    wire [7:0] z1 = gain_out1;
-
     genvar t;
     genvar lane;
+    genvar k;
 
+    // Multiply each tap by its sample with radix-4 Booth digits of the sample.
+    // Lane 1 uses window[t] and lane 0 window[t + 1], one valid symbol older.
     generate
-        // Lane 1 takes lane 0's window one symbol older when lane 0 is valid. Select
-        // after the multipliers, so that the late valid bit skips the product tree.
-        for (t = 0; t < T; t = t + 1) begin : g_tap
-            wire signed [9:0]  weight = tap[10 * t +: 10];
-            wire signed [7:0]  current;
-            wire signed [7:0]  older;
-            if (t == 0) begin : g_newest
-                assign current = z0;
-                assign older = z1;
-            end else if (t == 1) begin : g_second
-                assign current = hist[7:0];
-                assign older = z0;
-            end else begin : g_older
-                assign current = hist[8 * (t - 1) +: 8];
-                assign older = hist[8 * (t - 2) +: 8];
+        for (lane = 0; lane < 2; lane = lane + 1) begin : g_lane_product
+            for (t = 0; t < T; t = t + 1) begin : g_tap
+                wire [9:0]  weight = tap[10 * t +: 10];
+                wire [7:0]  sample = window[8 * (t + 1 - lane) +: 8];
+                wire [8:0]  booth = {sample, 1'b0};
+                wire [89:0] rows;
+                wire [3:0]  negative;
+
+                // select 0, 1 or 2 times the tap, inverted for a negative digit
+                for (k = 0; k < 4; k = k + 1) begin : g_digit
+                    wire [2:0]  digit = booth[2 * k +: 3];
+                    wire        one = digit[1] ^ digit[0];
+                    wire        two = (digit == 3'b011) || (digit == 3'b100);
+                    wire [11:0] single = {{2{weight[9]}}, weight};
+                    wire [11:0] double = {weight[9], weight, 1'b0};
+                    wire [11:0] magnitude = ({12{one}} & single) | ({12{two}} & double);
+                    wire [11:0] partial = magnitude ^ {12{negative[k]}};
+                    assign negative[k] = digit[2] & (one | two);
+                    assign rows[18 * k +: 18] = {6'd0, ~partial[11], partial[10:0]} << (2 * k);
+                end
+
+                // The inverted sign bits save the sign extension; 0x15800 corrects
+                // them, and the negate bits of the digits fill the gaps below.
+                assign rows[72 +: 18] = 18'h15800 | {11'd0, negative[3], 1'b0, negative[2], 1'b0, negative[1], 1'b0, negative[0]};
+
+                // compress five rows to two, then add
+                wire [17:0] row0 = rows[0 +: 18];
+                wire [17:0] row1 = rows[18 +: 18];
+                wire [17:0] row2 = rows[36 +: 18];
+                wire [17:0] row3 = rows[54 +: 18];
+                wire [17:0] row4 = rows[72 +: 18];
+                wire [17:0] sum1 = row0 ^ row1 ^ row2;
+                wire [17:0] carry1 = {(row0[16:0] & row1[16:0]) | (row0[16:0] & row2[16:0]) | (row1[16:0] & row2[16:0]), 1'b0};
+                wire [17:0] sum2 = sum1 ^ carry1 ^ row3;
+                wire [17:0] carry2 = {(sum1[16:0] & carry1[16:0]) | (sum1[16:0] & row3[16:0]) | (carry1[16:0] & row3[16:0]), 1'b0};
+                wire [17:0] sum3 = sum2 ^ carry2 ^ row4;
+                wire [17:0] carry3 = {(sum2[16:0] & carry2[16:0]) | (sum2[16:0] & row4[16:0]) | (carry2[16:0] & row4[16:0]), 1'b0};
+                assign product_next[18 * (T * lane + t) +: 18] = sum3 + carry3;
             end
-
-            wire signed [17:0] term0 = weight * current;
-            wire signed [17:0] term_older = weight * older;
-            wire               use_older = (t == 0) || v0;
-            assign product_next[18 * t +: 18] = term0;
-            assign product_next[18 * (T + t) +: 18] = use_older ? term_older : term0;
         end
+    endgenerate
 
-        // requantize and slice
+    // Reduce the products of each lane to sum and carry vectors. Each product
+    // enters with its sign bit inverted, and the last row subtracts T * 2^17.
+    generate
+        for (lane = 0; lane < 2; lane = lane + 1) begin : g_lane_sum
+            for (k = 0; k < 6; k = k + 1) begin : g_level
+                localparam ROWS = rows_after(SUM_ROWS, k);
+                localparam PREVIOUS = rows_after(SUM_ROWS, k - 1);
+                wire [22*SUM_ROWS-1:0] rows;
+                if (k == 0) begin : g_first
+                    for (t = 0; t < T; t = t + 1) begin : g_row
+                        wire [17:0] term = eq_product[18 * (T * lane + t) +: 18];
+                        assign rows[22 * t +: 22] = {4'd0, ~term[17], term[16:0]};
+                    end
+                    assign rows[22 * T +: 22] = 22'd0 - (T << 17);
+                end else if (PREVIOUS > 2) begin : g_reduce
+                    wire [22*SUM_ROWS-1:0] above = g_level[k - 1].rows;
+                    for (t = 0; t < PREVIOUS / 3; t = t + 1) begin : g_compress
+                        wire [21:0] a = above[22 * (3 * t) +: 22];
+                        wire [21:0] b = above[22 * (3 * t + 1) +: 22];
+                        wire [21:0] c = above[22 * (3 * t + 2) +: 22];
+                        assign rows[22 * (2 * t) +: 22] = a ^ b ^ c;
+                        assign rows[22 * (2 * t + 1) +: 22] = {(a[20:0] & b[20:0]) | (a[20:0] & c[20:0]) | (b[20:0] & c[20:0]), 1'b0};
+                    end
+                    for (t = 0; t < PREVIOUS % 3; t = t + 1) begin : g_pass
+                        assign rows[22 * (2 * (PREVIOUS / 3) + t) +: 22] = above[22 * (3 * (PREVIOUS / 3) + t) +: 22];
+                    end
+                    assign rows[22*SUM_ROWS-1:22*ROWS] = {(22 * (SUM_ROWS - ROWS)){1'b0}};
+                end else begin : g_done
+                    assign rows = g_level[k - 1].rows;
+                end
+            end
+            assign sum_next[22 * lane +: 22] = g_level[5].rows[21:0];
+            assign carry_next[22 * lane +: 22] = g_level[5].rows[43:22];
+        end
+    endgenerate
+
+    // add, requantize and slice
+    generate
         for (lane = 0; lane < 2; lane = lane + 1) begin : g_lane
-            wire signed [21:0] rounded = eq_sum[22 * lane +: 22] + 22'sd64;
+            wire signed [21:0] rounded = eq_sum[22 * lane +: 22] + eq_carry[22 * lane +: 22] + 22'sd64;
             wire signed [14:0] shifted = rounded[21:7];
             wire               in_range = (shifted[14:7] == 8'h00) || (shifted[14:7] == 8'hFF);
             wire [7:0]         clamped = shifted[14] ? 8'h80 : 8'h7F;
@@ -101,17 +175,13 @@ module equalizer #(
             wire signed [9:0] error = symbol - ideal;
             assign error_sign_next[lane] = error[9];
         end
+    endgenerate
 
-        // step each tap by sign-sign LMS
+    // step each tap by sign-sign LMS
+    generate
         for (t = 0; t < T; t = t + 1) begin : g_adapt
-            wire sign0 = data_sign[1 + t];
-            wire sign1;
-            if (t == 0) begin : g_newest
-                assign sign1 = data_sign[0];
-            end else begin : g_older
-                assign sign1 = lms_valid[0] ? data_sign[t] : data_sign[t + 1];
-            end
-
+            wire               sign0 = data_sign[t + 1];
+            wire               sign1 = data_sign[t];
             wire signed [2:0]  term0 = lms_valid[0] ? ((error_sign[0] == sign0) ? -3'sd1 : 3'sd1) : 3'sd0;
             wire signed [2:0]  term1 = lms_valid[1] ? ((error_sign[1] == sign1) ? -3'sd1 : 3'sd1) : 3'sd0;
             wire signed [2:0]  delta = term0 + term1;
@@ -121,70 +191,10 @@ module equalizer #(
             wire               under = moved < -12'sd512;
             assign tap_adapted[10 * t +: 10] = over ? 10'h1FF : (under ? 10'h200 : moved[9:0]);
         end
-    endgenerate
 
-    // collect window signs, z1 in bit 0
-    genvar k;
-    generate
-        for (k = 0; k < T - 1; k = k + 1) begin : g_hist_sign
-            assign sign_next[2 + k] = hist[8 * k + 7];
-        end
-    endgenerate
-    assign sign_next[1] = z0[7];
-    assign sign_next[0] = z1[7];
-
-    // pad the products to 12 rows for one carry-save tree
-    function [21:0] carry_row;
-        input [21:0] x;
-        input [21:0] y;
-        input [21:0] z;
-        begin
-            carry_row = {(x[20:0] & y[20:0]) | (x[20:0] & z[20:0]) | (y[20:0] & z[20:0]), 1'b0};
-        end
-    endfunction
-
-    wire [43:0] sum_next;
-    generate
-        for (lane = 0; lane < 2; lane = lane + 1) begin : g_sum
-            wire [263:0] rows;
-            for (t = 0; t < 12; t = t + 1) begin : g_row
-                if (t < T) begin : g_used
-                    wire [17:0] term = eq_product[18 * (T * lane + t) +: 18];
-                    assign rows[22 * t +: 22] = {{4{term[17]}}, term};
-                end else begin : g_pad
-                    assign rows[22 * t +: 22] = 22'd0;
-                end
-            end
-
-            // compress 12 rows to 8
-            wire [21:0] sum1_0 = rows[0 +: 22] ^ rows[22 +: 22] ^ rows[44 +: 22];
-            wire [21:0] carry1_0 = carry_row(rows[0 +: 22], rows[22 +: 22], rows[44 +: 22]);
-            wire [21:0] sum1_1 = rows[66 +: 22] ^ rows[88 +: 22] ^ rows[110 +: 22];
-            wire [21:0] carry1_1 = carry_row(rows[66 +: 22], rows[88 +: 22], rows[110 +: 22]);
-            wire [21:0] sum1_2 = rows[132 +: 22] ^ rows[154 +: 22] ^ rows[176 +: 22];
-            wire [21:0] carry1_2 = carry_row(rows[132 +: 22], rows[154 +: 22], rows[176 +: 22]);
-            wire [21:0] sum1_3 = rows[198 +: 22] ^ rows[220 +: 22] ^ rows[242 +: 22];
-            wire [21:0] carry1_3 = carry_row(rows[198 +: 22], rows[220 +: 22], rows[242 +: 22]);
-
-            // compress 8 rows to 6
-            wire [21:0] sum2_0 = sum1_0 ^ carry1_0 ^ sum1_1;
-            wire [21:0] carry2_0 = carry_row(sum1_0, carry1_0, sum1_1);
-            wire [21:0] sum2_1 = carry1_1 ^ sum1_2 ^ carry1_2;
-            wire [21:0] carry2_1 = carry_row(carry1_1, sum1_2, carry1_2);
-
-            // compress 6 rows to 4
-            wire [21:0] sum3_0 = sum2_0 ^ carry2_0 ^ sum2_1;
-            wire [21:0] carry3_0 = carry_row(sum2_0, carry2_0, sum2_1);
-            wire [21:0] sum3_1 = carry2_1 ^ sum1_3 ^ carry1_3;
-            wire [21:0] carry3_1 = carry_row(carry2_1, sum1_3, carry1_3);
-
-            // compress 4 rows to 3, then 2
-            wire [21:0] sum4_0 = sum3_0 ^ carry3_0 ^ sum3_1;
-            wire [21:0] carry4_0 = carry_row(sum3_0, carry3_0, sum3_1);
-            wire [21:0] sum5_0 = sum4_0 ^ carry4_0 ^ carry3_1;
-            wire [21:0] carry5_0 = carry_row(sum4_0, carry4_0, carry3_1);
-
-            assign sum_next[22 * lane +: 22] = sum5_0 + carry5_0;
+        // collect window signs, newest in bit 0
+        for (k = 0; k <= T; k = k + 1) begin : g_sign
+            assign sign_next[k] = window[8 * k + 7];
         end
     endgenerate
 
@@ -201,6 +211,7 @@ module equalizer #(
         eq_product <= product_next;
         window_sign5 <= sign_next;
         eq_sum <= sum_next;
+        eq_carry <= carry_next;
         window_sign6 <= window_sign5;
         eq_out <= eq_out_next;
         decision <= decision_next;
@@ -212,26 +223,28 @@ module equalizer #(
     // pipeline the valid bits
     always @(posedge clk) begin
         if (!rst_sync_n) begin
+            valid4 <= 2'b00;
             valid5 <= 2'b00;
             valid6 <= 2'b00;
             valid7 <= 2'b00;
             lms_valid <= 2'b00;
         end else begin
-            valid5 <= {gain_valid1, gain_valid0};
+            valid4 <= {gain_valid1, gain_valid0};
+            valid5 <= valid4;
             valid6 <= valid5;
             valid7 <= valid6;
             lms_valid <= valid7;
         end
     end
 
-    // shift the history by the number of valid symbols
+    // shift the window by the number of valid symbols
     always @(posedge clk) begin
         if (!rst_sync_n) begin
-            hist <= {(8 * T - 8){1'b0}};
+            window <= {(8 * T + 8){1'b0}};
         end else if (gain_valid1 && gain_valid0) begin
-            hist <= {hist[8*T-25:0], z0, z1};
+            window <= {window[8*T-9:0], gain_out0, gain_out1};
         end else if (gain_valid1) begin
-            hist <= {hist[8*T-17:0], z1};
+            window <= {window[8*T-1:0], gain_out1};
         end
     end
 

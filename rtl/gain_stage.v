@@ -21,8 +21,6 @@ module gain_stage (
     reg  [65:0] gain_sum;
     reg  [65:0] gain_carry;
     reg  [1:0]  valid3;
-    reg  [15:0] gain_out;
-    reg  [1:0]  valid4;
 
     wire [65:0] sum_next;
     wire [65:0] carry_next;
@@ -45,7 +43,8 @@ module gain_stage (
         .carry_vector (carry_next[65:33])
     );
 
-    // add, shift by 15 + shift and saturate
+    // Add, shift by 15 + shift and saturate. The result is not registered here,
+    // because the equalizer loads it straight into its sample window at edge 4.
     genvar lane;
     generate
         for (lane = 0; lane < 2; lane = lane + 1) begin : g_lane
@@ -58,26 +57,23 @@ module gain_stage (
         end
     endgenerate
 
-    assign gain_out0 = gain_out[7:0];
-    assign gain_out1 = gain_out[15:8];
-    assign gain_valid0 = valid4[0];
-    assign gain_valid1 = valid4[1];
+    assign gain_out0 = gain_out_next[7:0];
+    assign gain_out1 = gain_out_next[15:8];
+    assign gain_valid0 = valid3[0];
+    assign gain_valid1 = valid3[1];
 
     // register the datapath
     always @(posedge clk) begin
         gain_sum <= sum_next;
         gain_carry <= carry_next;
-        gain_out <= gain_out_next;
     end
 
     // pipeline the valid bits
     always @(posedge clk) begin
         if (!rst_sync_n) begin
             valid3 <= 2'b00;
-            valid4 <= 2'b00;
         end else begin
             valid3 <= {interp_valid1, interp_valid0};
-            valid4 <= valid3;
         end
     end
 

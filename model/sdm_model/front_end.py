@@ -219,33 +219,30 @@ class GainStage:
     def __init__(self):
         self.gain_sum = [0, 0]
         self.gain_carry = [0, 0]
-        self.gain_out = [0, 0]
         self.reset()
 
     def reset(self):
         self.gain = 0
         self.shift = 0
         self.valid3 = [0, 0]
-        self.valid4 = [0, 0]
 
     def outputs(self, inputs=None):
+        # carry-propagate, shift and saturate, registered in the equalizer window
+        out = []
+        for lane in range(2):
+            total = signed(self.gain_sum[lane] + self.gain_carry[lane], GAIN_BITS)
+            out.append(saturate(total >> (15 + self.shift), 8))
         return {
-            "gain_out0": self.gain_out[0],
-            "gain_out1": self.gain_out[1],
-            "gain_valid0": self.valid4[0],
-            "gain_valid1": self.valid4[1],
+            "gain_out0": out[0],
+            "gain_out1": out[1],
+            "gain_valid0": self.valid3[0],
+            "gain_valid1": self.valid3[1],
         }
 
     def clock(self, inputs):
         reset = not inputs["rst_sync_n"]
         interp = [signed(inputs["interp0"], 16), signed(inputs["interp1"], 16)]
         valid = [inputs["interp_valid0"], inputs["interp_valid1"]]
-
-        # carry-propagate, shift and saturate
-        for lane in range(2):
-            total = signed(self.gain_sum[lane] + self.gain_carry[lane], GAIN_BITS)
-            self.gain_out[lane] = saturate(total >> (15 + self.shift), 8)
-        self.valid4 = [0, 0] if reset else list(self.valid3)
 
         # carry-save product
         for lane in range(2):
@@ -278,12 +275,37 @@ def slicer(value):
     return 0
 
 
+SUM_BITS = 22
+PRODUCT_BITS = 18
+
+
+def carry_save_sum(products):
+    """Sum and carry vectors of one lane's sum tree, reduced row by row as the RTL."""
+    mask = (1 << SUM_BITS) - 1
+    half = 1 << (PRODUCT_BITS - 1)
+    rows = [(product + half) & mask for product in products]
+    rows.append(-len(products) * half & mask)
+
+    # reduce three rows at a time, leftovers move down unchanged
+    while len(rows) > 2:
+        reduced = []
+        full = len(rows) - len(rows) % 3
+        for i in range(0, full, 3):
+            a, b, c = rows[i:i + 3]
+            reduced.append((a ^ b ^ c) & mask)
+            reduced.append((((a & b) | (a & c) | (b & c)) << 1) & mask)
+        reduced.extend(rows[full:])
+        rows = reduced
+    return rows[0], rows[1]
+
+
 class Equalizer:
     def __init__(self, taps=10):
         assert 8 <= taps <= 12
         self.taps = taps
         self.eq_product = [[0] * taps for _ in range(2)]
         self.eq_sum = [0, 0]
+        self.eq_carry = [0, 0]
         self.eq_out = [0, 0]
         self.decision = [0, 0]
         self.window_sign5 = 0
@@ -295,7 +317,8 @@ class Equalizer:
 
     def reset(self):
         self.tap = [128] + [0] * (self.taps - 1)
-        self.hist = [0] * (self.taps - 1)
+        self.window = [0] * (self.taps + 1)
+        self.valid4 = [0, 0]
         self.valid5 = [0, 0]
         self.valid6 = [0, 0]
         self.valid7 = [0, 0]
@@ -314,41 +337,25 @@ class Equalizer:
             "taps_flat": pack(self.tap, 10),
         }
 
-    def windows(self, z, v0):
-        """Sample windows of both lanes, x[lane][t]."""
-        hist = self.hist
-        x0 = [z[0]] + [hist[t - 1] for t in range(1, self.taps)]
-        x1 = [z[1], z[0] if v0 else hist[0]]
-        x1 += [hist[t - 2] if v0 else hist[t - 1] for t in range(2, self.taps)]
-        return [x0, x1]
-
-    def expand_signs(self, compact, v0):
-        """Window signs of both lanes from {hist, z0, z1} signs, z1 in bit 0."""
-        s = [(compact >> i) & 1 for i in range(self.taps + 1)]
-        x0 = [s[1]] + [s[1 + t] for t in range(1, self.taps)]
-        x1 = [s[0], s[1] if v0 else s[2]]
-        x1 += [s[t] if v0 else s[t + 1] for t in range(2, self.taps)]
-        return [x0, x1]
-
     def clock(self, inputs):
         reset = not inputs["rst_sync_n"]
         z = [signed(inputs["gain_out0"], 8), signed(inputs["gain_out1"], 8)]
         v = [inputs["gain_valid0"], inputs["gain_valid1"]]
 
-        # tap update from the edge 8 registers
+        # tap update from the edge 8 registers, lane 0 one window entry older
         tap = list(self.tap)
         if reset:
             tap = [128] + [0] * (self.taps - 1)
         elif inputs["tap_load"]:
             tap = unpack(inputs["tap_word"], 10, self.taps)
         elif inputs["lms_enable"] and self.lms_allowed:
-            signs = self.expand_signs(self.data_sign, self.lms_valid[0])
             step = 1 << self.lms_shift
             for t in range(self.taps):
                 delta = 0
                 for lane in range(2):
+                    sign = (self.data_sign >> (t + 1 - lane)) & 1
                     if self.lms_valid[lane]:
-                        delta += -1 if self.error_sign[lane] == signs[lane][t] else 1
+                        delta += -1 if self.error_sign[lane] == sign else 1
                 tap[t] = max(-TAP_LIMIT - 1, min(TAP_LIMIT, tap[t] + step * delta))
 
         # LMS error and window signs
@@ -356,32 +363,35 @@ class Equalizer:
         self.data_sign = self.window_sign7
         self.lms_valid = [0, 0] if reset else list(self.valid7)
 
-        # requantize and slice
+        # add, requantize and slice
         for lane in range(2):
-            self.eq_out[lane] = saturate((self.eq_sum[lane] + 64) >> 7, 8)
+            total = signed(self.eq_sum[lane] + self.eq_carry[lane], SUM_BITS)
+            self.eq_out[lane] = saturate((total + 64) >> 7, 8)
             self.decision[lane] = slicer(self.eq_out[lane])
         self.valid7 = [0, 0] if reset else list(self.valid6)
         self.window_sign7 = self.window_sign6
 
-        # sum stage
-        self.eq_sum = [sum(self.eq_product[lane]) for lane in range(2)]
+        # sum stage in carry-save form
+        for lane in range(2):
+            self.eq_sum[lane], self.eq_carry[lane] = carry_save_sum(self.eq_product[lane])
         self.valid6 = [0, 0] if reset else list(self.valid5)
         self.window_sign6 = self.window_sign5
 
-        # product stage and window signs, z1 in bit 0
-        x = self.windows(z, v[0])
-        self.eq_product = [[self.tap[t] * x[lane][t] for t in range(self.taps)] for lane in range(2)]
-        self.valid5 = [0, 0] if reset else list(v)
-        signs = [z[1], z[0]] + self.hist
-        self.window_sign5 = sum(sign_bit(value) << i for i, value in enumerate(signs))
+        # product stage, lane 1 from window[t] and lane 0 from window[t + 1]
+        window = self.window
+        self.eq_product = [[self.tap[t] * window[t + 1 - lane] for t in range(self.taps)]
+                           for lane in range(2)]
+        self.valid5 = [0, 0] if reset else list(self.valid4)
+        self.window_sign5 = sum(sign_bit(value) << k for k, value in enumerate(window))
 
-        # history shifts by the number of valid symbols
+        # window shifts by the number of valid symbols, newest first
         if reset:
-            self.hist = [0] * (self.taps - 1)
+            self.window = [0] * (self.taps + 1)
         elif v[1] and v[0]:
-            self.hist = [z[1], z[0]] + self.hist[:-2]
+            self.window = [z[1], z[0]] + window[:-2]
         elif v[1]:
-            self.hist = [z[1]] + self.hist[:-1]
+            self.window = [z[1]] + window[:-1]
+        self.valid4 = [0, 0] if reset else list(v)
 
         # configuration at the gate rise
         if reset:

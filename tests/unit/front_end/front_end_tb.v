@@ -10,7 +10,7 @@ module front_end_tb;
     reg          clk;
     reg  [255:0] stimulus [0:DEPTH-1];
     reg  [319:0] expected [0:DEPTH-1];
-    reg  [383:0] internal [0:DEPTH-1];
+    reg  [511:0] internal [0:DEPTH-1];
     reg  [1023:0] internal_file;
     reg  [255:0] drive;
     reg  [1023:0] stimulus_file;
@@ -128,16 +128,16 @@ module front_end_tb;
     };
 
     // registers that the ports do not show, in the same order as run.py
-    wire [87:0]  hist_padded = u_chain.u_equalizer.hist;
+    wire [103:0] window_padded = u_chain.u_equalizer.window;
     wire [12:0]  data_sign_padded = u_chain.u_equalizer.data_sign;
-    wire [383:0] registers = {
-        28'd0,
+    wire [511:0] registers = {
+        52'd0,
         u_chain.u_timing_loop.last_symbol, u_chain.u_timing_loop.wrap, u_chain.u_timing_loop.phase,
         u_chain.u_timing_loop.phase_step, u_chain.u_timing_loop.integrator,
         u_chain.u_timing_loop.int_product, u_chain.u_timing_loop.prop_product,
         u_chain.u_timing_loop.mm_error,
         u_chain.u_equalizer.lms_valid, data_sign_padded, u_chain.u_equalizer.error_sign,
-        hist_padded,
+        u_chain.u_equalizer.eq_carry, u_chain.u_equalizer.eq_sum, window_padded,
         u_chain.u_gain_stage.gain_carry, u_chain.u_gain_stage.gain_sum
     };
 

@@ -38,7 +38,8 @@ OBSERVED_FIELDS = [
 ]
 
 INTERNAL_FIELDS = [
-    ("gain_sum", 66), ("gain_carry", 66), ("hist", 88), ("error_sign", 2), ("data_sign", 13),
+    ("gain_sum", 66), ("gain_carry", 66), ("window", 104), ("eq_sum", 44), ("eq_carry", 44),
+    ("error_sign", 2), ("data_sign", 13),
     ("lms_valid", 2), ("mm_error", 10), ("prop_product", 18), ("int_product", 18),
     ("integrator", 24), ("phase_step", 20), ("phase", 20), ("wrap", 1), ("last_symbol", 8),
 ]
@@ -76,7 +77,9 @@ class FrontEnd:
         return {
             "gain_sum": gain.gain_sum[0] | gain.gain_sum[1] << 33,
             "gain_carry": gain.gain_carry[0] | gain.gain_carry[1] << 33,
-            "hist": pack(equalizer.hist, 8),
+            "window": pack(equalizer.window, 8),
+            "eq_sum": equalizer.eq_sum[0] | equalizer.eq_sum[1] << 22,
+            "eq_carry": equalizer.eq_carry[0] | equalizer.eq_carry[1] << 22,
             "error_sign": equalizer.error_sign[0] | equalizer.error_sign[1] << 1,
             "data_sign": equalizer.data_sign,
             "lms_valid": equalizer.lms_valid[0] | equalizer.lms_valid[1] << 1,
@@ -240,7 +243,7 @@ def run_case(name, drives, taps):
     stimulus_path.write_text("".join(f"{pack_fields(STIMULUS_FIELDS, d):064x}\n" for d in drives))
     expected_path.write_text("".join(f"{pack_fields(OBSERVED_FIELDS, e):080x}\n" for e in expected))
     internal_path = folder / "internal.hex"
-    internal_path.write_text("".join(f"{pack_fields(INTERNAL_FIELDS, e):096x}\n" for e in expected))
+    internal_path.write_text("".join(f"{pack_fields(INTERNAL_FIELDS, e):0128x}\n" for e in expected))
 
     # compile for this tap count and run
     binary = folder / "front_end_tb.vvp"

@@ -62,9 +62,23 @@ puts "worst register to register"
 report_checks -from [all_registers -clock_pins] -to [all_registers -data_pins] -path_delay max -fields {fanout net} -digits 1
 puts "worst from an input port"
 report_checks -from [all_inputs] -to [all_registers -data_pins] -path_delay max -fields {net} -digits 1
+
+# group the flops by the register they hold and report each stage
+set groups [dict create]
+foreach cell [all_registers -cells] {
+    set net [get_full_name [get_nets -of_objects [get_pins -of_objects \$cell -filter "direction == output"]]]
+    regsub {\[.*\$} \$net {} base
+    dict lappend groups \$base [get_full_name \$cell]/D
+}
+foreach base [lsort [dict keys \$groups]] {
+    set ends [find_timing_paths -to [get_pins [dict get \$groups \$base]] -path_delay max]
+    set slack [get_property [lindex \$ends 0] slack]
+    puts [format "stage %-16s %5d flops %7.1f ps" \$base [llength [dict get \$groups \$base]] [expr {1000 - \$slack}]]
+}
 STA
     sta -no_splash -exit "$out/$top.sta.tcl" > "$out/$top.sta.txt" 2>&1
     register_slack=$(awk '/slack/ {print $1; exit}' "$out/$top.sta.txt")
     port_slack=$(awk '/slack/ {n++; if (n == 2) {print $1; exit}}' "$out/$top.sta.txt")
     echo "stage_timing: $top $vt cells $cells, worst register path slack $register_slack ps, from a port $port_slack ps"
+    grep '^stage ' "$out/$top.sta.txt" | sed "s/^/stage_timing: $top /"
 done
