@@ -8,9 +8,10 @@ set_clock_uncertainty -hold 10 [get_clocks core_clk]
 # Control clock
 # The control-clock gate passes every other core edge (ctrl_phase), so ctrl_clk is the
 # core clock divided by two and high for half a core cycle.
-set ctrl_gate [get_cells -filter "ref_name == ICGx2_ASAP7_75t_L" *u_ctrl_gate*]
-create_generated_clock -name ctrl_clk -source [get_pins -of_objects $ctrl_gate -filter "name == CLK"] \
-    -edges {1 2 5} [get_pins -of_objects $ctrl_gate -filter "name == GCLK"]
+# The master is taken at the clk port rather than at the gate's CLK pin, because with the
+# pin every resizer edit repeated the search for the master and repair stalled.
+create_generated_clock -name ctrl_clk -source [get_ports clk] \
+    -edges {1 2 5} [get_pins {u_clock_control.u_ctrl_gate.u_icg/GCLK}]
 set_clock_uncertainty -setup 30 [get_clocks ctrl_clk]
 set_clock_uncertainty -hold 10 [get_clocks ctrl_clk]
 

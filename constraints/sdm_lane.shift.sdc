@@ -7,9 +7,10 @@ set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
 # Control clock
 # scan_en holds the control-clock gate open, so ctrl_clk follows the scan clock edge for edge.
-set ctrl_gate [get_cells -filter "ref_name == ICGx2_ASAP7_75t_L" *u_ctrl_gate*]
-create_generated_clock -name ctrl_clk -source [get_pins -of_objects $ctrl_gate -filter "name == CLK"] \
-    -divide_by 1 [get_pins -of_objects $ctrl_gate -filter "name == GCLK"]
+# The master is taken at the clk port rather than at the gate's CLK pin, because with the
+# pin every resizer edit repeated the search for the master and repair stalled.
+create_generated_clock -name ctrl_clk -source [get_ports clk] \
+    -divide_by 1 [get_pins {u_clock_control.u_ctrl_gate.u_icg/GCLK}]
 set_clock_uncertainty -setup 30 [get_clocks ctrl_clk]
 set_clock_uncertainty -hold 10 [get_clocks ctrl_clk]
 

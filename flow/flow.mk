@@ -15,10 +15,12 @@ PLACED_ODB = $(FLOW_BUILD)/place.odb
 
 export FLOW_HOME DESIGN FLOW_DIR FLOW_BUILD NUM_CORES SDC_FUNC SDC_SHIFT
 
+.DELETE_ON_ERROR:
+
 BLOCK_TCL = $(wildcard $(FLOW_DIR)/$(DESIGN)/*.tcl)
 OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 
-.PHONY: synth floorplan place check-floorplan-selftest clean-flow
+.PHONY: synth floorplan place image check-floorplan-selftest clean-flow
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_ODB)
@@ -28,13 +30,17 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(FLOW_DIR)/lib/synth.tcl $(FLOW_DIR)/$(DESIGN)/s
 	@mkdir -p $(FLOW_BUILD)
 	@echo "synth: $(words $(RTL_FILES)) files"
 	RTL_FILES="$(RTL_FILES)" yosys -q -l $(FLOW_BUILD)/synth.log -c $(FLOW_DIR)/lib/synth.tcl
-	@grep -m1 -A1 "Number of cells" $(FLOW_BUILD)/synth_stat.txt || true
+	@grep -m1 " cells$$" $(FLOW_BUILD)/synth_stat.txt
 
 $(FLOORPLAN_ODB): $(SYNTH_NETLIST) $(FLOW_DIR)/lib/floorplan.tcl $(FLOW_DIR)/lib/common.tcl $(FLOW_DIR)/lib/scan.tcl $(BLOCK_TCL) $(SDC_FUNC)
 	$(OPENROAD) -log $(FLOW_BUILD)/floorplan.log $(FLOW_DIR)/lib/floorplan.tcl
 
 $(PLACED_ODB): $(FLOORPLAN_ODB) $(FLOW_DIR)/lib/place.tcl $(FLOW_DIR)/lib/common.tcl $(BLOCK_TCL) $(SDC_FUNC)
 	$(OPENROAD) -log $(FLOW_BUILD)/place.log $(FLOW_DIR)/lib/place.tcl
+
+image: $(PLACED_ODB)
+	IMAGE_ODB=$(PLACED_ODB) IMAGE_SHAPES=$(FLOW_BUILD)/place.shapes $(OPENROAD) $(FLOW_DIR)/lib/image.tcl > $(FLOW_BUILD)/image.log
+	python3 $(FLOW_DIR)/lib/image.py $(FLOW_BUILD)/place.shapes $(FLOW_BUILD)/place.png
 
 clean-flow:
 	rm -f $(SYNTH_NETLIST) $(FLOORPLAN_ODB) $(PLACED_ODB)

@@ -71,7 +71,6 @@ proc check_constraints {stage} {
     global reports
     set file $reports/$stage.check_setup.txt
     check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $file
-    report_checks -unconstrained -format end -path_delay max -group_path_count 1000000 > $reports/$stage.unconstrained.txt
     set handle [open $file]
     set text [string trim [read $handle]]
     close $handle
@@ -79,7 +78,6 @@ proc check_constraints {stage} {
         puts $text
         error "flow: check_setup reports problems, see $file"
     }
-    set unconstrained [sta::endpoint_violation_count max]
     puts "flow: constraints clean"
 }
 
@@ -169,15 +167,15 @@ proc instances_of {pattern} {
 proc report_stage {stage} {
     global reports
     set file $reports/$stage.timing.txt
-    report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 > $file
-    report_checks -path_delay min -group_path_count 5 -corner fast -digits 1 >> $file
-    set setup [sta::worst_slack_cmd max]
-    set hold_slow [sta::worst_slack_corner [sta::find_corner slow] min]
-    set hold_fast [sta::worst_slack_corner [sta::find_corner fast] min]
-    set tns [sta::total_negative_slack_cmd max]
-    set unit [sta::time_sta_ui 1.0]
-    puts [format "flow: %s WNS %.1f ps TNS %.1f ps hold slow %.1f ps hold fast %.1f ps" $stage \
-        [sta::time_sta_ui $setup] [sta::time_sta_ui $tns] [sta::time_sta_ui $hold_slow] [sta::time_sta_ui $hold_fast]]
+    report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+        -fields {fanout capacitance slew} -digits 1 > $file
+    report_checks -path_delay min -group_path_count 5 -scenes fast -digits 1 >> $file
+    set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+    set tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+    set hold_slow [expr {[sta::worst_slack_scene [sta::find_scene slow] min] * 1e12}]
+    set hold_fast [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e12}]
+    puts [format "flow: %s WNS %.1f ps, TNS %.1f ps, hold %.1f ps at SS and %.1f ps at FF" \
+        $stage $setup $tns $hold_slow $hold_fast]
     report_design_area
-    report_cell_usage > $reports/$stage.cells.txt
+    report_cell_usage
 }

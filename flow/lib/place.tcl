@@ -12,6 +12,7 @@ source $block_dir/clock.tcl
 # Place globally
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
+save_stage global_place
 report_stage global_place
 
 # Buffer ports and repair slew and load
@@ -35,5 +36,5 @@ estimate_parasitics -placement
 check_macros
 check_supplies
 check_constraints place
-report_stage place
 save_stage place
+report_stage place

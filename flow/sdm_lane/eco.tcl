@@ -120,6 +120,8 @@ set clones 0
 foreach inst $registers {
     set qn [[$inst findITerm QN] getNet]
     if {$qn eq "NULL"} continue
+    # Hang SI back on QN first, since repair may have put it behind a buffer of the tree
+    [$inst findITerm SI] connect $qn
     set tree {}
     set sinks [collect_sinks $qn 0 $inst]
     if {[llength $sinks] <= $clone_fanout_limit} continue
@@ -179,4 +181,20 @@ foreach inst $registers {
 puts "flow: $cloned registers split into $clones clones"
 
 # Rebuild slew and load on the split nets
+estimate_parasitics -placement
 repair_design
+
+# Check the sinks of every register after repair
+set worst 0
+set over 0
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set tree {}
+    set count [llength [collect_sinks [[$inst findITerm QN] getNet] 0 $inst]]
+    set worst [expr {max($worst, $count)}]
+    if {$count > $clone_fanout_limit} { incr over }
+}
+puts "flow: at most $worst sinks on one register"
+if {$over} {
+    error "flow: $over registers drive more than $clone_fanout_limit sinks"
+}
