@@ -56,9 +56,22 @@
       "tb/sdm_lane_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=reset_core",
+      "+test=reset_ctrl",
+      "+test=axi_handshake",
+      "+test=mem_order",
+      "+test=rro_errors",
+      "+test=fifo_overflow",
+      "+test=registers",
+      "+test=phase_limit"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/sdm_model/lane.py",
@@ -68,8 +81,10 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
-    "sdc": null
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/sdm_lane.func.sdc"
+    ]
   },
   "goal": {
     "figure": "cells",
