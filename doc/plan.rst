@@ -117,10 +117,11 @@ Edge Register stage
 1    interpolator products, with coefficients already selected
 2    interpolator sums (16 bits, the range holds every input)
 3    gain products in carry-save form, rounding constant as one more row
-4    gain carry-propagate add, shift right by 15 + shift, saturate to 8 bits
+4    gain carry-propagate add, shift right by 15 + shift, saturate to 8 bits, loaded
+     straight into the equalizer's sample windows
 5    equalizer products
-6    equalizer sums
-7    equalizer output requantized to 8 bits, slicer decision
+6    equalizer sums in carry-save form
+7    equalizer sum completed and requantized to 8 bits, slicer decision
 8    Mueller-Muller error of the cycle (both symbols)
 9    PI products
 10   PI sum and integrator
