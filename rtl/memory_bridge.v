@@ -90,22 +90,48 @@ module memory_bridge (
 
     // merge the strobed bytes into the tap staging word
     wire [31:0] byte_mask = {{8{access_wstrb[3]}}, {8{access_wstrb[2]}}, {8{access_wstrb[1]}}, {8{access_wstrb[0]}}};
-    wire [31:0] staging_part = staging_q[32 * tap_part +: 32];
+    reg  [31:0] staging_part;
     wire [31:0] staging_merged = (staging_part & ~byte_mask) | (access_wdata & byte_mask);
 
+    always @(*) begin
+        case (tap_part)
+            2'd0: staging_part = staging_q[31:0];
+            2'd1: staging_part = staging_q[63:32];
+            2'd2: staging_part = staging_q[95:64];
+            default: staging_part = staging_q[127:96];
+        endcase
+    end
+
     always @(posedge ctrl_clk) begin
-        if (!ctrl_rst_sync_n)
+        if (!ctrl_rst_sync_n) begin
             staging_q <= 128'd0;
-        else if (window_write & is_tap)
-            staging_q[32 * tap_part +: 32] <= staging_merged;
+        end else if (window_write & is_tap) begin
+            case (tap_part)
+                2'd0: staging_q[31:0] <= staging_merged;
+                2'd1: staging_q[63:32] <= staging_merged;
+                2'd2: staging_q[95:64] <= staging_merged;
+                default: staging_q[127:96] <= staging_merged;
+            endcase
+        end
     end
 
     // read data for the slave
+    reg [31:0] tap_hold_part;
+
+    always @(*) begin
+        case (tap_part)
+            2'd0: tap_hold_part = tap_hold_q[31:0];
+            2'd1: tap_hold_part = tap_hold_q[63:32];
+            2'd2: tap_hold_part = tap_hold_q[95:64];
+            default: tap_hold_part = tap_hold_q[127:96];
+        endcase
+    end
+
     always @(*) begin
         if (is_rro)
             window_rdata = rro_read_q;
         else if (is_tap)
-            window_rdata = tap_hold_q[32 * tap_part +: 32];
+            window_rdata = tap_hold_part;
         else
             window_rdata = log_part ? log_hold_q[63:32] : log_hold_q[31:0];
     end
