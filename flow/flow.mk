@@ -17,7 +17,8 @@ export FLOW_HOME DESIGN FLOW_DIR FLOW_BUILD NUM_CORES SDC_FUNC SDC_SHIFT
 
 .DELETE_ON_ERROR:
 
-BLOCK_TCL = $(wildcard $(FLOW_DIR)/$(DESIGN)/*.tcl)
+FLOORPLAN_TCL = $(addprefix $(FLOW_DIR)/$(DESIGN)/,setup.tcl floorplan.tcl power.tcl pins.tcl)
+PLACE_TCL = $(addprefix $(FLOW_DIR)/$(DESIGN)/,setup.tcl clock.tcl eco.tcl)
 OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 
 .PHONY: synth floorplan place image check-floorplan-selftest clean-flow
@@ -32,10 +33,10 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(FLOW_DIR)/lib/synth.tcl $(FLOW_DIR)/$(DESIGN)/s
 	RTL_FILES="$(RTL_FILES)" yosys -q -l $(FLOW_BUILD)/synth.log -c $(FLOW_DIR)/lib/synth.tcl
 	@grep -m1 " cells$$" $(FLOW_BUILD)/synth_stat.txt
 
-$(FLOORPLAN_ODB): $(SYNTH_NETLIST) $(FLOW_DIR)/lib/floorplan.tcl $(FLOW_DIR)/lib/common.tcl $(FLOW_DIR)/lib/scan.tcl $(BLOCK_TCL) $(SDC_FUNC)
+$(FLOORPLAN_ODB): $(SYNTH_NETLIST) $(FLOW_DIR)/lib/floorplan.tcl $(FLOW_DIR)/lib/common.tcl $(FLOW_DIR)/lib/scan.tcl $(FLOORPLAN_TCL) $(SDC_FUNC)
 	$(OPENROAD) -log $(FLOW_BUILD)/floorplan.log $(FLOW_DIR)/lib/floorplan.tcl
 
-$(PLACED_ODB): $(FLOORPLAN_ODB) $(FLOW_DIR)/lib/place.tcl $(FLOW_DIR)/lib/common.tcl $(BLOCK_TCL) $(SDC_FUNC)
+$(PLACED_ODB): $(FLOORPLAN_ODB) $(FLOW_DIR)/lib/place.tcl $(FLOW_DIR)/lib/common.tcl $(PLACE_TCL) $(SDC_FUNC)
 	$(OPENROAD) -log $(FLOW_BUILD)/place.log $(FLOW_DIR)/lib/place.tcl
 
 image: $(PLACED_ODB)

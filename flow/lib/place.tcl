@@ -18,6 +18,13 @@ report_stage global_place
 # Buffer ports and repair slew and load
 buffer_ports
 repair_design
+
+# Buffer the scan enable tree
+# The resizer leaves a net under case analysis alone, so the hold on scan_en is lifted
+# while it buffers the scan enable's fanout.
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design
+set_case_analysis 0 [get_ports $scan_enable_port]
 estimate_parasitics -placement
 
 # Legalize

@@ -69,7 +69,11 @@ proc split_sinks {sinks count} {
     set axis [expr {$spread_x >= $spread_y ? 0 : 1}]
     set located [lsort -integer -index $axis $located]
     set first_count [expr {$count / 2}]
-    set cut [expr {int(round(double([llength $sinks]) * $first_count / $count))}]
+    # Keep each side within the limit times its group count, so rounding never overfills a group
+    global clone_fanout_limit
+    set total [llength $sinks]
+    set cut [expr {int(round(double($total) * $first_count / $count))}]
+    set cut [expr {min($clone_fanout_limit * $first_count, max($total - $clone_fanout_limit * ($count - $first_count), $cut))}]
     set first [lmap item [lrange $located 0 [expr {$cut - 1}]] {lindex $item 2}]
     set second [lmap item [lrange $located $cut end] {lindex $item 2}]
     return [concat [split_sinks $first $first_count] [split_sinks $second [expr {$count - $first_count}]]]
@@ -100,10 +104,10 @@ proc connect_group {group net name} {
         }
     }
     if {![llength $inverted]} return
-    set inverter [odb::dbInst_create $block $inverter_master ${name}_inv]
+    set inverter [odb::dbInst_create $block $inverter_master $name]
     $inverter setLocation {*}[centroid [lmap object $inverted {list $object 1}]]
     $inverter setPlacementStatus PLACED
-    set inverted_net [odb::dbNet_create $block ${name}_inv]
+    set inverted_net [odb::dbNet_create $block $name]
     [$inverter findITerm A] connect $net
     [$inverter findITerm Y] connect $inverted_net
     foreach object $inverted {
@@ -111,20 +115,26 @@ proc connect_group {group net name} {
     }
 }
 
-# Clone every register that drives more than the limit
-set registers [lsearch -all -inline -glob [lmap inst [$block getInsts] {
-    expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : ""}
-}] ?*]
-set cloned 0
-set clones 0
-foreach inst $registers {
+# Pick an instance and net name not yet in the block
+proc free_name {base} {
+    global block
+    set index 1
+    while {[$block findInst $base$index] ne "NULL" || [$block findNet $base$index] ne "NULL"} {
+        incr index
+    }
+    return $base$index
+}
+
+# Split the sinks of one register over clones placed among them; return the clone count
+proc split_register {inst} {
+    global block clone_fanout_limit
     set qn [[$inst findITerm QN] getNet]
-    if {$qn eq "NULL"} continue
+    if {$qn eq "NULL"} { return 0 }
     # Hang SI back on QN first, since repair may have put it behind a buffer of the tree
     [$inst findITerm SI] connect $qn
     set tree {}
     set sinks [collect_sinks $qn 0 $inst]
-    if {[llength $sinks] <= $clone_fanout_limit} continue
+    if {[llength $sinks] <= $clone_fanout_limit} { return 0 }
 
     # Remove the repeater tree
     set tree_nets [lmap repeater $tree {[output_iterm $repeater] getNet}]
@@ -160,10 +170,11 @@ foreach inst $registers {
     set index 0
     foreach group $groups {
         if {$index == $nearest} {
-            connect_group $group $qn $name
+            connect_group $group $qn [free_name ${name}_inv]
         } else {
-            set clone [odb::dbInst_create $block [$inst getMaster] ${name}_clone$index]
-            set clone_net [odb::dbNet_create $block ${name}_clone$index]
+            set clone_name [free_name ${name}_clone]
+            set clone [odb::dbInst_create $block [$inst getMaster] $clone_name]
+            set clone_net [odb::dbNet_create $block $clone_name]
             foreach pin {CLK D SE} {
                 [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
             }
@@ -171,14 +182,38 @@ foreach inst $registers {
             [$clone findITerm SI] connect $clone_net
             $clone setLocation {*}[centroid $group]
             $clone setPlacementStatus PLACED
-            connect_group $group $clone_net ${name}_clone$index
-            incr clones
+            connect_group $group $clone_net [free_name ${clone_name}_inv]
         }
         incr index
     }
-    incr cloned
+    return [expr {$count - 1}]
 }
-puts "flow: $cloned registers split into $clones clones"
+
+proc registers {} {
+    global block
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} { lappend found $inst }
+    }
+    return $found
+}
+
+# Clone every register that drives more than the limit
+# A clone loads the net at its D input once more, so a register that feeds cloned
+# registers can pass the limit again. Passes repeat until none does.
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set cloned 0
+    set clones 0
+    foreach inst [registers] {
+        set added [split_register $inst]
+        if {$added} {
+            incr cloned
+            incr clones $added
+        }
+    }
+    puts "flow: pass $pass split $cloned registers into $clones clones"
+    if {!$cloned} break
+}
 
 # Rebuild slew and load on the split nets
 estimate_parasitics -placement
@@ -187,12 +222,14 @@ repair_design
 # Check the sinks of every register after repair
 set worst 0
 set over 0
-foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+foreach inst [registers] {
     set tree {}
     set count [llength [collect_sinks [[$inst findITerm QN] getNet] 0 $inst]]
     set worst [expr {max($worst, $count)}]
-    if {$count > $clone_fanout_limit} { incr over }
+    if {$count > $clone_fanout_limit} {
+        incr over
+        puts "flow: [$inst getName] drives $count sinks"
+    }
 }
 puts "flow: at most $worst sinks on one register"
 if {$over} {
