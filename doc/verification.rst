@@ -74,11 +74,11 @@ thousand.
 Open points
 -----------
 
-The phase sweep fails with the current front end (see :ref:`defaults`). Every
-wedge loses its track ID while the LMS is allowed, and 27 of 64 wedges still lose
-it with the LMS off, all within about a quarter sample of the half-sample start.
-The vectors are written from the model as it stands, so ``workload``,
-``phase_limit`` and ``rro_errors`` are run with ``CONTROL.lms_allowed`` cleared to
-keep valid IDs and RRO reads in the workload. Several workload wedges and every
-``phase_limit`` wedge still end without a sync mark. The vectors must be
-regenerated when the front end changes, and ``make cases-check`` will show it.
+With ``EQ_TAPS`` at 12, the phase sweep finds every sync mark and track ID, both
+with the LMS allowed and with it off. Every case runs with the LMS allowed. In
+``workload`` only the planned faults are missed (two broken track IDs and one
+missing sync mark), and every ``phase_limit`` and ``rro_errors`` wedge syncs with a
+valid ID. Taps stored over many wedges on one head and zone still drift (see
+:ref:`defaults`), and no vector covers more than six such wedges in a row. The
+vectors must be regenerated when the front end changes, and
+``make cases-check`` will show it.

@@ -37,9 +37,6 @@ FREQ_INIT = 0x010
 LATENCY_GAIN = 0x07FFF
 LATENCY_TAPS = [128] + [0] * 9
 
-CONTROL = 0x004
-CONTROL_NO_LMS = 0x0F
-
 LEAD_CYCLES = 16
 TAIL_CYCLES = 400
 LATENCY = 12
@@ -163,9 +160,6 @@ def rro_errors():
     base_writes(case)
     track_base = 0x00100
 
-    # Keep the LMS off, because the taps stored after each wedge drift over the
-    # six wedges at this offset and the last three lose their track ID.
-    case.write(CONTROL, CONTROL_NO_LMS)
     case.write(TRACK_BASE, track_base)
     case.write(WEDGE_NEXT, 0)
 

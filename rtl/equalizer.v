@@ -177,16 +177,20 @@ module equalizer #(
         end
     endgenerate
 
-    // step each tap by sign-sign LMS
+    // step each tap once by the sign of the summed lane terms
     generate
         for (t = 0; t < T; t = t + 1) begin : g_adapt
             wire               sign0 = data_sign[t + 1];
             wire               sign1 = data_sign[t];
-            wire signed [2:0]  term0 = lms_valid[0] ? ((error_sign[0] == sign0) ? -3'sd1 : 3'sd1) : 3'sd0;
-            wire signed [2:0]  term1 = lms_valid[1] ? ((error_sign[1] == sign1) ? -3'sd1 : 3'sd1) : 3'sd0;
-            wire signed [2:0]  delta = term0 + term1;
-            wire signed [5:0]  step = {{3{delta[2]}}, delta} <<< lms_shift;
-            wire signed [11:0] moved = {{2{tap[10 * t + 9]}}, tap[10 * t +: 10]} + {{6{step[5]}}, step};
+            wire               down0 = lms_valid[0] & (error_sign[0] == sign0);
+            wire               down1 = lms_valid[1] & (error_sign[1] == sign1);
+            wire               up0 = lms_valid[0] & (error_sign[0] != sign0);
+            wire               up1 = lms_valid[1] & (error_sign[1] != sign1);
+            wire               down = (down0 | down1) & ~(up0 | up1);
+            wire               up = (up0 | up1) & ~(down0 | down1);
+            wire        [3:0]  size = 4'd1 << lms_shift;
+            wire signed [11:0] step = up ? {8'd0, size} : (down ? -{8'd0, size} : 12'sd0);
+            wire signed [11:0] moved = {{2{tap[10 * t + 9]}}, tap[10 * t +: 10]} + step;
             wire               over = moved > 12'sd511;
             wire               under = moved < -12'sd512;
             assign tap_adapted[10 * t +: 10] = over ? 10'h1FF : (under ? 10'h200 : moved[9:0]);
@@ -233,7 +237,7 @@ module equalizer #(
             valid5 <= valid4;
             valid6 <= valid5;
             valid7 <= valid6;
-            lms_valid <= valid7;
+            lms_valid <= valid7 & {decision[3] | decision[2], decision[1] | decision[0]};
         end
     end
 

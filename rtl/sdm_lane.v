@@ -1,7 +1,7 @@
 // Servo wedge demodulator lane
 
 module sdm_lane #(
-    parameter EQ_TAPS = 10
+    parameter EQ_TAPS = 12
 ) (
     input  wire         clk,
     input  wire         rst_n,

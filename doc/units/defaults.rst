@@ -28,10 +28,10 @@ for each sample of error, and the 12-cycle delay costs about 25 degrees at that
 crossover. The integral gain of -32 pulls a residual 0.2% frequency error in
 within the preamble. The pair was the best of a sweep of kp from -32 to -127 and
 ki from -8 to -96 on the loop front end over 24 wedges at 1.000, 1.002 and 1.004
-samples per symbol. On the lane model every one of the 64 wedges of the starting
-phase sweep finds its sync mark and track ID, both with the LMS allowed and with
-it off, so the pair needs no new tuning for the subtracting LMS update and the
-sign decisions of the Mueller-Muller detector.
+samples per symbol. On the lane model at ``EQ_TAPS`` = 12, every one of the 64
+wedges of the starting phase sweep finds its sync mark and track ID, both with
+the LMS allowed and with it off, so the pair needs no new tuning for the LMS rule
+of the equalizer and the sign decisions of the Mueller-Muller detector.
 
 ``FREQ_INIT`` is the nominal offset. At 1.002 samples per symbol the symbols slip
 by 0.004 sample in every cycle of two samples, which is 0.004 x 2^24 in the
@@ -55,12 +55,14 @@ Known limits
 
 The taps are not held to any target between wedges. With
 ``CONTROL.tap_store_enable`` set, each wedge starts from the taps that the last
-good wedge stored, and the sign-sign updates add up as a random walk. In the lane
-model, six wedges in a row at 1.002 samples per symbol take the main tap from 128
-to 61, and the last three lose their track ID. A single wedge from unity taps
-always keeps it. The ``rro_errors`` case therefore clears ``lms_allowed``. When you
-run many wedges on one head and zone with the LMS allowed, reload a known tap word
-now and then or clear ``tap_store_enable``.
+good wedge stored, and the sign-sign updates add up. The six wedges in a row of
+the ``rro_errors`` case all keep their track ID with the LMS allowed. Longer runs
+on one head and zone drift further. In the lane model at 12 taps, 24 stored
+wedges in a row keep their track ID in 24, 20 and 24 cases at 1.000, 1.002 and
+1.004 samples per symbol, and the main tap ends at 154, 146 and 145. The first
+loss is the eighteenth wedge at 1.002, and with the LMS off all 72 wedges keep
+their ID. When you run many wedges on one head and zone with the LMS allowed,
+reload a known tap word at least every 16 wedges or clear ``tap_store_enable``.
 
 A wedge without a sync mark never reaches the end of its track ID, so its LMS runs
 into the bursts and its taps wander far. They are not stored, because the tap

@@ -351,17 +351,21 @@ class Equalizer:
         elif inputs["lms_enable"] and self.lms_allowed:
             step = 1 << self.lms_shift
             for t in range(self.taps):
-                delta = 0
+                total = 0
                 for lane in range(2):
                     sign = (self.data_sign >> (t + 1 - lane)) & 1
                     if self.lms_valid[lane]:
-                        delta += -1 if self.error_sign[lane] == sign else 1
+                        total += -1 if self.error_sign[lane] == sign else 1
+                delta = (total > 0) - (total < 0)
                 tap[t] = max(-TAP_LIMIT - 1, min(TAP_LIMIT, tap[t] + step * delta))
 
-        # LMS error and window signs
+        # LMS error and window signs, symbols sliced to 0 take no part
         self.error_sign = [sign_bit(self.eq_out[lane] - 64 * self.decision[lane]) for lane in range(2)]
         self.data_sign = self.window_sign7
-        self.lms_valid = [0, 0] if reset else list(self.valid7)
+        if reset:
+            self.lms_valid = [0, 0]
+        else:
+            self.lms_valid = [int(self.valid7[lane] and self.decision[lane] != 0) for lane in range(2)]
 
         # add, requantize and slice
         for lane in range(2):

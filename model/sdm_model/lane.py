@@ -6,7 +6,7 @@ from .detector import ServoFieldDecoder, SymbolPacker, ViterbiDetector
 from .front_end import AdcCapture, Equalizer, GainStage, Interpolator, TimingLoop
 from .sequencer import WedgeSequencer
 
-EQ_TAPS = 10
+EQ_TAPS = 12
 
 # Tuned reset values by register address
 DEFAULTS = {

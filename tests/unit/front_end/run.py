@@ -13,7 +13,7 @@ sys.path.insert(0, str(ROOT / "model"))
 from sdm_model.front_end import (AdcCapture, Equalizer, GainStage, Interpolator,  # noqa: E402
                                  TimingLoop, pack)
 
-BUILD = ROOT / "build" / "u_front2" / "unit"
+BUILD = ROOT / "build" / "u_front3" / "unit"
 RTL = ["adc_capture.v", "interpolator.v", "interp_coef_rom.v", "gain_multiplier.v",
        "gain_stage.v", "equalizer.v", "timing_loop.v"]
 HERE = pathlib.Path(__file__).resolve().parent
@@ -199,7 +199,7 @@ def rule_checks():
     """Hand-worked cycles of the LMS and Mueller-Muller rules on the model."""
     failures = []
 
-    # step the main tap down when error and sample agree in sign on both lanes
+    # step the main tap down once when error and sample agree in sign on both lanes
     equalizer = Equalizer(10)
     equalizer.lms_allowed = 1
     equalizer.lms_valid = [1, 1]
@@ -209,8 +209,25 @@ def rule_checks():
                  gain_valid0=0, gain_valid1=0)
     equalizer.clock(drive)
     print(f"front_end: LMS step of tap 0 from 128 with agreeing signs gives {equalizer.tap[0]}")
-    if equalizer.tap[0] != 126:
+    if equalizer.tap[0] != 127:
         failures.append("LMS sign")
+
+    # hold tap 0 when the two lanes disagree
+    equalizer.lms_valid = [1, 1]
+    equalizer.error_sign = [0, 1]
+    equalizer.data_sign = 0
+    equalizer.clock(drive)
+    print(f"front_end: LMS step of tap 0 from 127 with disagreeing lanes gives {equalizer.tap[0]}")
+    if equalizer.tap[0] != 127:
+        failures.append("LMS lane sum")
+
+    # drop a symbol sliced to 0 from the update
+    equalizer.valid7 = [1, 1]
+    equalizer.decision = [0, -1]
+    equalizer.clock(dict(drive, lms_enable=0))
+    print(f"front_end: lms_valid after decisions 0 and -1 is {equalizer.lms_valid}")
+    if equalizer.lms_valid != [0, 1]:
+        failures.append("LMS zero decision")
 
     # previous symbol 40, then -20 and 0: (40 * -1 - -20 * 1) + (-20 * 1 - 0 * -1) = -40
     loop = TimingLoop()
@@ -294,7 +311,8 @@ def main():
     failures += rule_checks()
 
     cases = [("random", random_case(rng, 4000), taps) for taps in (8, 10, 12)]
-    cases += [("wedge", wedge_case(args.seed), 10), ("latency", latency, 10)]
+    cases += [("wedge", wedge_case(args.seed), taps) for taps in (10, 12)]
+    cases += [("latency", latency, 10)]
     for name, drives, taps in cases:
         if not run_case(name, drives, taps):
             failures.append(f"{name} EQ_TAPS {taps}")

@@ -2,7 +2,8 @@
 # Front end synthesis and stage timing at SS
 set -euo pipefail
 
-# threshold voltage as the first argument (LVT or SLVT), units as the rest
+# threshold voltage as the first argument (LVT or SLVT), units as the rest,
+# tap count in EQ_TAPS
 vt=${1:-LVT}
 shift || true
 units=${*:-adc_capture interpolator gain_stage equalizer timing_loop front_end_chain}
@@ -13,7 +14,8 @@ case $vt in
 esac
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/u_front2/timing_$vt
+taps=${EQ_TAPS:-10}
+out=$root/build/u_front3/timing_${vt}_$taps
 mkdir -p "$out/lib"
 cd "$root"
 
@@ -37,9 +39,15 @@ chain=tests/unit/front_end/front_end_chain.v
 for top in $units; do
     echo "stage_timing: synthesizing $top"
 
+    # only the equalizer and the chain take the tap count
+    parameters=""
+    case $top in
+        equalizer|front_end_chain) parameters="-G EQ_TAPS=$taps" ;;
+    esac
+
     # synthesize alone and flattened, then map for speed as the flow does
     yosys -q -l "$out/$top.synth.log" -p "
-        read_slang $front_end $chain --top $top
+        read_slang $front_end $chain --top $top $parameters
         synth -top $top -flatten -booth
         dfflibmap -liberty $sequential
         opt
