@@ -70,7 +70,9 @@
       "+test=rro_errors",
       "+test=fifo_overflow",
       "+test=registers",
-      "+test=phase_limit"
+      "+test=phase_limit",
+      "+test=gain",
+      "+test=sequencer"
     ]
   },
   "spec": "doc/plan.rst",

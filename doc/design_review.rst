@@ -31,8 +31,9 @@ R5   serious  The 64-bit macros have no write mask. A 32-bit   Staging register 
               tap write needs read-merge-write, and the tap    registers for reads, every AXI access one        and log read swept over -4 to +4
               store can land in between. Two halves of a log   macro cycle, outcome of each order specified.    cycles around the datapath access.
               word can straddle the log write.
-R6   serious  The bench cannot plant an RRO error, so the      39-bit diagnostic mask XORed into the next RRO   Bench run ``rro_errors``: single and
-              correction flags and counters never move.        word written.                                    double flips, flags, values, counters.
+R6   serious  The bench cannot plant an RRO error, so the      39-bit diagnostic mask XORed into the next RRO   Bench run ``rro_errors``: all 39 single
+              correction flags and counters never move.        word written.                                    and six double flips, flags, values,
+                                                                                                                counters.
 R7   serious  A phase accumulator that saturates at half a     Replaced after the second review (case S1): the  Model run ``model/phase_sweep.py``:
               sample cannot follow the frequency offset.       phase wraps and a symbol is dropped, so no       start phase over one sample at both
                                                                range limit exists.                              ends of the offset range. Bench run
@@ -58,21 +59,22 @@ S1   serious  With a window that slides along the delay line,  The window stays 
               multipliers, so L was 12 + K/2 and moved with    invalid, and the packer closes the gap. The      ``model/phase_sweep.py``.
               the window (12 to 18 at 0.2% over 3,000          symbol period is never shorter than the sample
               samples).                                        period, so the phase only wraps forward.
-S2   serious  Nothing tells the lane which wedge it reads. A   ``WEDGE_NEXT`` register taken at the gate rise.  Bench run ``reset_core``: results after
-              count of gates after ``rst_n`` or power-up puts  After ``rst_n`` no RRO correction and no log     ``rst_n`` carry no correction and write
-              every later wedge's RRO and log at the wrong     word until firmware writes it again.             no log until ``WEDGE_NEXT`` is written.
-              address, with valid check bits.
-S3   serious  The taps adapt through the bursts, where a       LMS only over the sync mark and track ID. The    Bench run ``workload`` (wedges without a
-              weak burst gives noise and the slicer drives     timing loop holds through the bursts. Taps are   valid ID leave the tap word unchanged).
+S2   serious  Nothing tells the lane which wedge it reads. A   ``WEDGE_NEXT`` register taken at the gate rise.  Bench runs ``reset_core`` and
+              count of gates after ``rst_n`` or power-up puts  After ``rst_n`` no RRO correction and no log     ``sequencer``: a synced wedge after
+              every later wedge's RRO and log at the wrong     word until firmware writes it again.             ``rst_n`` has number 0, no correction
+              address, with valid check bits.                                                                   and no log word until ``WEDGE_NEXT``.
+S3   serious  The taps adapt through the bursts, where a       LMS only over the sync mark and track ID. The    Bench run ``sequencer`` (wedges without
+              weak burst gives noise and the slicer drives     timing loop holds through the bursts. Taps are   a valid ID leave the tap word unchanged).
               the taps outwards, and the drifted taps are      stored only when the sync mark was found and
               stored for the next wedge.                       the ID is valid.
 S4   serious  AXI port delays referred to the gated clock add  None needed. Port delays count from the mean     Sign-off ``clocks`` and ``slack`` at FF
               the gate's latency to the launch, hiding hold    clock arrival at the port registers, which       after the clock tree. Open until the
               misses at FF.                                    includes the gate at launch and capture alike.   first routed run.
-S5   minor    The read holding register does not say when a    A read of part 0 always reads the SRAM. Other    Bench run ``mem_order``: a log word read
-              read counts as first again, so a re-read can     parts come from the holding register. Firmware   before and after a new revolution, a
-              return the previous revolution's data.           reads part 0 first.                              tap word read, rewritten and read back.
-S6   serious  The RRO table is addressed by the two low track  ``TRACK_BASE`` register. RRO applies only when  Bench run ``workload``: wedges outside
+S5   minor    The read holding register does not say when a    A read of part 0 always reads the SRAM. Other    Bench runs ``mem_order`` and
+              read counts as first again, so a re-read can     parts come from the holding register. Firmware   ``sequencer``: a log word read before
+              return the previous revolution's data.           reads part 0 first.                              and after a new revolution, a tap word
+                                                                                                                read, rewritten and read back.
+S6   serious  The RRO table is addressed by the two low track  ``TRACK_BASE`` register. RRO applies only when  Bench run ``sequencer``: wedges outside
               bits only, so track 104 uses track 100's         the ID is valid and within the four tracks from  the table and without a valid ID get no
               runout, with good check bits.                    the base.                                        correction.
 ==== ======== ================================================ ================================================ ========================================

@@ -54,7 +54,8 @@ latency       the loop probe after a sample step, gives
 phase_limit   wedges at 1.004 and 1.000 samples per symbol with the starting
               phase at which the loop starts half a sample off
 rro_errors    planted single errors in a data bit and a check bit, and double
-              errors, with the result flags, corrected values, counters and
+              errors, then every one of the 39 single flips and six double
+              flips, with the result flags, corrected values, counters and
               the stored words read back
 resets        ``rst_n`` and ``ctrl_rst_n`` each alone in mid-traffic, pulses of
               1, 2 and 4 cycles at both control phases, then an access in the
@@ -64,6 +65,12 @@ ordering      an AXI tap write, log read and RRO write swept from -4 to +4 core
 backpressure  ``wedge_ready``, ``s_axi_bready`` and ``s_axi_rready`` toggled,
               held high and raised only after valid, every beat exactly once
 registers     every register's default, field mask, strobes and SLVERR cases
+gain          twelve ``GAIN`` settings written between wedges, shifts 0 to 7
+              with odd and large gains
+sequencer     the wedge number after ``rst_n`` and ``WEDGE_NEXT``, no RRO
+              correction without a valid ID or outside the table, the tap
+              store only after a good wedge, and tap and log words read again
+              after a rewrite
 ============= ==============================================================
 
 A result that does not match, a missing result and a read that differs from

@@ -15,7 +15,7 @@ from sdm_model.lane import DEFAULTS, START_TAPS, Lane, tap_word
 from sdm_model.wedge_writer import Wedge, idle, render
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
-FILES = ("case.hex", "writes.hex", "adc.hex", "results.hex", "reads.hex")
+FILES = ("case.hex", "writes.hex", "adc.hex", "results.hex", "reads.hex", "timed.hex")
 
 WEDGE_NEXT = 0x020
 TRACK_BASE = 0x024
@@ -26,8 +26,11 @@ RRO_CORRECTED = 0x034
 RRO_UNCORRECTABLE = 0x038
 RESULT_DROPPED = 0x03C
 LOOP_PROBE = 0x040
+CONTROL = 0x004
 GAIN = 0x008
 FREQ_INIT = 0x010
+TAP_BASE = 0x1000
+LOG_BASE = 0x4000
 
 # The probe only counts L when the first equalized pair after the step already
 # flips a sign decision. Full gain and the main tap at 0 make it do so through the
@@ -41,6 +44,9 @@ LEAD_CYCLES = 16
 TAIL_CYCLES = 400
 LATENCY = 12
 
+# Timed accesses go this far into a gap, after the previous wedge's push at F+215
+GAP_ACCESS = 240
+
 
 class Case:
     def __init__(self, name):
@@ -49,10 +55,26 @@ class Case:
         self.adc = []
         self.gate = []
         self.reads = []
+        self.timed = []
         self.latency = 0
 
     def write(self, address, data):
         self.writes.append((address, data & 0xFFFFFFFF))
+
+    # accesses made in the gap of the wedge appended next
+    def gap_write(self, address, data):
+        self.timed.append((len(self.adc) + GAP_ACCESS, 0, address, data & 0xFFFFFFFF))
+
+    def gap_read(self, address):
+        self.timed.append((len(self.adc) + GAP_ACCESS, 1, address, 0))
+
+    def gap_tap_read(self, word=0):
+        for part in range(4):
+            self.gap_read(TAP_BASE + 16 * word + 4 * part)
+
+    def gap_log_read(self, number):
+        self.gap_read(LOG_BASE + 8 * number)
+        self.gap_read(LOG_BASE + 8 * number + 4)
 
     def append(self, stimulus):
         adc, gate = stimulus
@@ -180,13 +202,150 @@ def rro_errors():
     return case
 
 
+def rro_flips():
+    case = Case("rro_flips")
+    base_writes(case)
+    track_base = 0x00200
+
+    # Clear the tap store so that every wedge starts from the written taps, because
+    # this many wedges on one head and zone would let the stored taps drift.
+    case.write(CONTROL, 0x17)
+    case.write(TRACK_BASE, track_base)
+    case.write(WEDGE_NEXT, 0)
+
+    # a clean word, every single flip of data and check bits, then double flips
+    # (two data bits, data and check, two check bits, and check bits 2 and 5,
+    # whose syndrome is a data column with one row missing)
+    doubles = [(3, 17), (30, 31), (0, 33), (13, 36), (32, 38), (34, 37)]
+    masks = [0] + [1 << bit for bit in range(39)] + [(1 << a) | (1 << b) for a, b in doubles]
+    rng = random.Random(17)
+    plans = []
+    for wedge, mask in enumerate(masks):
+        offset = wedge % 4
+        read_rro = rng.randrange(-3000, 3000)
+        write_rro = rng.randrange(-3000, 3000)
+        if wedge % 11 == 5:
+            read_rro = 0x7FF0 if wedge % 2 else -0x7FF0
+        rro_write(case, offset, wedge, read_rro, write_rro, mask)
+        plans.append(Wedge(track_id=track_base + offset, position=rng.uniform(-0.4, 0.4),
+                           samples_per_symbol=1.000 + 0.004 * rng.random(), phase=rng.random(),
+                           gap_cycles=300, seed=400 + wedge))
+
+    case.append(idle(LEAD_CYCLES))
+    for wedge in plans:
+        case.append(render(wedge))
+    case.append(idle(TAIL_CYCLES))
+    case.reads += [RRO_CORRECTED, RRO_UNCORRECTABLE]
+    return case
+
+
+def gain():
+    case = Case("gain")
+    base_writes(case)
+    case.write(WEDGE_NEXT, 20)
+
+    # gain, shift and ADC level, the level scaled so that most wedges keep their
+    # sync mark; odd gains with bits 1:0 set load every carry of the first row group
+    settings = [(0x0753, 0, 18.0), (0x0EA7, 1, 18.0), (0x1D4B, 2, 18.0), (0x3A93, 3, 18.0),
+                (0x7527, 4, 18.0), (0xEA4F, 5, 18.0), (0xFFFF, 6, 28.0), (0xFFFF, 7, 30.0),
+                (0xFFFF, 4, 9.0), (0x5555, 3, 12.0), (0x2AAB, 2, 12.5), (0x0BB7, 0, 11.5)]
+    rng = random.Random(23)
+    case.append(idle(LEAD_CYCLES))
+    for n, (value, shift, level) in enumerate(settings):
+        case.gap_write(GAIN, (shift << 16) | value)
+        case.append(render(Wedge(track_id=0x0A5A0 + n, position=rng.uniform(-0.4, 0.4),
+                                 samples_per_symbol=1.000 + 0.004 * rng.random(), phase=rng.random(),
+                                 amplitude=level, gap_cycles=500, seed=500 + n)))
+    case.append(idle(TAIL_CYCLES))
+    case.reads += [GAIN]
+    for n in range(len(settings)):
+        case.reads += [0x4000 + 8 * (20 + n), 0x4000 + 8 * (20 + n) + 4]
+    return case
+
+
+def sequencer():
+    case = Case("sequencer")
+    base_writes(case)
+
+    # TRACK_BASE 0 puts the track field of a wedge without a valid ID (0) inside
+    # the table, so only the ID check keeps its RRO word out
+    case.write(TRACK_BASE, 0)
+    rng = random.Random(29)
+    for number in (0, 100, 101, 102, 103):
+        for offset in range(4):
+            rro_write(case, offset, number, rng.randrange(500, 3000), -rng.randrange(500, 3000))
+
+    # wedge number unknown after rst_n: no correction, no log word
+    case.append(idle(LEAD_CYCLES))
+    case.append(render(Wedge(track_id=2, position=0.2, phase=0.3, gap_cycles=500, seed=601)))
+
+    # the number is known from the next gate after WEDGE_NEXT
+    case.gap_tap_read()
+    case.gap_write(WEDGE_NEXT, 100)
+    case.append(render(Wedge(track_id=1, position=-0.1, phase=0.7, gap_cycles=500, seed=602)))
+
+    # log word read, tap word read, rewritten and read back, then an RRO write last
+    case.gap_log_read(100)
+    case.gap_tap_read()
+    word = tap_word(START_TAPS)
+    for part in range(4):
+        case.gap_write(TAP_BASE + 4 * part, word >> (32 * part))
+    case.gap_tap_read()
+    rro_write_last = 0x2000 + 4 * ((3 << 9) | 300)
+    case.gap_write(rro_write_last, 0x00010001)
+
+    # broken ID and missing sync mark: no correction and no tap store
+    broken = Wedge(track_id=0, position=0.1, phase=0.1, gap_cycles=500, seed=603)
+    broken.id_broken_pair = 7
+    case.append(render(broken))
+    case.gap_tap_read()
+    case.gap_write(rro_write_last, 0x00020002)
+    unsynced = Wedge(track_id=0, position=-0.2, phase=0.5, gap_cycles=500, seed=604)
+    unsynced.sync_present = False
+    case.append(render(unsynced))
+
+    # track outside the table, logged again at 100
+    case.gap_tap_read()
+    case.gap_write(WEDGE_NEXT, 100)
+    case.append(render(Wedge(track_id=5, position=0.3, phase=0.9, gap_cycles=500, seed=605)))
+    case.gap_log_read(100)
+    case.gap_tap_read()
+    case.append(render(Wedge(track_id=3, position=-0.3, phase=0.4, gap_cycles=500, seed=606)))
+    case.append(idle(TAIL_CYCLES))
+
+    case.reads += [RRO_CORRECTED, RRO_UNCORRECTABLE, RESULT_DROPPED, WEDGE_NEXT]
+    case.reads += [0x1000, 0x1004, 0x1008, 0x100C]
+    for number in (100, 101, 102):
+        case.reads += [0x4000 + 8 * number, 0x4000 + 8 * number + 4]
+    return case
+
+
 def simulate(case):
     """Run a case on the lane model and return the file contents."""
     lane = Lane()
     for address, data in case.writes:
         if lane.write(address, data) != 0:
             raise RuntimeError("%s: write to 0x%04x not answered OKAY" % (case.name, address))
-    results = lane.run(case.adc, case.gate)
+    timed = sorted(case.timed, key=lambda entry: entry[0])
+    timed_lines = []
+    next_entry = 0
+    for line, (adc_data, gate) in enumerate(zip(case.adc, case.gate)):
+        while next_entry < len(timed) and timed[next_entry][0] == line:
+            _, is_read, address, data = timed[next_entry]
+            if is_read:
+                data, response = lane.read(address)
+            else:
+                response = lane.write(address, data)
+            if response != 0:
+                raise RuntimeError("%s: timed access to 0x%04x not answered OKAY" % (case.name, address))
+            if gate or any(case.gate[line:line + 200]):
+                raise RuntimeError("%s: timed access at line %d is too close to a wedge" % (case.name, line))
+            timed_lines.append((is_read << 64) | (line << 48) | (address << 32) | data)
+            next_entry += 1
+        lane.step(adc_data, gate)
+    if next_entry != len(timed):
+        raise RuntimeError("%s: timed access after the last stimulus line" % case.name)
+    results = lane.results
     reads = []
     for address in case.reads:
         data, response = lane.read(address)
@@ -200,13 +359,14 @@ def simulate(case):
             raise RuntimeError("%s: LOOP_PROBE reads 0x%08x, expected a count of %d"
                                % (case.name, probe, case.latency))
 
-    counts = [len(case.adc), len(case.writes), len(results), len(reads), case.latency]
+    counts = [len(case.adc), len(case.writes), len(results), len(reads), case.latency, len(timed_lines)]
     files = {
         "case.hex": ["%08x" % value for value in counts],
         "writes.hex": ["%04x%08x" % pair for pair in case.writes],
         "adc.hex": ["%04x" % ((gate << 12) | adc) for adc, gate in zip(case.adc, case.gate)],
         "results.hex": ["%024x" % value for value in results],
         "reads.hex": ["%04x%08x" % pair for pair in reads],
+        "timed.hex": ["%017x" % value for value in timed_lines],
     }
     return files, results
 
@@ -224,7 +384,7 @@ def write_case(folder, files):
 
 
 def generate(target):
-    for build in (workload, latency, phase_limit, rro_errors):
+    for build in (workload, latency, phase_limit, rro_errors, rro_flips, gain, sequencer):
         start = time.time()
         case = build()
         files, results = simulate(case)
