@@ -65,8 +65,10 @@ ordering      an AXI tap write, log read and RRO write swept from -4 to +4 core
 backpressure  ``wedge_ready``, ``s_axi_bready`` and ``s_axi_rready`` toggled,
               held high and raised only after valid, every beat exactly once
 registers     every register's default, field mask, strobes and SLVERR cases
-gain          twelve ``GAIN`` settings written between wedges, shifts 0 to 7
-              with odd and large gains
+gain          fourteen ``GAIN`` settings written between wedges, shifts 0 to 7
+              with odd and large gains, a ``LOOP_GAIN`` write inside a wedge,
+              and two wedges whose bursts put the gain output on a rounding
+              step
 sequencer     the wedge number after ``rst_n`` and ``WEDGE_NEXT``, no RRO
               correction without a valid ID or outside the table, the tap
               store only after a good wedge, and tap and log words read again

@@ -28,6 +28,7 @@ RESULT_DROPPED = 0x03C
 LOOP_PROBE = 0x040
 CONTROL = 0x004
 GAIN = 0x008
+LOOP_GAIN = 0x00C
 FREQ_INIT = 0x010
 TAP_BASE = 0x1000
 LOG_BASE = 0x4000
@@ -67,6 +68,10 @@ class Case:
 
     def gap_read(self, address):
         self.timed.append((len(self.adc) + GAP_ACCESS, 1, address, 0))
+
+    # a write while the gate is high, to a register that the lane latches at the gate rise
+    def wedge_write(self, line, address, data):
+        self.timed.append((line, 2, address, data & 0xFFFFFFFF))
 
     def gap_tap_read(self, word=0):
         for part in range(4):
@@ -253,9 +258,32 @@ def gain():
     case.append(idle(LEAD_CYCLES))
     for n, (value, shift, level) in enumerate(settings):
         case.gap_write(GAIN, (shift << 16) | value)
-        case.append(render(Wedge(track_id=0x0A5A0 + n, position=rng.uniform(-0.4, 0.4),
+        if n == 3:
+            case.gap_write(LOOP_GAIN, DEFAULTS[LOOP_GAIN])
+        start = len(case.adc)
+        adc, gate = render(Wedge(track_id=0x0A5A0 + n, position=rng.uniform(-0.4, 0.4),
                                  samples_per_symbol=1.000 + 0.004 * rng.random(), phase=rng.random(),
-                                 amplitude=level, gap_cycles=500, seed=500 + n)))
+                                 amplitude=level, gap_cycles=500, seed=500 + n))
+        case.append((adc, gate))
+
+        # loop gains written in the preamble must wait for the next gate rise
+        if n == 2:
+            case.wedge_write(start + gate.index(1) + 60, LOOP_GAIN, 0xA0C0)
+
+    # Hold the ADC at 7 on both samples through the bursts. At the phases whose
+    # coefficients sum to 65 the interpolator gives 455, and 455 * 12243 + 2^16
+    # then lies within 8 of a multiple of 2^17, so a product that is off by one
+    # carry of the first row group changes the rounded gain output.
+    for n, samples_per_symbol in enumerate((1.004, 1.002)):
+        case.gap_write(GAIN, (2 << 16) | 12243)
+        adc, gate = render(Wedge(track_id=0x0A5B0 + n, position=0.1, samples_per_symbol=samples_per_symbol,
+                                 phase=0.25 + 0.5 * n, amplitude=11.0, gap_cycles=500, seed=520 + n))
+        rise = gate.index(1)
+        for cycle in range(rise + 200, len(adc)):
+            adc[cycle] = 7 | (7 << 6)
+        case.append((adc, gate))
+        settings.append((12243, 2, 11.0))
+
     case.append(idle(TAIL_CYCLES))
     case.reads += [GAIN]
     for n in range(len(settings)):
@@ -331,16 +359,18 @@ def simulate(case):
     next_entry = 0
     for line, (adc_data, gate) in enumerate(zip(case.adc, case.gate)):
         while next_entry < len(timed) and timed[next_entry][0] == line:
-            _, is_read, address, data = timed[next_entry]
-            if is_read:
+            _, kind, address, data = timed[next_entry]
+            if kind == 1:
                 data, response = lane.read(address)
             else:
                 response = lane.write(address, data)
             if response != 0:
                 raise RuntimeError("%s: timed access to 0x%04x not answered OKAY" % (case.name, address))
-            if gate or any(case.gate[line:line + 200]):
+            if kind == 2 and not all(case.gate[line:line + 200]):
+                raise RuntimeError("%s: wedge write at line %d is too close to a gate fall" % (case.name, line))
+            if kind != 2 and (gate or any(case.gate[line:line + 200])):
                 raise RuntimeError("%s: timed access at line %d is too close to a wedge" % (case.name, line))
-            timed_lines.append((is_read << 64) | (line << 48) | (address << 32) | data)
+            timed_lines.append((kind << 64) | (line << 48) | (address << 32) | data)
             next_entry += 1
         lane.step(adc_data, gate)
     if next_entry != len(timed):
