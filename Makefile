@@ -1,0 +1,52 @@
+# sdm_lane block build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+PYTHON ?= python3
+NUM_CORES ?= 4
+export NUM_CORES
+
+include flow/flow.mk
+
+.PHONY: help cases cases-check unit bench mutants coverage sim phase-sweep early check-floorplan ci signoff
+
+help:
+	@echo "targets: cases cases-check unit bench mutants sim phase-sweep synth floorplan place early check-floorplan ci"
+
+# Model and vectors
+cases:
+	$(PYTHON) model/gen_cases.py
+
+cases-check:
+	$(PYTHON) model/gen_cases.py --check
+
+phase-sweep:
+	$(PYTHON) model/phase_sweep.py
+
+# Unit tests against the model
+unit:
+	@for test in tests/unit/*/run.py; do echo "unit: $$test"; $(PYTHON) $$test || exit 1; done
+
+# Testbench through sign-off
+bench:
+	signoff run signoff/sdm_lane.toml --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run signoff/sdm_lane.toml --only mutants --out build/signoff/mutants
+
+coverage:
+	signoff run signoff/sdm_lane.toml --only coverage --out build/signoff/coverage
+
+# Local simulation with the project's own macro models
+sim:
+	bash tb/run.sh
+
+# Early sign-off on the placed block
+early: $(PLACED_ODB)
+	signoff run signoff/sdm_lane.toml --early $(PLACED_ODB) --out build/signoff/early
+
+check-floorplan: $(PLACED_ODB)
+	$(PYTHON) scripts/check_floorplan.py $(PLACED_ODB)
+
+ci:
+	bash .ci/checks.sh
