@@ -16,6 +16,42 @@ sdc = ["constraints/sdm_lane.func.sdc"]
 name = "shift"
 sdc = ["constraints/sdm_lane.shift.sdc"]
 
+# Reset and control phase, budgets from the interface specification
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "ctrl_phase"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "ctrl_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.900]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+# Every port in scan shift, at 100 MHz
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
 # Scan flops and chains are added by the flow
 [[inserted]]
 hold = { scan_en = 0 }
