@@ -83,19 +83,6 @@ foreach bterm [$block getBTerms] {
 }
 puts $out "\"ports\": \[[join $ports ,\n]\],"
 
-# signal wires by layer
-set wires {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach layer [[ord::get_db_tech] getLayers] {
-        if {[$layer getRoutingLevel] > 0} {}
-    }
-    lappend wires [quote [$net getName]]
-}
-puts $out "\"routed_nets\": [llength $wires],"
-
 # scan chains: follow each scan input through SI and QN to a scan output
 set chains {}
 foreach bterm [$block getBTerms] {

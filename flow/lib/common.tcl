@@ -178,4 +178,33 @@ proc report_stage {stage} {
         $stage $setup $tns $hold_slow $hold_fast]
     report_design_area
     report_cell_usage
+    report_cell_mix $stage
+}
+
+# Report the threshold mix and the utilization of standard cells and macros
+proc report_cell_mix {stage} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set counts [dict create L 0 R 0 SL 0]
+    set cell_area 0.0
+    set macro_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+            continue
+        }
+        set cell_area [expr {$cell_area + $area}]
+        if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
+            dict incr counts $vt
+        }
+    }
+    set total [tcl::mathop::+ {*}[dict values $counts]]
+    set core [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+    puts [format "flow: %s cells %d (LVT %d, RVT %d, SLVT %d, SLVT share %.1f%%)" $stage $total \
+        [dict get $counts L] [dict get $counts R] [dict get $counts SL] [expr {100.0 * [dict get $counts SL] / $total}]]
+    puts [format "flow: %s cell area %.0f um2, macros %.0f um2, utilization %.1f%%" $stage $cell_area $macro_area \
+        [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 }

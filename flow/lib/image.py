@@ -12,7 +12,8 @@ COLOURS = {
     "M5": (0, 170, 200), "M6": (230, 150, 60), "M7": (150, 80, 200), "M9": (200, 60, 60),
     "pin": (220, 0, 0), "macro_pin": (255, 220, 0),
 }
-ORDER = ["cell", "flop", "macro", "M9", "M7", "M5", "M6", "macro_pin", "pin"]
+ORDER = ["cell", "flop", "macro", "macro_pin", "pin"]
+GRID = ["M9", "M7", "M5", "M6"]
 
 
 def write_png(path, image):
@@ -33,6 +34,7 @@ def write_png(path, image):
 def main():
     shapes_path, png_path = sys.argv[1], sys.argv[2]
     width = int(sys.argv[3]) if len(sys.argv) > 3 else 900
+    kinds = ORDER[:3] + GRID + ORDER[3:] if "grid" in sys.argv[4:] else ORDER
     shapes = {}
     with open(shapes_path) as handle:
         for line in handle:
@@ -42,7 +44,7 @@ def main():
     scale = (width - 1) / (x1 - x0)
     height = int((y1 - y0) * scale) + 1
     image = np.full((height, width, 3), 255, dtype=np.uint8)
-    for kind in ORDER:
+    for kind in kinds:
         for box in shapes.get(kind, []):
             left = int((box[0] - x0) * scale)
             right = max(left + 1, int((box[2] - x0) * scale))

@@ -36,6 +36,11 @@ save_stage detail_place
 # Clone registers with many sinks
 source $block_dir/eco.tcl
 detailed_placement
+estimate_parasitics -placement
+
+# Repair the slew that legalization moved
+repair_design
+detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
@@ -45,3 +50,4 @@ check_supplies
 check_constraints place
 save_stage place
 report_stage place
+report_check_types -max_slew -max_capacitance -violators

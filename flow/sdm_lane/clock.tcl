@@ -21,11 +21,6 @@ if {$ctrl_source ne "[[lindex $gates 0] getName]/GCLK"} {
     error "flow: ctrl_clk is defined on $ctrl_source"
 }
 
-# Keep the gates as instantiated
-foreach gate $gates {
-    set_dont_touch [get_cells [$gate getName]]
-}
-
 # Estimate clock wires on M5
 # The platform's clock estimate assumes 51 ohm/um, far above the M5 and M6 that the tree will use.
 set_wire_rc -clock -layer M5

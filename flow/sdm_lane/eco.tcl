@@ -219,6 +219,12 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 estimate_parasitics -placement
 repair_design
 
+# Size the drivers that the split left slow
+# A clone starts as a copy of its register's SDFHx1 with up to 32 loads, and the gates
+# behind it were sized for the unsplit net. Gate cloning stays off, so the sink count
+# below is not disturbed.
+repair_timing -setup -setup_margin 20 -skip_gate_cloning
+
 # Check the sinks of every register after repair
 set worst 0
 set over 0

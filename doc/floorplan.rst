@@ -1,0 +1,147 @@
+The floorplan follows the data flow. Samples arrive from the analog front end on the
+north edge and pass over the turned RRO SRAM to the capture registers beneath it.
+The loop front end fills the north half of the core, next to the tap SRAMs at the
+west end, and the detector, the correlators and the back end fill the south half,
+next to the log SRAMs at the east end. Results and the AXI4-Lite port leave on the
+south edge. The two buffer-DRAM buses cross the middle of the block from west to
+east. The scripts are ``flow/sdm_lane/floorplan.tcl``, ``pins.tcl`` and
+``power.tcl``, and every macro and pin is found by query and placed by rule from
+the die and macro sizes, so the floorplan follows the netlist when the cell area
+changes.
+
+Outline
+~~~~~~~
+
+The outline is sized from the measured netlist. You take the standard-cell area
+after the scan flops are swapped in, allow 15% for the clock tree, repair and hold
+buffers that come later, add the macros and divide by the utilization target of
+52%. The height is rounded up to whole rows and the width is 1.6 times the die
+height, rounded up to whole sites. The core is inset by four rows (1.08 um) on
+every side, so that the outermost supply rails keep their vias.
+
+================================== ==========================================
+Quantity                           Value
+================================== ==========================================
+Standard cells after scan swap     6,649 um2 (49,862 cells at synthesis)
+Allowance for tree and repair      15%, to 7,646 um2
+Macros                             6,196 um2 (3,387 + 4 x 702)
+Core area needed at 52%            26,620 um2
+Core                               207.792 x 129.060 um, 478 rows of 0.27 um
+Die                                209.952 x 131.220 um, aspect ratio 1.600
+================================== ==========================================
+
+The outline is larger than the 196 x 123 um of the first estimate, because the
+scan netlist carries about 6,600 um2 before its 15% allowance, where the estimate
+included the allowance in that figure. It is recomputed from the netlist at every
+run until RTL freeze and then fixed.
+
+Macros
+~~~~~~
+
+================== ==================== ====== ====================== ===========
+Instance           Macro                Orient Lower left (um)        Pins face
+================== ==================== ====== ====================== ===========
+``u_rro``          ``fakeram7_2048x39`` R90    (1.080, 109.620)       south
+``u_tap1``         ``fakeram_256x64``   MY     (1.080, 59.400)        east
+``u_tap0``         ``fakeram_256x64``   MY     (1.080, 13.230)        east
+``u_log0``         ``fakeram_256x64``   R0     (192.152, 1.080)       west
+``u_log1``         ``fakeram_256x64``   R0     (192.152, 47.250)      west
+================== ==================== ====== ====================== ===========
+
+The RRO SRAM is 166.6 um long, so it only fits along a long edge once turned a
+quarter (its LEF allows R90). It lies flush with the north-west corner, with its
+top within one row of the core edge. The 41 um of core east of it is longer than
+the tap distance, which a centred macro would not leave. Its M4 pins then sit on
+the south face and are reached from M5.
+
+The tap SRAMs are stacked at the west edge below an 8 um channel under the RRO
+SRAM. The channel carries the RRO pins that lie above the tap stack out to the
+core. The log SRAMs are stacked at the east edge from the south corner, beside the
+sequencer. Each stack leaves 4 um between its two macros, which the keep-outs fill,
+so no row forms between them. All five macros are placed FIRM.
+
+Rows, taps and keep-outs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every macro has a 2 um keep-out on all sides, in which the rows are cut. Tap cells
+(``TAPCELL_ASAP7_75t_L``) are placed every 25 um along each row and at both ends,
+and a row segment shorter than 25 um is removed. Each macro is flush with a core
+edge, so no short row is left beside it. The floorplan has 1,299 tap cells and 956
+end caps.
+
+Pins
+~~~~
+
+=================== =========================================== ====== =================
+Edge                Ports                                       Layers Position (um)
+=================== =========================================== ====== =================
+west                ``fmt_in_data``, ``fmt_out_data``           M6     y 45.6 to 85.3
+east                ``dram_out_data``, ``dram_in_data``         M6     y 45.6 to 85.3
+north               ``adc_data``, ``adc_servo_gate``            M5, M7 x 101.3 to 109.2
+south, west part    ``wedge_*``, ``scan_in``                    M5, M7 x 31.8 to 103.2
+south, centre       ``clk``, ``rst_n``, ``ctrl_phase``,         M5, M7 x 103.8 to 106.1
+                    ``ctrl_rst_n``
+south, east part    ``s_axi_*``, ``scan_en``, ``scan_out``      M5, M7 x 106.1 to 188.4
+=================== =========================================== ====== =================
+
+The bus pins are interleaved on every second M6 track that the supply stripes leave
+free, in the order ``fmt_in_data[i]``, ``fmt_out_data[i]`` from the bottom, and
+``dram_out_data[i]`` sits at exactly the height of ``fmt_in_data[i]`` (and
+``dram_in_data[i]`` at that of ``fmt_out_data[i]``). A bus therefore runs straight
+through one lane or two abutted lanes. East and west pins are on M6, because M4 is
+blocked where an SRAM touches those edges. North and south pins alternate between
+M5 and M7 at a pitch of 0.576 um and keep clear of the log SRAMs.
+
+Power grid
+~~~~~~~~~~
+
+========= ========== ========== ========== ==========================================
+Layer     Direction  Width (um) Pitch (um) Use
+========= ========== ========== ========== ==========================================
+M1, M2    horizontal 0.018      0.54       follow-pin rails
+M5        vertical   0.12       10.8       light mesh
+M6        horizontal 0.288      10.8       light mesh
+M7        vertical   0.544      10.8       straps
+M8        horizontal 1.6        10.8       straps
+M9        vertical   1.6        21.6       straps and block supply pins
+========= ========== ========== ========== ==========================================
+
+The M5 and M6 mesh is light because the buses need the M6 tracks. It takes about
+7% of them. Over the turned RRO SRAM, whose M4 supply stripes run north to south,
+a macro grid adds M6 stripes at a 5.4 um pitch and joins them to M4 through M5.
+Over the tap and log SRAMs, whose stripes run east to west, M5 stripes at 5.4 um
+join M4 and the M6 mesh. The M6 to M7 vias use a cut pitch of 0.34 by 0.08 um and
+the M8 to M9 vias 0.114 um, because the default via arrays break the via spacing
+rules there. The block is fed at its M9 pins, ten straps a net.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals use M2 to M7 and the clock M4 to M7. M8 and M9 carry only power. The
+routing limit and the supply pin layer are the ones in the sign-off limits.
+
+Floorplan check
+~~~~~~~~~~~~~~~
+
+``scripts/check_floorplan.py`` reads a placed database and holds it to this
+floorplan. Run it with ``make check-floorplan``. It fails on:
+
+- a die aspect ratio outside 1.55 to 1.65,
+- a placed utilization (cells, taps and macros over the core) outside 40% to 52%,
+- an unplaced instance,
+- a macro outside the core, not fixed, or in an orientation that its LEF does not
+  allow,
+- an RRO SRAM that is not turned, not on the north edge or not facing south, a tap
+  SRAM that is not flush west facing east, or a log SRAM that is not flush east
+  facing west,
+- a cell inside the 2 um keep-out of a macro, or a row shorter than 25 um,
+- a port on the wrong edge or layer, bus bits at different heights on the west and
+  east edges, or a clock or reset pin away from the middle of the south edge,
+- a flow routing limit or supply pin layer other than the sign-off limits, or a
+  signal pin above M7,
+- other than 16 scan inputs and outputs, a flop without a scan input, or other
+  than 16 balanced chains traced from ``scan_in`` to ``scan_out``.
+
+``make check-floorplan-selftest`` breaks a copy of the placed database in four
+ways (RRO SRAM not turned, a bus pin moved north, a cell in a keep-out, a square
+die) and passes only if the check fails on each of them.
