@@ -16,6 +16,7 @@ PLACED_ODB = $(FLOW_BUILD)/place.odb
 export FLOW_HOME DESIGN FLOW_DIR FLOW_BUILD NUM_CORES SDC_FUNC SDC_SHIFT
 
 .DELETE_ON_ERROR:
+.SECONDARY:
 
 FLOORPLAN_TCL = $(addprefix $(FLOW_DIR)/$(DESIGN)/,setup.tcl floorplan.tcl power.tcl pins.tcl)
 PLACE_TCL = $(addprefix $(FLOW_DIR)/$(DESIGN)/,setup.tcl clock.tcl eco.tcl)
@@ -27,16 +28,30 @@ synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_ODB)
 place: $(PLACED_ODB)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(FLOW_DIR)/lib/synth.tcl $(FLOW_DIR)/$(DESIGN)/setup.tcl
+# Rebuild a stage when the content of its inputs changes, not their dates, because
+# a fresh checkout dates every file anew while build/ is kept.
+SYNTH_INPUTS = $(RTL_FILES) $(FLOW_DIR)/lib/synth.tcl $(FLOW_DIR)/$(DESIGN)/setup.tcl
+FLOORPLAN_INPUTS = $(FLOW_DIR)/lib/floorplan.tcl $(FLOW_DIR)/lib/common.tcl $(FLOW_DIR)/lib/scan.tcl $(FLOORPLAN_TCL) $(SDC_FUNC)
+PLACE_INPUTS = $(FLOW_DIR)/lib/place.tcl $(FLOW_DIR)/lib/common.tcl $(PLACE_TCL) $(SDC_FUNC)
+
+.PHONY: FORCE
+FORCE:
+
+$(FLOW_BUILD)/%.inputs: FORCE
+	@mkdir -p $(FLOW_BUILD)
+	@sha256sum $($(shell echo $* | tr a-z A-Z)_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
+
+$(SYNTH_NETLIST): $(FLOW_BUILD)/synth.inputs
 	@mkdir -p $(FLOW_BUILD)
 	@echo "synth: $(words $(RTL_FILES)) files"
 	RTL_FILES="$(RTL_FILES)" yosys -q -l $(FLOW_BUILD)/synth.log -c $(FLOW_DIR)/lib/synth.tcl
 	@grep -m1 " cells$$" $(FLOW_BUILD)/synth_stat.txt
 
-$(FLOORPLAN_ODB): $(SYNTH_NETLIST) $(FLOW_DIR)/lib/floorplan.tcl $(FLOW_DIR)/lib/common.tcl $(FLOW_DIR)/lib/scan.tcl $(FLOORPLAN_TCL) $(SDC_FUNC)
+$(FLOORPLAN_ODB): $(SYNTH_NETLIST) $(FLOW_BUILD)/floorplan.inputs
 	$(OPENROAD) -log $(FLOW_BUILD)/floorplan.log $(FLOW_DIR)/lib/floorplan.tcl
 
-$(PLACED_ODB): $(FLOORPLAN_ODB) $(FLOW_DIR)/lib/place.tcl $(FLOW_DIR)/lib/common.tcl $(PLACE_TCL) $(SDC_FUNC)
+$(PLACED_ODB): $(FLOORPLAN_ODB) $(FLOW_BUILD)/place.inputs
 	$(OPENROAD) -log $(FLOW_BUILD)/place.log $(FLOW_DIR)/lib/place.tcl
 
 image: $(PLACED_ODB)
