@@ -35,3 +35,6 @@ The fourth count sits within 0.3% of the planned 50,000 cells. Moving the
 equalizer from 10 to 12 taps between the third and fourth netlists added 3,042
 cells, about 1,500 a tap, but other RTL changes came in the same step, so that
 figure is only a rough guide.
+At that rate 11 taps would give about 48,300 cells, so 12 is the tap count
+nearest 50,000, as the sizing rule asks, and the planned size stands. Eleven
+taps were not synthesized.
