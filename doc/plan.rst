@@ -149,13 +149,13 @@ Over a 1,000-sample field at the largest offset of 0.4%, the phase wraps at most
 Clocks
 ------
 
-============ ================================= ======== ===============================
-Clock        Source                            Period   Use
-============ ================================= ======== ===============================
-``core_clk`` port ``clk``                      1.0 ns   everything but the control port
-``ctrl_clk`` output of ``u_ctrl_gate``,        2.0 ns   AXI slave, register file,
-             ``-edges {1 2 5}`` of ``core_clk``         control side of the bridge
-============ ================================= ======== ===============================
+============ ==================================== ======== ===============================
+Clock        Source                               Period   Use
+============ ==================================== ======== ===============================
+``core_clk`` port ``clk``                         1.0 ns   everything but the control port
+``ctrl_clk`` output of ``u_ctrl_gate``,           2.0 ns   AXI slave, register file,
+             ``-edges {1 2 5}`` of ``core_clk``            control side of the bridge
+============ ==================================== ======== ===============================
 
 The port ``ctrl_phase`` is high in the first core cycle of each SoC control cycle.
 It is registered, and the register drives the enable of the control-clock gate, so
