@@ -38,8 +38,25 @@ source $block_dir/eco.tcl
 detailed_placement
 estimate_parasitics -placement
 
+# Rename nets that share a name with an instance
+# The clone step gives a clone and its output net one name, which a Verilog reader
+# of the netlist refuses, because nets and instances share one scope there.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename ${name}_net
+    }
+}
+
 # Repair the slew that legalization moved
 repair_design
+
+# Stitch the scan chains
+# Stitching waits for cloning, because cloning copies flops and loops each copy's SI
+# back to its own QN. It also follows the last repair_design, which crashed in
+# dbNetwork::net on the stitched netlist within the same session.
+source $block_dir/scan.tcl
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
