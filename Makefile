@@ -7,6 +7,7 @@ NUM_CORES ?= 4
 export NUM_CORES
 
 include flow/flow.mk
+include flow/scan.mk
 
 .PHONY: help cases cases-check unit bench mutants coverage sim phase-sweep early check-floorplan ci signoff
 
@@ -29,13 +30,13 @@ unit:
 
 # Testbench through sign-off
 bench:
-	signoff run signoff/sdm_lane.toml --only lock,design,bench --out build/signoff/bench
+	signoff run signoff/sdm_lane.toml --only lock,design,bench -j $(NUM_CORES) --out build/signoff/bench
 
 mutants:
-	signoff run signoff/sdm_lane.toml --only mutants --out build/signoff/mutants
+	signoff run signoff/sdm_lane.toml --only mutants -j $(NUM_CORES) --out build/signoff/mutants
 
 coverage:
-	signoff run signoff/sdm_lane.toml --only coverage --out build/signoff/coverage
+	signoff run signoff/sdm_lane.toml --only coverage -j $(NUM_CORES) --out build/signoff/coverage
 
 # Local simulation with the project's own macro models
 sim:

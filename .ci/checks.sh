@@ -25,17 +25,21 @@ step() {
 # Check the locked limits, the vectors and the units
 step lock signoff lock
 step cases make cases-check
+step phase-sweep make phase-sweep
 step unit make unit
 
 # Run the testbench and mutants through sign-off
 step bench make bench
 step mutants make mutants
+step coverage make coverage
 
 # Synthesize and place, then hold the placed block to its targets
 step place make place
 step early make early
 step floorplan make check-floorplan
 step floorplan-selftest make check-floorplan-selftest
+step scan-shift make scan-shift
+step scan-shift-selftest make scan-shift-selftest
 
 echo "failed checks: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"
