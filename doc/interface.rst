@@ -34,9 +34,10 @@ Port                Dir   Width  Clock        Budget      Use
 ``s_axi_*``         both         ctrl_clk     900 ps      AXI4-Lite slave, 16-bit address,
                                                           32-bit data
 ``scan_en``         in    1      core_clk     2 ns        scan shift enable (``shift`` mode)
-``scan_in``         in    16     core_clk     2 ns        chain inputs (``shift`` mode)
-``scan_out``        out   16     core_clk     2 ns        chain outputs, low until scan
-                                                          insertion
+``scan_in``         in    16     core_clk     2 ns        chain inputs (``shift`` mode),
+                                                          500 ps in ``func``
+``scan_out``        out   16     core_clk     2 ns        chain outputs (``shift`` mode),
+                                                          500 ps in ``func``
 =================== ===== ====== ============ =========== ===================================
 
 The budget is the input or output delay at both the maximum and the minimum

@@ -43,6 +43,15 @@ name = "clk"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 
+# Scan ports in functional mode, where the chain ends still face the core clock
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
 # Every port in scan shift, at 100 MHz
 [[timing.port]]
 name = "*"
