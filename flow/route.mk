@@ -1,0 +1,51 @@
+# Servo lane clock tree, routing and finishing
+
+ifndef PLACED_ODB
+include $(dir $(lastword $(MAKEFILE_LIST)))flow.mk
+endif
+
+CTS_ODB = $(FLOW_BUILD)/cts.odb
+GLOBAL_ROUTE_ODB = $(FLOW_BUILD)/global_route.odb
+ROUTED_ODB = $(FLOW_BUILD)/route.odb
+FINAL_ODB = $(FLOW_BUILD)/final.odb
+FINAL_DEF = $(FLOW_BUILD)/final.def
+FINAL_GDS = $(FLOW_BUILD)/final.gds
+FINISH_FROM ?= route
+export FINISH_FROM
+
+# Stages rebuild on content, as in flow.mk. The placed database is hashed too, so that a
+# copied start database can be taken with make -o $(PLACED_ODB).
+STAGE_INPUTS = $(FLOW_DIR)/lib/common.tcl $(FLOW_DIR)/$(DESIGN)/setup.tcl $(FLOW_DIR)/$(DESIGN)/clock.tcl \
+    $(FLOW_DIR)/$(DESIGN)/route.tcl $(SDC_FUNC)
+CTS_INPUTS = $(PLACED_ODB) $(FLOW_DIR)/lib/cts.tcl $(STAGE_INPUTS)
+GLOBAL_ROUTE_INPUTS = $(FLOW_DIR)/lib/route.tcl $(STAGE_INPUTS)
+ROUTE_INPUTS = $(GLOBAL_ROUTE_INPUTS)
+FINAL_INPUTS = $(FLOW_DIR)/lib/finish.tcl $(STAGE_INPUTS)
+
+.PHONY: cts global_route route final gds route-image
+
+cts: $(CTS_ODB)
+global_route: $(GLOBAL_ROUTE_ODB)
+route: $(ROUTED_ODB)
+final: $(FINAL_ODB)
+gds: $(FINAL_GDS)
+
+$(FLOW_BUILD)/cts.inputs: | $(PLACED_ODB)
+
+$(CTS_ODB): $(FLOW_BUILD)/cts.inputs
+	$(OPENROAD) -log $(FLOW_BUILD)/cts.log $(FLOW_DIR)/lib/cts.tcl
+
+$(GLOBAL_ROUTE_ODB): $(CTS_ODB) $(FLOW_BUILD)/global_route.inputs
+	ROUTE_STEP=global $(OPENROAD) -log $(FLOW_BUILD)/global_route.log $(FLOW_DIR)/lib/route.tcl
+
+$(ROUTED_ODB): $(GLOBAL_ROUTE_ODB) $(FLOW_BUILD)/route.inputs
+	ROUTE_STEP=detail $(OPENROAD) -log $(FLOW_BUILD)/route.log $(FLOW_DIR)/lib/route.tcl
+
+# The database, the DEF and the GDS come from one session, before extraction drops
+# the router's patches.
+$(FINAL_ODB) $(FINAL_DEF) $(FINAL_GDS) &: $(FLOW_BUILD)/$(FINISH_FROM).odb $(FLOW_BUILD)/final.inputs
+	$(OPENROAD) -log $(FLOW_BUILD)/final.log $(FLOW_DIR)/lib/finish.tcl
+
+route-image: $(FINAL_ODB)
+	IMAGE_ODB=$(FINAL_ODB) IMAGE_SHAPES=$(FLOW_BUILD)/final.shapes $(OPENROAD) $(FLOW_DIR)/lib/image.tcl > $(FLOW_BUILD)/route_image.log
+	python3 $(FLOW_DIR)/lib/image.py $(FLOW_BUILD)/final.shapes $(FLOW_BUILD)/final.png
