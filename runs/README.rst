@@ -15,10 +15,13 @@ Run Netlist (cells) Stage reached                                  WNS (ps)     
 5   46,820          placement, sizing off                          -68.9          -566.0          -10.5 0.10     --  6,525          ``place_final.rst``
 6   46,820          placement                                      +20.7          0.0             -10.5 0.10     --  6,526          ``place_final.rst``
 7   49,862          placement                                      +25.2          0.0             -11.2 0.10     --  6,898          ``place_final.rst``
+8   49,862          placement, 16 chains stitched, clean clone     +23.7          0.0             -9.0  0.10     --  6,897          ``scan_stitch.rst``
 === =============== ============================================== ============== =============== ===== ======== === ============== ==========================
 
 Run 5 continued run 4's global placement in a scratch session with the clone
 step as it then stood, to see the timing after cloning without waiting for a
 full run. The checks that the flow makes at each stop were seen to fail once on
 bad inputs (``flow_checks.rst``). The master of the control clock was settled
-before these runs (``control_clock_master.rst``).
+before these runs (``control_clock_master.rst``). Run 8 is the placement of
+``.ci/run`` on a clean clone of commit ``e833abe``, and its picture is
+``place.png``.

@@ -1,0 +1,112 @@
+# sdm_lane: servo wedge demodulator lane
+
+`sdm_lane` is the servo wedge demodulator lane of a dual-actuator shingled-recording
+disk SoC. It takes two 6-bit ADC samples in every core cycle, recovers the symbol
+timing with an interpolating loop of fixed latency, detects the sync mark and the
+Gray-coded track ID with an 8-state noise-predictive Viterbi detector, measures four
+position bursts, corrects the PES with Hsiao-protected runout tables and sends one
+96-bit result per wedge. Two 144-bit buffer-DRAM buses cross it with two register
+stages each. It is one flat ASAP7 block for 1.0 GHz at SS 0.63 V 100 C, with about
+50,000 cells and five SRAM macros, placed twice in the SoC.
+
+![Placed block](runs/place.png)
+
+The specification is [doc/plan.rst](doc/plan.rst) with the port and register view in
+[doc/interface.rst](doc/interface.rst). The review findings and their tests are in
+[doc/design_review.rst](doc/design_review.rst), the integration notes in
+[doc/integration.rst](doc/integration.rst), and the test plan in
+[doc/verification.rst](doc/verification.rst).
+
+## Status
+
+The block is **not signed off**. The RTL, model, testbench and mutants pass, and the
+block is placed at SS within its period. Clock tree, routing, GDS and the whole
+sign-off run are the next work.
+
+Every figure below comes from one run of `.ci/run` on a clean clone of commit
+`e833abe`, with the flow at 4 threads, unless the row names another record. In
+that run the bench step found its output folder holding files of an interrupted
+earlier run and stopped, so `make bench` was run again alone in the same clone,
+where it passed.
+
+| Target | Specification | Measured | Where |
+|---|---|---|---|
+| Core clock setup at SS 0.63 V 100 C | WNS at least 0 at sign-off; at least -50 ps at placement | +23.7 ps, TNS 0, after placement with ideal clocks | `build/flow/place.log`, runs table row 8 |
+| Hold | at least 0 at SS and FF | -1.3 ps at SS and -9.0 ps at FF before the clock tree | same |
+| Timing-loop latency | one value, at most 15 cycles | 12 in model, RTL and bench | bench run `latency` |
+| Sustained samples per cycle | 2.0 | 2.0 (12 of 12 wedges match the model) | bench run `workload` |
+| Cells | about 50,000 | 49,862 at synthesis, 50,787 placed | `runs/synth_first.rst` |
+| `EQ_TAPS` | 8 to 12, nearest 50,000 cells | 12 (46,820 cells at 10) | `runs/synth_first.rst` |
+| Utilization | 52% on the routed design | 48.8% placed | `doc/floorplan.rst` |
+| Outline | about 1.6 times as wide as tall | 209.952 x 131.220 um, 1.600 | floorplan check |
+| SLVT share | at most 32% of cells | 15.9% placed | `build/flow/place.log` |
+| Register sinks | at most 32 after placement | 32 | clone step |
+| Scan | 16 chains | 16 chains of 334 or 335 flops, all shift | scan shift check |
+| Signals on M1 to M7 | no signal above M7 | first route only, see `runs/route_first.rst` | |
+| Static IR drop | 1% of the supply in the block | not measured | |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 99.5% and 97.7% | sign-off `coverage` |
+
+## Closed and open
+
+Closed:
+
+- Specification, interface, review table with both reviews, integration notes and
+  test plan in `doc/`.
+- Bit-exact, cycle-exact Python model with its vector generator and regeneration
+  check, and the starting-phase sweep (64 of 64 wedges keep sync and track ID).
+- Full RTL at `EQ_TAPS` = 12, hand-written, one module per file, with unit tests of
+  every unit against the model.
+- Testbench of twelve runs, written from the specification, passing through
+  sign-off with `samples_per_cycle` 2.0 and `loop_latency_cycles` 12; mutants and
+  coverage pass.
+- Constraints for `func` and `shift`, and the flow through placement with scan
+  flops, 16 stitched chains and register cloning, at +23.7 ps WNS at SS; early
+  sign-off and the floorplan and scan checks pass.
+
+Open:
+
+- The turned RRO SRAM's M4 pins have no access point for the detailed router
+  (DRT-0073): a via's M4 enclosure is wider than the 24 nm pin and overlaps the
+  macro's M4 obstruction. Design review R1's trial route therefore fails, and the
+  first route left those 92 pins unrouted (`runs/route_first.rst`).
+- Clock tree, routing, fill, GDS, hand-off views and the whole sign-off run are a
+  first pass only; see `runs/route_first.rst` for its figures. Nothing is signed
+  off.
+- Hold at FF before the tree is -9.0 ps on the SRAM write-data pins, to be repaired
+  after the tree.
+- Sign-sign LMS still drifts stored taps over long runs of wedges on one head and
+  zone; firmware should reload a known tap word every 16 wedges
+  (`doc/units/defaults.rst`).
+- Two control mutants survive that no port can show (`tb/README.rst`).
+- The CI run of synthesis and placement takes about 25 minutes, over the
+  20-minute aim.
+
+## Running it
+
+The test command is `make ci` (CI runs `.ci/run`, which installs what is missing and
+calls it). It runs, in order: `signoff lock`, the vector regeneration check, the unit
+tests against the model, the testbench and mutants through sign-off, synthesis,
+floorplan and placement, early sign-off on the placed database, and the floorplan
+check with its self-test. It ends with a line `ci: N passed, M failed`.
+
+| Target | What it does |
+|---|---|
+| `make cases`, `make cases-check` | write the test vectors from the model, or check the committed ones |
+| `make unit` | unit tests of every RTL unit against its model |
+| `make sim` | the testbench on Verilator with the project's own macro models |
+| `make bench`, `make mutants` | the testbench and mutants through sign-off |
+| `make phase-sweep` | the model's sweep of the starting phase at both ends of the offset range |
+| `make synth`, `make floorplan`, `make place` | the flow, each stage saving a database in `build/flow` |
+| `make early`, `make check-floorplan` | early sign-off and the floorplan check on the placed block |
+
+`build/` is expected to be a link to a cache folder. Set `NUM_CORES` (default 4) to
+pin the thread count of the flow.
+
+## Tools
+
+The project needs these installed tools: the sign-off command `signoff` (the
+project's sign-off: only its `SIGNOFF PASS` signs the block off), Yosys with
+`read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3
+with NumPy, GNU make, and the ASAP7 platform of OpenROAD-flow-scripts in
+`$FLOW_HOME/platforms/asap7` (cells, SRAM views and layer maps, read where they lie).
