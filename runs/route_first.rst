@@ -8,7 +8,8 @@ in ``build/route`` from a copy of the placed database:
 
 .. code-block:: text
 
-   make -f flow/route.mk cts global_route route FLOW_BUILD=build/route NUM_CORES=8 -o build/route/place.odb
+   make -f flow/route.mk cts global_route FLOW_BUILD=build/route NUM_CORES=8 -o build/route/place.odb
+   ROUTE_STEP=detail openroad -exit -no_init -threads 8 -log build/route/route.log flow/lib/route.tcl
    make -f flow/route.mk final FLOW_BUILD=build/route NUM_CORES=8 FINISH_FROM=global_route -o build/route/place.odb
    signoff run build/route/sdm_lane.toml -j 8 --out build/route/signoff
 
@@ -29,8 +30,25 @@ Tree built, before repair           2 min   -10.3      -39.3     -49.3     -79.6
 Tree stage, after repair            6 min   +5.1       0.0       +15.0     +14.4     --       --            7,249 um2
 Global route, before repair         6 min   -28.7      -425.5    +5.2      +2.5      0        --            7,249 um2
 Global route, after repair          9 min   +5.4       0.0       +16.2     +11.9     0        --            7,265 um2
-Detailed route                      see below
+Detailed route, stopped             49 min  --         --        --        --        --       1,392         --
 =================================== ======= ========== ========= ========= ========= ======== ============= ==========
+
+The detailed step was started by hand with the stage's environment, because the
+change to the SRAM pins below came after the global route, and make would have run
+the global route again. The global route database therefore has only the RRO pins
+parked, as the stage table shows. Detailed routing took 4 min for pin access, and
+its passes ran as follows:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 12411.
+   [INFO DRT-0267] cpu time = 02:19:30, elapsed time = 00:19:50, memory = 16204.20 (MB), peak = 17705.43 (MB)
+   [INFO DRT-0199]   Number of violations = 1392.
+   [INFO DRT-0267] cpu time = 02:39:18, elapsed time = 00:21:13, memory = 16630.30 (MB), peak = 19081.43 (MB)
+
+It was stopped at the start of the third pass, after 49 minutes, because it could
+not finish, be streamed and go through sign-off within the time box. No routed
+database was written, and the router's count by rule was not reported.
 
 The tree stage left 54,382 cells and the global route 54,540, at 50.2% utilization
 with the macros. The tree stage inserted 2,886 hold buffers, most of them on SRAM
@@ -121,9 +139,11 @@ after it, which is its DEF origin plus the row height.
 Sign-off on the global-route database
 -------------------------------------
 
-Because detailed routing could not start, the first whole sign-off ran on a final
-database finished from the global route (fill, DEF and GDS, with no detailed
-wires). Its verdict was ``SIGNOFF FAIL`` with 10 checks passed.
+While detailed routing was still blocked by the SRAM pins, the whole sign-off ran
+on a final database finished from the global route (fill, DEF and GDS, with no
+detailed wires). It took 17 minutes, and its verdict was ``SIGNOFF FAIL`` with 10
+checks passed. The GDS fix above came after this run and was checked only on the
+streamed cell positions, not by a second sign-off.
 
 ============ ======= ==============================================================================
 Check        Result  First failure or note
@@ -175,5 +195,7 @@ Open items
   356 ps). They hang on ``scan_en``, which the resizer leaves alone under case
   analysis, and the routing stage does not yet lift it as placement does.
 - The SRAM nets stay open until the floorplan puts the SRAM pins on M4 tracks.
-- Timing with extracted wires, power, IR drop, DRC and LVS on routed wires were
-  not measured in this pass.
+- Detailed routing did not finish, so timing with extracted wires, power, IR
+  drop, DRC, LVS and the router's own DRC count were not measured in this pass.
+  The next pass needs the SRAMs on the M4 grid, and about an hour for detailed
+  routing at this size.
