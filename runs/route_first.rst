@@ -51,8 +51,8 @@ not finish, be streamed and go through sign-off within the time box. No routed
 database was written, and the router's count by rule was not reported.
 
 The tree stage left 54,382 cells and the global route 54,540, at 50.2% utilization
-with the macros. The tree stage inserted 2,886 hold buffers, most of them on SRAM
-inputs, whose model asks for 50 ps of hold. The global route before repair had the
+with the macros. The tree stage inserted 2,886 hold buffers. The worst hold paths before repair were
+RRO SRAM inputs, whose model asks for 50 ps of hold. The global route before repair had the
 RRO SRAM's pins taken off their nets (see below), so its hold figures leave those
 pins out. Global routing used 16.1% of the M2 to M7 capacity with no overflow on
 any layer (M2 38.8%, M3 23.4%, M4 26.2%, M5 2.6%, M6 12.6%, M7 0.2%).
@@ -106,7 +106,7 @@ The SRAM pins are 24 nm M4 squares, and the technology LEF allows M4 wires only
 in the right direction on its tracks (``RIGHTWAYONGRIDONLY``, 48 nm pitch, offset
 12 nm). A pin is reached by an M4 wire along its track or by a V4 via, and the V4
 enclosure on M4 reaches into the macro's M4 obstruction. The four 256x64 SRAMs
-are placed with their lower edges at y = 1.080, 47.250, 13.230 and 57.510 um, which
+are placed with their lower edges at y = 1.080, 47.250, 13.230 and 59.400 um, which
 puts every pin between two M4 tracks (``u_log0/rd_out[0]`` spans y 1.128 to
 1.152 um, the tracks lie at 1.116 and 1.164 um). The turned RRO SRAM has its pins
 on the south face, from which M4 cannot leave the right way.
