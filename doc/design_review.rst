@@ -23,7 +23,7 @@ First review
      - serious
      - The first outline was tall, because the RRO macro's LEF was read as R0 and MX only. Its symmetry allows R90, so the wide outline holds the 166.6 um macro turned a quarter.
      - Outline 1.6 times as wide as tall. The RRO macro is turned R90 along the north edge, pins facing south, supply stripes joined through M5 and M6.
-     - CI floorplan check (aspect 1.55 to 1.65, orientations legal by LEF), and a trial route of the RRO pins clean in the router's check.
+     - CI floorplan check (aspect 1.55 to 1.65, orientations legal by LEF): passes. Trial route of the RRO pins: fails, no access point for any pin (DRT-0073), because M4 cannot leave a south-facing pin along its tracks (``runs/route_first.rst``). Open.
    * - R2
      - serious
      - A 16x16 gain multiply with its carry-propagate add in one stage needs 1.05 to 1.14 ns at SS.
@@ -106,7 +106,7 @@ Second review
      - serious
      - AXI port delays referred to the gated clock add the gate's latency to the launch, hiding hold misses at FF.
      - None needed. Port delays count from the mean clock arrival at the port registers, which includes the gate at launch and capture alike.
-     - Sign-off ``clocks`` and ``slack`` at FF after the clock tree. Open until the first routed run.
+     - Sign-off ``clocks`` and ``slack`` at FF after the clock tree. Open: the first routing pass stopped before a routed database, so the check has not run.
    * - S5
      - minor
      - The read holding register does not say when a read counts as first again, so a re-read can return the previous revolution's data.

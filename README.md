@@ -19,9 +19,11 @@ The specification is [doc/plan.rst](doc/plan.rst) with the port and register vie
 
 ## Status
 
-The block is **not signed off**. The RTL, model, testbench and mutants pass, and the
-block is placed at SS within its period. Clock tree, routing, GDS and the whole
-sign-off run are the next work.
+The block is **not signed off**. The RTL, model, testbench, mutants and coverage
+pass, and the block is placed at SS within its period with its scan chains
+stitched. A first pass through the clock tree and global routing met timing, but
+detailed routing is blocked by the SRAM pins, and gate simulation of the
+synthesized netlist fails. Those are the next work.
 
 Every figure below comes from one run of `.ci/run` on a clean clone of commit
 `e833abe`, with the flow at 4 threads, unless the row names another record. In
@@ -64,14 +66,24 @@ Closed:
   flops, 16 stitched chains and register cloning, at +23.7 ps WNS at SS; early
   sign-off and the floorplan and scan checks pass.
 
-Open:
+Open (the sign-off misses stand in `signoff/pending`):
 
 - The turned RRO SRAM's M4 pins have no access point for the detailed router
-  (DRT-0073): a via's M4 enclosure is wider than the 24 nm pin and overlaps the
-  macro's M4 obstruction. Design review R1's trial route therefore fails, and the
-  first route left those 92 pins unrouted (`runs/route_first.rst`).
-- Clock tree, routing, fill, GDS, hand-off views and the whole sign-off run are a
-  first pass only; see `runs/route_first.rst` for its figures. Nothing is signed
+  (DRT-0073). M4 may only run along its tracks, and the pins face south, so no
+  wire can leave them the right way and a via's M4 enclosure overlaps the macro's
+  obstruction. Design review R1's trial route therefore fails, and the floorplan
+  needs a decision on how the RRO SRAM is reached.
+- The four 256x64 SRAMs sit with their pins between M4 tracks; their lower edges
+  must move onto a multiple of 0.048 um.
+- Gate simulation of the synthesized netlist fails every bench run from the first
+  control-clock edges (AXI outputs change at a core edge and register reads
+  differ), while the RTL passes. The cause has not been found.
+- The clone step names clones and their output nets alike, so the final netlist
+  that sign-off writes does not read. Placement renames the nets before the scan
+  check, but the routing pass started from a database without that rename.
+- Clock tree, global route (no overflow, WNS +5.4 ps, hold +11.9 ps at FF) and a
+  stopped detailed route are a first pass only (`runs/route_first.rst`). No routed
+  database, GDS, hand-off view or whole sign-off exists yet, and nothing is signed
   off.
 - Hold at FF before the tree is -9.0 ps on the SRAM write-data pins, to be repaired
   after the tree.
