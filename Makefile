@@ -8,11 +8,12 @@ export NUM_CORES
 
 include flow/flow.mk
 include flow/scan.mk
+include flow/route.mk
 
 .PHONY: help cases cases-check unit bench mutants coverage sim phase-sweep early check-floorplan ci signoff
 
 help:
-	@echo "targets: cases cases-check unit bench mutants sim phase-sweep synth floorplan place early check-floorplan ci"
+	@echo "targets: cases cases-check unit bench mutants coverage sim phase-sweep synth floorplan place cts global_route route final early check-floorplan scan-shift ci"
 
 # Model and vectors
 cases:

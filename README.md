@@ -110,7 +110,8 @@ check with its self-test. It ends with a line `ci: N passed, M failed`.
 | `make bench`, `make mutants` | the testbench and mutants through sign-off |
 | `make phase-sweep` | the model's sweep of the starting phase at both ends of the offset range |
 | `make synth`, `make floorplan`, `make place` | the flow, each stage saving a database in `build/flow` |
-| `make early`, `make check-floorplan` | early sign-off and the floorplan check on the placed block |
+| `make early`, `make check-floorplan`, `make scan-shift` | early sign-off, the floorplan check and the scan shift simulation on the placed block |
+| `make cts`, `make global_route`, `make route`, `make final` | clock tree, routing and the final database, DEF and GDS (first pass, see `runs/route_first.rst`) |
 
 `build/` is expected to be a link to a cache folder. Set `NUM_CORES` (default 4) to
 pin the thread count of the flow.
