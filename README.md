@@ -91,16 +91,18 @@ Open (the sign-off misses stand in `signoff/pending`):
   zone; firmware should reload a known tap word every 16 wedges
   (`doc/units/defaults.rst`).
 - Two control mutants survive that no port can show (`tb/README.rst`).
-- The CI run of synthesis and placement takes about 25 minutes, over the
-  20-minute aim.
+- CI takes about 45 minutes, over the 20-minute aim; synthesis and placement take
+  about 25 of them.
 
 ## Running it
 
 The test command is `make ci` (CI runs `.ci/run`, which installs what is missing and
-calls it). It runs, in order: `signoff lock`, the vector regeneration check, the unit
-tests against the model, the testbench and mutants through sign-off, synthesis,
-floorplan and placement, early sign-off on the placed database, and the floorplan
-check with its self-test. It ends with a line `ci: N passed, M failed`.
+calls it). It runs, in order: `signoff lock`, the vector regeneration check, the
+model's phase sweep, the unit tests against the model, the testbench, mutants and
+coverage through sign-off, synthesis, floorplan and placement, early sign-off on
+the placed database, and the floorplan and scan shift checks with their
+self-tests. It ends with a line `ci: N passed, M failed`, after about 45 minutes
+on 4 threads.
 
 | Target | What it does |
 |---|---|
