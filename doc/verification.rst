@@ -91,3 +91,9 @@ valid ID. Taps stored over many wedges on one head and zone still drift (see
 :ref:`defaults`), and no vector covers more than six such wedges in a row. The
 vectors must be regenerated when the front end changes, and
 ``make cases-check`` will show it.
+
+The same runs on the synthesized netlist, as sign-off's gate simulation plays
+them, fail from the first control-clock edges: the AXI outputs change at a core
+edge that is not a control edge and register reads differ. The RTL passes every
+run, so the cause lies between the RTL and the netlist or in how the gate
+simulation orders the control-clock gate, and it has not been found.
