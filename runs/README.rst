@@ -23,5 +23,5 @@ step as it then stood, to see the timing after cloning without waiting for a
 full run. The checks that the flow makes at each stop were seen to fail once on
 bad inputs (``flow_checks.rst``). The master of the control clock was settled
 before these runs (``control_clock_master.rst``). Run 8 is the placement of
-``.ci/run`` on a clean clone of commit ``e833abe``, and its picture is
-``place.png``.
+``.ci/run`` on a clean clone of commit ``e833abe``, repeated with the same
+figures on ``127f207``, and its picture is ``place.png``.

@@ -26,10 +26,9 @@ detailed routing is blocked by the SRAM pins, and gate simulation of the
 synthesized netlist fails. Those are the next work.
 
 Every figure below comes from one run of `.ci/run` on a clean clone of commit
-`e833abe`, with the flow at 4 threads, unless the row names another record. In
-that run the bench step found its output folder holding files of an interrupted
-earlier run and stopped, so `make bench` was run again alone in the same clone,
-where it passed.
+`127f207`, with the flow at 4 threads, unless the row names another record. The
+placement figures equal those of an earlier run on `e833abe`, whose flow inputs
+were the same.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
