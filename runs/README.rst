@@ -5,8 +5,8 @@ Each row is one run of the flow on the full lane, in order. WNS and TNS are
 setup at SS and hold is the worst at FF, all with ideal clocks. Overflow is the
 placement overflow at the end of global placement, and for run 9 the global
 route's. Run 9 started from run 7's database without chains, took propagated
-clocks after the tree, and its DRC figure is the router's count when it was
-stopped.
+clocks after the tree, and its DRC figure (1k4) is the router's count of 1,392 when
+it was stopped.
 
 === =============== ============================================== ============== =============== ===== ======== === ============== ==========================
 Run Netlist (cells) Stage reached                                  WNS (ps)       TNS (ps)        Hold  Overflow DRC Area (um2)     Record
@@ -19,7 +19,7 @@ Run Netlist (cells) Stage reached                                  WNS (ps)     
 6   46,820          placement                                      +20.7          0.0             -10.5 0.10     --  6,526          ``place_final.rst``
 7   49,862          placement                                      +25.2          0.0             -11.2 0.10     --  6,898          ``place_final.rst``
 8   49,862          placement, 16 chains stitched, clean clone     +23.7          0.0             -9.0  0.10     --  6,897          ``scan_stitch.rst``
-9   49,862          global route; detailed route stopped           +5.4           0.0             +11.9 0        1392 7,265          ``route_first.rst``
+9   49,862          global route; detailed route stopped           +5.4           0.0             +11.9 0        1k4 7,265          ``route_first.rst``
 === =============== ============================================== ============== =============== ===== ======== === ============== ==========================
 
 Run 5 continued run 4's global placement in a scratch session with the clone
