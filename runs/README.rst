@@ -5,22 +5,22 @@ Each row is one run of the flow on the full lane, in order. WNS and TNS are
 setup at SS and hold is the worst at FF, all with ideal clocks. Overflow is the
 placement overflow at the end of global placement, and for run 9 the global
 route's. Run 9 started from run 7's database without chains, took propagated
-clocks after the tree, and its DRC figure (1k4) is the router's count of 1,392 when
-it was stopped.
+clocks after the tree, and its DRC figure is the router's count when it was
+stopped.
 
-=== =============== ============================================== ============== =============== ===== ======== === ============== ==========================
-Run Netlist (cells) Stage reached                                  WNS (ps)       TNS (ps)        Hold  Overflow DRC Area (um2)     Record
-=== =============== ============================================== ============== =============== ===== ======== === ============== ==========================
-1   49,377          synthesis                                      --             --              --    --       --  6,068          ``synth_first.rst``
-2   48,456          global placement, stopped at a report command  -786.8         -786.8          -12.0 0.10     --  --             ``place_scan_enable.rst``
-3   46,820          clone step, stopped by the sink check          -62.0 (global) -113.6 (global) -11.6 0.10     --  6,259 (global) ``place_clone_passes.rst``
-4   46,820          repair, stopped by RSZ-3006 on the scan enable -62.0 (global) -113.6 (global) -11.6 0.10     --  6,259 (global) ``place_scan_enable.rst``
-5   46,820          placement, sizing off                          -68.9          -566.0          -10.5 0.10     --  6,525          ``place_final.rst``
-6   46,820          placement                                      +20.7          0.0             -10.5 0.10     --  6,526          ``place_final.rst``
-7   49,862          placement                                      +25.2          0.0             -11.2 0.10     --  6,898          ``place_final.rst``
-8   49,862          placement, 16 chains stitched, clean clone     +23.7          0.0             -9.0  0.10     --  6,897          ``scan_stitch.rst``
-9   49,862          global route; detailed route stopped           +5.4           0.0             +11.9 0        1k4 7,265          ``route_first.rst``
-=== =============== ============================================== ============== =============== ===== ======== === ============== ==========================
+=== =============== ============================================== ============== =============== ===== ======== ===== ============== ==========================
+Run Netlist (cells) Stage reached                                  WNS (ps)       TNS (ps)        Hold  Overflow DRC   Area (um2)     Record
+=== =============== ============================================== ============== =============== ===== ======== ===== ============== ==========================
+1   49,377          synthesis                                      --             --              --    --       --    6,068          ``synth_first.rst``
+2   48,456          global placement, stopped at a report command  -786.8         -786.8          -12.0 0.10     --    --             ``place_scan_enable.rst``
+3   46,820          clone step, stopped by the sink check          -62.0 (global) -113.6 (global) -11.6 0.10     --    6,259 (global) ``place_clone_passes.rst``
+4   46,820          repair, stopped by RSZ-3006 on the scan enable -62.0 (global) -113.6 (global) -11.6 0.10     --    6,259 (global) ``place_scan_enable.rst``
+5   46,820          placement, sizing off                          -68.9          -566.0          -10.5 0.10     --    6,525          ``place_final.rst``
+6   46,820          placement                                      +20.7          0.0             -10.5 0.10     --    6,526          ``place_final.rst``
+7   49,862          placement                                      +25.2          0.0             -11.2 0.10     --    6,898          ``place_final.rst``
+8   49,862          placement, 16 chains stitched, clean clone     +23.7          0.0             -9.0  0.10     --    6,897          ``scan_stitch.rst``
+9   49,862          global route; detailed route stopped           +5.4           0.0             +11.9 0        1,392 7,265          ``route_first.rst``
+=== =============== ============================================== ============== =============== ===== ======== ===== ============== ==========================
 
 Run 5 continued run 4's global placement in a scratch session with the clone
 step as it then stood, to see the timing after cloning without waiting for a
