@@ -18,7 +18,7 @@ export FINISH_FROM
 STAGE_INPUTS = $(FLOW_DIR)/lib/common.tcl $(FLOW_DIR)/$(DESIGN)/setup.tcl $(FLOW_DIR)/$(DESIGN)/clock.tcl \
     $(FLOW_DIR)/$(DESIGN)/route.tcl $(SDC_FUNC)
 CTS_INPUTS = $(PLACED_ODB) $(FLOW_DIR)/lib/cts.tcl $(STAGE_INPUTS)
-GLOBAL_ROUTE_INPUTS = $(FLOW_DIR)/lib/route.tcl $(STAGE_INPUTS)
+GLOBAL_ROUTE_INPUTS = $(FLOW_DIR)/lib/route.tcl $(FLOW_DIR)/$(DESIGN)/rro_pin_via.lef $(STAGE_INPUTS)
 ROUTE_INPUTS = $(GLOBAL_ROUTE_INPUTS)
 FINAL_INPUTS = $(FLOW_DIR)/lib/finish.tcl $(STAGE_INPUTS)
 

@@ -69,7 +69,7 @@ print("stream: wrote", out_file)
 close $handle
 file delete $gds
 exec klayout -zz -r $stream_script -rd tech_file=$platform_dir/KLayout/asap7.lyt \
-    -rd in_def=$def -rd design_name=$design -rd lef_files=[join [concat $cell_lefs $macro_lefs]] \
+    -rd in_def=$def -rd design_name=$design -rd lef_files=[join [concat $pin_via_lef $cell_lefs $macro_lefs]] \
     -rd gds_files=[join $cell_gds] -rd out_file=$gds >@ stdout 2>@ stderr
 if {![file exists $gds]} {
     error "flow: KLayout wrote no $gds"

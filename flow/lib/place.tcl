@@ -38,17 +38,6 @@ source $block_dir/eco.tcl
 detailed_placement
 estimate_parasitics -placement
 
-# Rename nets that share a name with an instance
-# The clone step gives a clone and its output net one name, which a Verilog reader
-# of the netlist refuses, because nets and instances share one scope there.
-set block [ord::get_db_block]
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] ne "NULL"} {
-        $net rename ${name}_net
-    }
-}
-
 # Repair the slew that legalization moved
 repair_design
 
@@ -62,6 +51,15 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # Check and report
+# A net named like an instance makes the written netlist unreadable, since Verilog
+# keeps both in one scope.
+set block [ord::get_db_block]
+set clashes [lmap net [$block getNets] {
+    expr {[$block findInst [$net getName]] ne "NULL" ? [$net getName] : [continue]}
+}]
+if {[llength $clashes]} {
+    error "flow: [llength $clashes] nets share a name with an instance, first [lindex $clashes 0]"
+}
 check_macros
 check_supplies
 check_constraints place

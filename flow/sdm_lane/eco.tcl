@@ -107,7 +107,7 @@ proc connect_group {group net name} {
     set inverter [odb::dbInst_create $block $inverter_master $name]
     $inverter setLocation {*}[centroid [lmap object $inverted {list $object 1}]]
     $inverter setPlacementStatus PLACED
-    set inverted_net [odb::dbNet_create $block $name]
+    set inverted_net [odb::dbNet_create $block ${name}_y]
     [$inverter findITerm A] connect $net
     [$inverter findITerm Y] connect $inverted_net
     foreach object $inverted {
@@ -115,11 +115,14 @@ proc connect_group {group net name} {
     }
 }
 
-# Pick an instance and net name not yet in the block
+# Pick an instance name not yet in the block
+# Nets take the name with a suffix (_qn, _y), because a Verilog netlist keeps nets and
+# instances in one scope.
 proc free_name {base} {
     global block
     set index 1
-    while {[$block findInst $base$index] ne "NULL" || [$block findNet $base$index] ne "NULL"} {
+    while {[$block findInst $base$index] ne "NULL" || [$block findNet $base$index] ne "NULL"
+           || [$block findNet ${base}${index}_qn] ne "NULL" || [$block findNet ${base}${index}_y] ne "NULL"} {
         incr index
     }
     return $base$index
@@ -174,7 +177,7 @@ proc split_register {inst} {
         } else {
             set clone_name [free_name ${name}_clone]
             set clone [odb::dbInst_create $block [$inst getMaster] $clone_name]
-            set clone_net [odb::dbNet_create $block $clone_name]
+            set clone_net [odb::dbNet_create $block ${clone_name}_qn]
             foreach pin {CLK D SE} {
                 [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
             }

@@ -41,6 +41,40 @@ proc snap {value step} {
     return [expr {floor($value / $step + 1e-9) * $step}]
 }
 
+# Move a placed macro until its signal pins meet the tracks of a layer
+# The SRAM pins are 24 nm M4 squares, and the router reaches them only where a track
+# of the routing layer runs through them (at the pin centre) or ends on them (at the
+# pin's low edge). The move goes the way given by direction, 1 or -1.
+proc align_to_track {inst layer axis edge direction} {
+    set block [ord::get_db_block]
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    set tracks [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+    set pin NULL
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} { set pin $iterm; break }
+    }
+    set box [$pin getBBox]
+    if {$axis eq "x"} {
+        set low [$box xMin]
+        set high [$box xMax]
+    } else {
+        set low [$box yMin]
+        set high [$box yMax]
+    }
+    set at [expr {$edge eq "low" ? $low : ($low + $high) / 2}]
+    set shift ""
+    foreach track $tracks {
+        set step [expr {$track - $at}]
+        if {$step * $direction >= 0 && ($shift eq "" || abs($step) < abs($shift))} {
+            set shift $step
+        }
+    }
+    lassign [$inst getLocation] x y
+    if {$axis eq "x"} { incr x $shift } else { incr y $shift }
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x $y
+}
+
 set rro [instances_of $rro_master]
 if {[llength $rro] != 1} {
     error "flow: expected one $rro_master, found [llength $rro]"
@@ -82,6 +116,12 @@ if {$east_rows > 0 && $east_rows < $tap_distance} {
 }
 place_macro -macro_name [$rro getName] -location "$left $rro_y" -orientation $rro_orient -exact
 
+# Put the RRO pins on the M5 tracks and their south edges on an M4 track
+# The pin via then lands with its cut on that M4 track, just south of the macro.
+align_to_track $rro M5 x center 1
+align_to_track $rro M4 y low -1
+set rro_y [expr {double([lindex [$rro getLocation] 1]) / $dbu}]
+
 # Stack the tap SRAMs at the west end below the RRO channel
 # The channel under the RRO SRAM carries its south-facing pins clear of the tap SRAMs.
 lassign [macro_size [lindex $taps 0] $tap_orient] tap_width tap_height
@@ -89,6 +129,8 @@ set stack_top [expr {$rro_y - $macro_channel}]
 foreach inst [lreverse $taps] {
     set y [expr {$bottom + [snap [expr {$stack_top - $tap_height - $bottom}] $row_height]}]
     place_macro -macro_name [$inst getName] -location "$left $y" -orientation $tap_orient -exact
+    align_to_track $inst M4 y center -1
+    set y [expr {double([lindex [$inst getLocation] 1]) / $dbu}]
     set stack_top [expr {$y - 2 * $macro_halo}]
 }
 
@@ -98,6 +140,8 @@ set log_x [expr {$right - $log_width}]
 set stack_bottom $bottom
 foreach inst $logs {
     place_macro -macro_name [$inst getName] -location "$log_x $stack_bottom" -orientation $log_orient -exact
+    align_to_track $inst M4 y center 1
+    set stack_bottom [expr {double([lindex [$inst getLocation] 1]) / $dbu}]
     set stack_bottom [expr {$bottom + ceil(($stack_bottom - $bottom + $log_height + 2 * $macro_halo) / $row_height) * $row_height}]
 }
 foreach inst [concat $rro $taps $logs] {

@@ -9,6 +9,7 @@ set vt_tags {L R SL}
 set primary_vt L
 set macro_masters {fakeram7_2048x39 fakeram_256x64}
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set pin_via_lef [file join [file dirname [file normalize [info script]]] rro_pin_via.lef]
 set cell_lefs {}
 foreach vt $vt_tags {
     lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
