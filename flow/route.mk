@@ -13,6 +13,11 @@ FINAL_GDS = $(FLOW_BUILD)/final.gds
 FINISH_FROM ?= route
 export FINISH_FROM
 
+# The tree and routing stages run on their own thread count, pinned so that a run
+# repeats exactly; placement keeps NUM_CORES, as in CI.
+ROUTE_CORES ?= 8
+OPENROAD_ROUTE = openroad -exit -no_init -threads $(ROUTE_CORES)
+
 # Stages rebuild on content, as in flow.mk. The placed database is hashed too, so that a
 # copied start database can be taken with make -o $(PLACED_ODB).
 STAGE_INPUTS = $(FLOW_DIR)/lib/common.tcl $(FLOW_DIR)/$(DESIGN)/setup.tcl $(FLOW_DIR)/$(DESIGN)/clock.tcl \
@@ -33,18 +38,18 @@ gds: $(FINAL_GDS)
 $(FLOW_BUILD)/cts.inputs: | $(PLACED_ODB)
 
 $(CTS_ODB): $(FLOW_BUILD)/cts.inputs
-	$(OPENROAD) -log $(FLOW_BUILD)/cts.log $(FLOW_DIR)/lib/cts.tcl
+	NUM_CORES=$(ROUTE_CORES) $(OPENROAD_ROUTE) -log $(FLOW_BUILD)/cts.log $(FLOW_DIR)/lib/cts.tcl
 
 $(GLOBAL_ROUTE_ODB): $(CTS_ODB) $(FLOW_BUILD)/global_route.inputs
-	ROUTE_STEP=global $(OPENROAD) -log $(FLOW_BUILD)/global_route.log $(FLOW_DIR)/lib/route.tcl
+	ROUTE_STEP=global NUM_CORES=$(ROUTE_CORES) $(OPENROAD_ROUTE) -log $(FLOW_BUILD)/global_route.log $(FLOW_DIR)/lib/route.tcl
 
 $(ROUTED_ODB): $(GLOBAL_ROUTE_ODB) $(FLOW_BUILD)/route.inputs
-	ROUTE_STEP=detail $(OPENROAD) -log $(FLOW_BUILD)/route.log $(FLOW_DIR)/lib/route.tcl
+	ROUTE_STEP=detail NUM_CORES=$(ROUTE_CORES) $(OPENROAD_ROUTE) -log $(FLOW_BUILD)/route.log $(FLOW_DIR)/lib/route.tcl
 
 # The database, the DEF and the GDS come from one session, before extraction drops
 # the router's patches.
 $(FINAL_ODB) $(FINAL_DEF) $(FINAL_GDS) &: $(FLOW_BUILD)/$(FINISH_FROM).odb $(FLOW_BUILD)/final.inputs
-	$(OPENROAD) -log $(FLOW_BUILD)/final.log $(FLOW_DIR)/lib/finish.tcl
+	NUM_CORES=$(ROUTE_CORES) $(OPENROAD_ROUTE) -log $(FLOW_BUILD)/final.log $(FLOW_DIR)/lib/finish.tcl
 
 route-image: $(FINAL_ODB)
 	IMAGE_ODB=$(FINAL_ODB) IMAGE_SHAPES=$(FLOW_BUILD)/final.shapes $(OPENROAD) $(FLOW_DIR)/lib/image.tcl > $(FLOW_BUILD)/route_image.log
