@@ -1,0 +1,59 @@
+# Own sign-off checks
+
+FLOW_BUILD ?= build/flow
+CHECKS_BUILD ?= build/checks
+NUM_CORES ?= 4
+LAYOUT_ODB ?= $(FLOW_BUILD)/final.odb
+CLOCKS_ODB ?= $(FLOW_BUILD)/cts.odb
+XPROP_NETLIST ?= $(FLOW_BUILD)/synth.v
+SELFTEST_ODB ?= $(FLOW_BUILD)/place.odb
+ODB_PYTHON = openroad -python -exit -no_splash
+
+# The checks take the databases as they stand and fail on a missing one, so build the
+# stage first (make final, make cts) or point the variables at another run.
+.PHONY: own-checks check-utilization check-slvt check-sinks check-clocks xprop
+.PHONY: own-checks-selftest check-utilization-selftest check-slvt-selftest check-sinks-selftest \
+    check-clocks-selftest xprop-selftest
+
+own-checks:
+	@failed=""; \
+	for target in check-utilization check-slvt check-sinks check-clocks xprop; do \
+	    echo "=== $$target"; \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
+	done; \
+	echo "own checks failed:$${failed:- none}"; \
+	[ -z "$$failed" ]
+
+check-utilization:
+	$(ODB_PYTHON) scripts/check_utilization.py $(LAYOUT_ODB)
+
+check-slvt:
+	$(ODB_PYTHON) scripts/check_slvt.py $(LAYOUT_ODB)
+
+check-sinks:
+	$(ODB_PYTHON) scripts/check_sinks.py $(LAYOUT_ODB)
+
+check-clocks:
+	python3 scripts/check_clocks.py $(CLOCKS_ODB) --work $(CHECKS_BUILD)/clocks --threads $(NUM_CORES)
+
+xprop:
+	python3 scripts/xprop.py --netlist $(XPROP_NETLIST) --work $(CHECKS_BUILD)/xprop
+
+# Self-tests
+own-checks-selftest:
+	@failed=""; \
+	for target in check-utilization-selftest check-slvt-selftest check-sinks-selftest check-clocks-selftest xprop-selftest; do \
+	    echo "=== $$target"; \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
+	done; \
+	echo "own check self-tests failed:$${failed:- none}"; \
+	[ -z "$$failed" ]
+
+check-utilization-selftest check-slvt-selftest check-sinks-selftest: check-%-selftest:
+	python3 tests/flow/own_checks_selftest.py $* $(SELFTEST_ODB) --work $(CHECKS_BUILD)/selftest
+
+check-clocks-selftest:
+	python3 tests/flow/own_checks_selftest.py clocks $(CLOCKS_ODB) --placed $(SELFTEST_ODB) --work $(CHECKS_BUILD)/selftest
+
+xprop-selftest:
+	python3 tests/flow/own_checks_selftest.py xprop $(XPROP_NETLIST) --work $(CHECKS_BUILD)/selftest
