@@ -9,6 +9,7 @@ export NUM_CORES
 include flow/flow.mk
 include flow/scan.mk
 include flow/route.mk
+include flow/checks.mk
 
 .PHONY: help cases cases-check unit bench mutants coverage sim phase-sweep early check-floorplan ci signoff
 
