@@ -7,10 +7,11 @@ endif
 CTS_ODB = $(FLOW_BUILD)/cts.odb
 GLOBAL_ROUTE_ODB = $(FLOW_BUILD)/global_route.odb
 ROUTED_ODB = $(FLOW_BUILD)/route.odb
+ROUTE_ECO_ODB = $(FLOW_BUILD)/route_eco.odb
 FINAL_ODB = $(FLOW_BUILD)/final.odb
 FINAL_DEF = $(FLOW_BUILD)/final.def
 FINAL_GDS = $(FLOW_BUILD)/final.gds
-FINISH_FROM ?= route
+FINISH_FROM ?= route_eco
 export FINISH_FROM
 
 # The tree and routing stages run on their own thread count, pinned so that a run
@@ -25,13 +26,15 @@ STAGE_INPUTS = $(FLOW_DIR)/lib/common.tcl $(FLOW_DIR)/$(DESIGN)/setup.tcl $(FLOW
 CTS_INPUTS = $(PLACED_ODB) $(FLOW_DIR)/lib/cts.tcl $(STAGE_INPUTS)
 GLOBAL_ROUTE_INPUTS = $(FLOW_DIR)/lib/route.tcl $(FLOW_DIR)/$(DESIGN)/rro_pin_via.lef $(STAGE_INPUTS)
 ROUTE_INPUTS = $(GLOBAL_ROUTE_INPUTS)
+ROUTE_ECO_INPUTS = $(FLOW_DIR)/lib/route_eco.tcl $(STAGE_INPUTS)
 FINAL_INPUTS = $(FLOW_DIR)/lib/finish.tcl $(STAGE_INPUTS)
 
-.PHONY: cts global_route route final gds route-image
+.PHONY: cts global_route route route_eco final gds route-image
 
 cts: $(CTS_ODB)
 global_route: $(GLOBAL_ROUTE_ODB)
 route: $(ROUTED_ODB)
+route_eco: $(ROUTE_ECO_ODB)
 final: $(FINAL_ODB)
 gds: $(FINAL_GDS)
 
@@ -45,6 +48,10 @@ $(GLOBAL_ROUTE_ODB): $(CTS_ODB) $(FLOW_BUILD)/global_route.inputs
 
 $(ROUTED_ODB): $(GLOBAL_ROUTE_ODB) $(FLOW_BUILD)/route.inputs
 	ROUTE_STEP=detail NUM_CORES=$(ROUTE_CORES) $(OPENROAD_ROUTE) -log $(FLOW_BUILD)/route.log $(FLOW_DIR)/lib/route.tcl
+
+# Repair the last timing misses on the routed database
+$(ROUTE_ECO_ODB): $(ROUTED_ODB) $(FLOW_BUILD)/route_eco.inputs
+	NUM_CORES=$(ROUTE_CORES) $(OPENROAD_ROUTE) -log $(FLOW_BUILD)/route_eco.log $(FLOW_DIR)/lib/route_eco.tcl
 
 # The database, the DEF and the GDS come from one session, before extraction drops
 # the router's patches.

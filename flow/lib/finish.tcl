@@ -7,7 +7,7 @@ set block_dir $::env(FLOW_DIR)/$::env(DESIGN)
 # FINISH_FROM names another stage when detailed routing is not available, so that
 # sign-off can still judge the placed and globally routed block.
 set ::clock_tree_built 1
-set source_stage [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "route"}]
+set source_stage [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "route_eco"}]
 load_stage $source_stage
 puts "flow: finishing from $build/$source_stage.odb"
 source $block_dir/route.tcl

@@ -68,6 +68,9 @@ if {$step eq "global"} {
         close $handle
     }
     puts "flow: route $markers router markers left"
-    estimate_parasitics -global_routing
+
+    # Extract after saving, because extraction drops the router's patches
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build/route.spef
     report_stage route
 }
