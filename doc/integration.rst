@@ -66,3 +66,54 @@ gate is open and every SRAM chip enable is low. The 16 chains run from
 ``scan_in[i]`` to ``scan_out[i]``. The scan flops have an inverting output, so the
 data seen at ``scan_out`` is inverted once for each flop boundary that it crosses;
 the ATPG tool must take the chain definitions from the scan insertion report.
+
+Hand-off views
+--------------
+
+The views are written from the final routed database by ``make views`` and land
+in ``build/flow/views/``. Each OpenROAD session reads the database with the
+functional constraints (``constraints/sdm_lane.func.sdc``).
+
+======================= ====== ===========================================================
+File                    Corner Content and origin
+======================= ====== ===========================================================
+``sdm_lane.gds``        all    copy of the stream written by the finishing stage, with the
+                               cell layouts merged and the SRAM cells empty
+``sdm_lane.lef``        all    abstract from ``write_abstract_lef -bloat_occupied_layers``:
+                               signal pins on M5 to M7, ``VDD`` and ``VSS`` on the M9
+                               straps, and an obstruction over the whole outline on every
+                               layer that the block uses
+``sdm_lane.v``          all    ``write_verilog`` netlist without fill and tap cells and
+                               without supply pins
+``sdm_lane.sdc``        all    functional mode as read, from ``write_sdc``, with the port
+                               budgets resolved to their reference registers
+``sdm_lane.ss.spef``    SS     OpenRCX with the platform's ``rcx_patterns.rules``
+``sdm_lane.ff.spef``    FF     the same extraction as SS, because ASAP7 has one set of
+                               extraction rules
+``sdm_lane.ss.lib``     SS     ``write_timing_model`` on the SS SPEF, SS 0.63 V 100 C cells
+``sdm_lane.ff.lib``     FF     ``write_timing_model`` on the FF SPEF, FF cells
+======================= ====== ===========================================================
+
+Each Liberty model is written in a session that loads only its own corner. With
+both corners loaded the fast model would carry the slow clock-to-output, and a
+hold miss at the top would not show. The models are written without the driving
+cell that the SDC puts on ``clk``, because ``write_timing_model`` adds that cell's
+delay to every arc. The session log (``views_ss.log``, ``views_ff.log``) states
+that the clock port has no driving cell and shows one path to ``wedge_valid``.
+
+The models hold no arcs for the AXI4-Lite ports and ``ctrl_rst_n``, because
+``write_timing_model`` makes arcs only for clocks that are defined at a port, and
+``ctrl_clk`` is generated at the gate inside the block. Time those ports at the top
+flat, from ``sdm_lane.v`` and the SPEF, or hold the SoC side to the budgets in
+:doc:`interface`. The scan ports have no arcs either, because the functional mode
+holds ``scan_en`` low.
+
+The SRAM macros have only a typical Liberty view, which both corners use, so any
+figure in the models that depends on an SRAM arc is an estimate.
+
+Extraction needs detailed wires. On a database that has none, the SPEF step
+stops with an error and writes no file. You can still write the other views
+from such a database with ``make views-physical views-lib
+VIEWS_PARASITICS=placement``, and the Liberty models then rest on placement
+estimates of the wires. Use those models only to start the top, never for its
+sign-off.
