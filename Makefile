@@ -10,11 +10,12 @@ include flow/flow.mk
 include flow/scan.mk
 include flow/route.mk
 include flow/checks.mk
+include flow/views.mk
 
 .PHONY: help cases cases-check unit bench mutants coverage sim phase-sweep early check-floorplan ci signoff
 
 help:
-	@echo "targets: cases cases-check unit bench mutants coverage sim phase-sweep synth floorplan place cts global_route route final early check-floorplan scan-shift ci"
+	@echo "targets: cases cases-check unit bench mutants coverage sim phase-sweep synth floorplan place cts global_route route route_eco final views early check-floorplan scan-shift own-checks signoff ci"
 
 # Model and vectors
 cases:
@@ -53,3 +54,13 @@ check-floorplan: $(PLACED_ODB)
 
 ci:
 	bash .ci/checks.sh
+
+# Whole sign-off: the block to GDS and its views, the sign-off command, then the own
+# checks on the same databases. A failure of one does not stop the others.
+SIGNOFF_DIR = build/signoff/full
+signoff: final views
+	status=0; \
+	signoff run signoff/sdm_lane.toml -j $(NUM_CORES) --out $(SIGNOFF_DIR) || status=1; \
+	$(MAKE) --no-print-directory own-checks LAYOUT_ODB=$(FINAL_ODB) CLOCKS_ODB=$(FINAL_ODB) || status=1; \
+	$(PYTHON) scripts/scan_shift.py $(FINAL_ODB) --work $(FLOW_BUILD)/scan_shift_final || status=1; \
+	exit $$status
