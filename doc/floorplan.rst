@@ -12,28 +12,36 @@ changes.
 Outline
 ~~~~~~~
 
-The outline is sized from the measured netlist. You take the standard-cell area
-after the scan flops are swapped in, allow 15% for the clock tree, repair and hold
-buffers that come later, add the macros and divide by the utilization target of
-52%. The height is rounded up to whole rows and the width is 1.6 times the die
-height, rounded up to whole sites. The core is inset by four rows (1.08 um) on
-every side, so that the outermost supply rails keep their vias.
+The outline was fixed at RTL freeze, from the cell area that the first routing
+pass measured. You take the standard-cell area after the scan flops are swapped
+in, allow for the growth that the clock tree, repair and hold buffers bring, add
+the macros and divide by the utilization target of 52%. The height is rounded up
+to whole rows and the width is 1.6 times the die height, in whole sites. The core
+is inset by four rows (1.08 um) on every side, so that the outermost supply rails
+keep their vias.
 
 ================================== ==========================================
 Quantity                           Value
 ================================== ==========================================
 Standard cells after scan swap     6,649 um2 (49,862 cells at synthesis)
-Allowance for tree and repair      15%, to 7,646 um2
+Growth to the routed block         9.3%, to 7,267 um2 with taps (first pass)
 Macros                             6,196 um2 (3,387 + 4 x 702)
-Core area needed at 52%            26,620 um2
-Core                               207.792 x 129.060 um, 478 rows of 0.27 um
-Die                                209.952 x 131.220 um, aspect ratio 1.600
+Core area needed at 52%            25,890 um2
+Core                               205.200 x 127.440 um, 472 rows of 0.27 um
+Die                                207.360 x 129.600 um, aspect ratio 1.600
+Die area                           26,874 um2
 ================================== ==========================================
 
+The growth figure comes from the first routing pass, in which the standard cells
+grew from 6,649 um2 to 7,267 um2 (taps included) on an outline of 26,818 um2 of
+core, at 50.2% utilization. The fixed core of 26,151 um2 gives 51.5% for the same
+block, within the rounding to whole rows and sites. ``flow/sdm_lane/setup.tcl``
+holds the outline as 472 rows and 3,840 sites, and the floorplan script prints the
+utilization that it expects from the netlist at hand.
+
 The outline is larger than the 196 x 123 um of the first estimate, because the
-scan netlist carries about 6,600 um2 before its 15% allowance, where the estimate
-included the allowance in that figure. It is recomputed from the netlist at every
-run until RTL freeze and then fixed.
+scan netlist carries about 6,600 um2 before any growth, where the estimate
+included the growth in that figure.
 
 Macros
 ~~~~~~
@@ -41,11 +49,11 @@ Macros
 ================== ==================== ====== ====================== ===========
 Instance           Macro                Orient Lower left (um)        Pins face
 ================== ==================== ====== ====================== ===========
-``u_rro``          ``fakeram7_2048x39`` R90    (1.080, 109.620)       south
-``u_tap1``         ``fakeram_256x64``   MY     (1.080, 59.400)        east
-``u_tap0``         ``fakeram_256x64``   MY     (1.080, 13.230)        east
-``u_log0``         ``fakeram_256x64``   R0     (192.152, 1.080)       west
-``u_log1``         ``fakeram_256x64``   R0     (192.152, 47.250)      west
+``u_rro``          ``fakeram7_2048x39`` R90    (1.088, 109.596)       south
+``u_tap1``         ``fakeram_256x64``   MY     (1.080, 59.376)        east
+``u_tap0``         ``fakeram_256x64``   MY     (1.080, 13.200)        east
+``u_log0``         ``fakeram_256x64``   R0     (192.152, 1.104)       west
+``u_log1``         ``fakeram_256x64``   R0     (192.152, 47.280)      west
 ================== ==================== ====== ====================== ===========
 
 The RRO SRAM is 166.6 um long, so it only fits along a long edge once turned a
@@ -53,6 +61,21 @@ quarter (its LEF allows R90). It lies flush with the north-west corner, with its
 top within one row of the core edge. The 41 um of core east of it is longer than
 the tap distance, which a centred macro would not leave. Its M4 pins then sit on
 the south face and are reached from M5.
+
+Every SRAM pin is a 24 nm M4 square, and the router reaches it only from a track
+that runs through it or ends on it. After each macro is placed by the rules here,
+the script moves it by less than one track pitch (48 nm): a tap or log SRAM until
+its pin centres lie on M4 tracks, and the RRO SRAM until its pin centres lie on M5
+tracks and their south edges on an M4 track. The turned RRO SRAM cannot be reached
+with the stock VIA45, whose M4 enclosure reaches sideways into the macro's M4
+obstruction, and M4 cannot leave the pin southwards as a wire. The flow therefore
+adds one via of its own, ``VIA45_RRO_PIN`` in ``flow/sdm_lane/rro_pin_via.lef``.
+Its M4 is as wide as the pin, enters the pin by 12 nm from the south edge and
+holds the cut 12 to 36 nm below the macro, so that nothing enters the obstruction.
+Its M4 is 24 nm wide, below the 44 nm minimum horizontal M4 width of the KLayout
+deck (``M4.W.5``), so each RRO pin leaves one marker of that rule. No shape of
+the right width can reach a 24 nm pin on a horizontal face without entering the
+obstruction.
 
 The tap SRAMs are stacked at the west edge below an 8 um channel under the RRO
 SRAM. The channel carries the RRO pins that lie above the tap stack out to the

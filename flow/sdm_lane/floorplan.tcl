@@ -15,15 +15,14 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size the outline
+# Lay out the fixed outline
 # The core is inset from the die, so the outer supply rails keep their vias.
-set core_area [expr {($cell_area * $cell_growth + $macro_area) / $target_utilization}]
-set rows [expr {int(ceil(sqrt($core_area / $aspect_ratio) / $row_height))}]
-set height [expr {$rows * $row_height}]
+set height [expr {$outline_rows * $row_height}]
 set die_height [expr {$height + 2 * $core_margin}]
-set sites [expr {int(ceil($aspect_ratio * $die_height / $site_width))}]
-set die_width [expr {$sites * $site_width}]
+set die_width [expr {$outline_sites * $site_width}]
 set width [expr {$die_width - 2 * $core_margin}]
+set expected [expr {($cell_area * $cell_growth + $macro_area) / ($width * $height)}]
+puts [format "flow: routed utilization expected at %.1f%%" [expr {100 * $expected}]]
 
 # Find the macros
 proc macro_size {inst orient} {

@@ -49,10 +49,12 @@ set scan_enable_port scan_en
 set scan_chains 16
 
 # Floorplan
-set target_utilization [expr {[info exists ::env(TARGET_UTILIZATION)] ? $::env(TARGET_UTILIZATION) : 0.52}]
-# Standard-cell growth from the scan netlist to the routed block
-set cell_growth 1.15
-set aspect_ratio 1.6
+# The outline is fixed with the RTL: 472 rows and 3,840 sites of die width.
+set outline_rows 472
+set outline_sites 3840
+# Standard-cell growth from the scan netlist to the routed block, as measured
+set cell_growth 1.093
+set target_utilization 0.52
 set aspect_limits {1.55 1.65}
 set site asap7sc7p5t
 set row_height 0.270
