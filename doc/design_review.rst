@@ -68,7 +68,7 @@ First review
      - minor
      - A unit clock gate that stays closed during its synchronous reset leaves its flops unreset.
      - Every unit gate is forced open while its domain's reset is asserted.
-     - Four-state Icarus run and gate simulation from random starts.
+     - Four-state Icarus run (``make xprop``, RTL and synthesized netlist): no unknown control output or unit state after reset, and it fails with the DSP gate no longer forced open. Sign-off gate simulation from three random starts and all ones.
    * - R11
      - minor
      - ``EQ_TAPS`` moves the count by 600 to 900 cells a tap (measured here: about 1,500), so it cannot be tuned finely.

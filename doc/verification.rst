@@ -92,8 +92,37 @@ valid ID. Taps stored over many wedges on one head and zone still drift (see
 vectors must be regenerated when the front end changes, and
 ``make cases-check`` will show it.
 
-The same runs on the synthesized netlist, as sign-off's gate simulation plays
-them, fail from the first control-clock edges: the AXI outputs change at a core
-edge that is not a control edge and register reads differ. The RTL passes every
-run, so the cause lies between the RTL and the netlist or in how the gate
-simulation orders the control-clock gate, and it has not been found.
+Sign-off's gate simulation plays the same runs on the synthesized netlist from
+three random starts and from all ones. It failed every run until two faults of
+the testbench were found, both hidden by the zero start of the RTL runs.
+Verilator dropped the reset assignments that ``reset_both`` makes ahead of its
+first do-while wait, so a reset that started at 1 never fell, and the AXI output
+monitor compared its first checked edge with a value it had never set. Both
+resets now start asserted in their declarations, and the monitor follows the
+outputs while checking is off. The netlist was correct, and the synthesized
+netlist then passed all 48 runs in gate simulation.
+
+Own checks
+----------
+
+Four targets are checked by the project's own scripts, because the sign-off
+command does not measure them. Each was seen to fail on a broken copy of its input
+(``make own-checks-selftest``).
+
+======================= =================================================== ==================
+Check                   What it holds                                       Target
+======================= =================================================== ==================
+``check-utilization``   cells, taps and macros over the core                52% or below
+``check-slvt``          SLVT cells over all standard cells                  32% or below
+``check-sinks``         sink pins of each register, through repeaters       32 or fewer
+``check-clocks``        insertion and skew at each corner, port registers   see the clock plan
+``xprop``               four-state run: no control output or unit state
+                        unknown after both resets, servo gate low           none unknown
+``scan-shift``          a shift through every chain in simulation           16 chains flush
+======================= =================================================== ==================
+
+The four-state run (``tb/xprop_tb.sv``) runs on Icarus Verilog with every register
+starting unknown. It holds both resets for 32 cycles with the servo gate low and
+checks the ports and 27 internal state signals for 64 cycles after release, on
+the RTL and on the synthesized netlist (ports only there). It releases both
+resets together, so each reset alone is left to the bench runs.
