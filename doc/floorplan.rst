@@ -49,16 +49,16 @@ Macros
 ================== ==================== ====== ====================== ===========
 Instance           Macro                Orient Lower left (um)        Pins face
 ================== ==================== ====== ====================== ===========
-``u_rro``          ``fakeram7_2048x39`` R90    (1.088, 109.596)       south
-``u_tap1``         ``fakeram_256x64``   MY     (1.080, 59.376)        east
-``u_tap0``         ``fakeram_256x64``   MY     (1.080, 13.200)        east
-``u_log0``         ``fakeram_256x64``   R0     (192.152, 1.104)       west
-``u_log1``         ``fakeram_256x64``   R0     (192.152, 47.280)      west
+``u_rro``          ``fakeram7_2048x39`` R90    (1.088, 107.964)       south
+``u_tap1``         ``fakeram_256x64``   MY     (1.080, 57.744)        east
+``u_tap0``         ``fakeram_256x64``   MY     (1.080, 11.568)        east
+``u_log0``         ``fakeram_256x64``   R0     (189.560, 1.104)       west
+``u_log1``         ``fakeram_256x64``   R0     (189.560, 47.280)      west
 ================== ==================== ====== ====================== ===========
 
 The RRO SRAM is 166.6 um long, so it only fits along a long edge once turned a
 quarter (its LEF allows R90). It lies flush with the north-west corner, with its
-top within one row of the core edge. The 41 um of core east of it is longer than
+top within one row of the core edge. The 36 um of core east of it is longer than
 the tap distance, which a centred macro would not leave. Its M4 pins then sit on
 the south face and are reached from M5.
 
@@ -89,7 +89,7 @@ Rows, taps and keep-outs
 Every macro has a 2 um keep-out on all sides, in which the rows are cut. Tap cells
 (``TAPCELL_ASAP7_75t_L``) are placed every 25 um along each row and at both ends,
 and a row segment shorter than 25 um is removed. Each macro is flush with a core
-edge, so no short row is left beside it. The floorplan has 1,299 tap cells and 956
+edge, so no short row is left beside it. The floorplan has 1,275 tap cells and 944
 end caps.
 
 Pins
@@ -98,13 +98,13 @@ Pins
 =================== =========================================== ====== =================
 Edge                Ports                                       Layers Position (um)
 =================== =========================================== ====== =================
-west                ``fmt_in_data``, ``fmt_out_data``           M6     y 45.6 to 85.3
-east                ``dram_out_data``, ``dram_in_data``         M6     y 45.6 to 85.3
-north               ``adc_data``, ``adc_servo_gate``            M5, M7 x 101.3 to 109.2
-south, west part    ``wedge_*``, ``scan_in``                    M5, M7 x 31.8 to 103.2
-south, centre       ``clk``, ``rst_n``, ``ctrl_phase``,         M5, M7 x 103.8 to 106.1
+west                ``fmt_in_data``, ``fmt_out_data``           M6     y 44.9 to 84.5
+east                ``dram_out_data``, ``dram_in_data``         M6     y 44.9 to 84.5
+north               ``adc_data``, ``adc_servo_gate``            M5, M7 x 99.9 to 108.0
+south, west part    ``wedge_*``, ``scan_in``                    M5, M7 x 30.0 to 101.9
+south, centre       ``clk``, ``rst_n``, ``ctrl_phase``,         M5, M7 x 102.5 to 104.9
                     ``ctrl_rst_n``
-south, east part    ``s_axi_*``, ``scan_en``, ``scan_out``      M5, M7 x 106.1 to 188.4
+south, east part    ``s_axi_*``, ``scan_en``, ``scan_out``      M5, M7 x 104.8 to 187.2
 =================== =========================================== ====== =================
 
 The bus pins are interleaved on every second M6 track that the supply stripes leave
