@@ -221,3 +221,12 @@ Budgets
 -------
 
 .. include:: budgets.rst
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``3c95d0f``, the last change to ``rtl/``. The outline
+was fixed with it (see the floorplan above). From here on, a change to ``rtl/``
+needs a reason from a sign-off report, a review finding or a failing test, named
+in its commit, and the outline stays as it is unless such a change moves the cell
+area by more than the rounding to whole rows allows.
