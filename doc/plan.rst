@@ -180,6 +180,35 @@ or none. The control-clock gate needs no such term, because it passes every
 other core edge whatever the reset does. The gates change no function: a register behind a closed gate would
 not have changed anyway.
 
+Clock tree
+~~~~~~~~~~
+
+One tree is built from ``clk`` with ``BUFx12f`` LVT buffers, estimated on M5 wires
+and routed on M4 to M7. The three clock gates sit on it, and the control-clock
+gate's branch is balanced with the rest: ``ctrl_clk`` is taken off while the tree
+is built, because the builder cannot trace ``core_clk`` through it, and the
+constraints bring it back afterwards. The SRAM clock pins are taken off before the
+tree is built and each is hung on the leaf net of its nearest register that shares
+its clock, so that no SRAM sits on a macro tree of its own. The scripts are
+``flow/lib/cts.tcl`` and ``flow/sdm_lane/clock.tcl``.
+
+Every register on a port path must be clocked within 5% of the period (50 ps for
+``core_clk``) of the mean arrival at the port registers of its clock, at every
+corner, and ``make check-clocks`` holds the tree to that. The skew over all
+registers of one clock is held to the same window.
+
+=========== ======= ===================== ============ ===================
+Clock       Corner  Insertion min to max  Skew         Port registers
+=========== ======= ===================== ============ ===================
+core_clk    SS      287.6 to 322.8 ps     35.2 ps      within 15.7 ps
+core_clk    FF      166.1 to 192.5 ps     26.4 ps      within 10.3 ps
+ctrl_clk    SS      287.0 to 333.4 ps     46.4 ps      within 33.3 ps
+ctrl_clk    FF      165.2 to 206.4 ps     41.2 ps      within 30.9 ps
+=========== ======= ===================== ============ ===================
+
+These are the figures of ``make check-clocks`` on the tree of the full pass,
+timed with wires estimated from placement.
+
 Modes
 -----
 
