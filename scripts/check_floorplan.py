@@ -83,6 +83,37 @@ foreach bterm [$block getBTerms] {
 }
 puts $out "\"ports\": \[[join $ports ,\n]\],"
 
+# Find the scan input that a net feeds, through hold and port buffers
+# Buffers keep the chain's polarity; an inverter on a chain is not followed.
+proc next_scan_input {net} {
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SI"} { return $iterm }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                set out [[$iterm getInst] findITerm Y]
+                if {$out ne "NULL" && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+            }
+        }
+    }
+    return NULL
+}
+
+# Follow a chain's last net through its port buffer to the scan output
+proc port_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            set out [[$iterm getInst] findITerm Y]
+            if {$out ne "NULL" && [$out getNet] ne "NULL" && [llength [[$out getNet] getBTerms]]} { return [$out getNet] }
+        }
+    }
+    return $net
+}
+
 # scan chains: follow each scan input through SI and QN to a scan output
 set chains {}
 foreach bterm [$block getBTerms] {
@@ -93,14 +124,13 @@ foreach bterm [$block getBTerms] {
     set seen {}
     while {$net ne "NULL" && $length < 1000000} {
         set next "NULL"
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SI" && ![dict exists $seen [[$iterm getInst] getName]]} {
-                dict set seen [[$iterm getInst] getName] 1
-                set next [[[$iterm getInst] findITerm QN] getNet]
-                incr length
-                break
-            }
+        set si [next_scan_input $net]
+        if {$si ne "NULL" && ![dict exists $seen [[$si getInst] getName]]} {
+            dict set seen [[$si getInst] getName] 1
+            set next [[[$si getInst] findITerm QN] getNet]
+            incr length
         }
+        if {$next eq "NULL"} { set net [port_net $net] }
         if {$next eq "NULL"} {
             foreach port [$net getBTerms] {
                 if {[string match scan_out* [$port getName]]} { set end [$port getName] }

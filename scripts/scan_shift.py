@@ -61,6 +61,37 @@ foreach inst [$block getInsts] {
 }
 puts $out "\"scan_flops\": $flops,"
 
+# Find the scan input that a net feeds, through hold and port buffers
+# Buffers keep the chain's polarity; an inverter on a chain is not followed.
+proc next_scan_input {net} {
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SI"} { return $iterm }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                set out [[$iterm getInst] findITerm Y]
+                if {$out ne "NULL" && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+            }
+        }
+    }
+    return NULL
+}
+
+# Follow a chain's last net through its port buffer to the scan output
+proc port_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            set out [[$iterm getInst] findITerm Y]
+            if {$out ne "NULL" && [$out getNet] ne "NULL" && [llength [[$out getNet] getBTerms]]} { return [$out getNet] }
+        }
+    }
+    return $net
+}
+
 # chains, from each scan input through SI and QN
 set chains {}
 foreach bterm [$block getBTerms] {
@@ -70,13 +101,12 @@ foreach bterm [$block getBTerms] {
     set end ""
     while {$net ne "NULL" && $length <= $flops} {
         set next NULL
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SI"} {
-                set next [[[$iterm getInst] findITerm QN] getNet]
-                incr length
-                break
-            }
+        set si [next_scan_input $net]
+        if {$si ne "NULL"} {
+            set next [[[$si getInst] findITerm QN] getNet]
+            incr length
         }
+        if {$next eq "NULL"} { set net [port_net $net] }
         if {$next eq "NULL"} {
             foreach port [$net getBTerms] {
                 if {[string match scan_out* [$port getName]]} { set end [$port getName] }

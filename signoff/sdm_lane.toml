@@ -68,6 +68,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain flops after synthesis and the chains are stitched after placement"
 
+# AXI4-Lite responses are OKAY or SLVERR only, so bit 0 of each response is always 0
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY (00) or SLVERR (10), never EXOKAY or DECERR, so bit 0 of BRESP and RRESP is 0"
+
+# Registers and memory words are 32 bits wide, so the byte offset is not decoded
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "addresses are byte addresses whose low two bits the interface ignores; writes use s_axi_wstrb"
+
 # SRAM macros from the kit
 [[macro]]
 name = "fakeram7_2048x39"

@@ -195,6 +195,7 @@ proc report_cell_mix {stage} {
             set macro_area [expr {$macro_area + $area}]
             continue
         }
+        if {[$master getType] eq "CORE_SPACER"} continue
         set cell_area [expr {$cell_area + $area}]
         if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
             dict incr counts $vt

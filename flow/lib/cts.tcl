@@ -39,7 +39,10 @@ set tree_buffer BUFx12f_ASAP7_75t_$primary_vt
 clock_tree_synthesis -buf_list $tree_buffer -root_buf $tree_buffer -sink_clustering_enable \
     -repair_clock_nets
 
-# Hang each SRAM on the leaf net of its nearest register
+# Give each SRAM a clock buffer of its own
+# The buffer copies the leaf buffer of the SRAM's nearest register and shares its input,
+# so the SRAM is clocked at that leaf's level. Hung on the leaf net itself, an SRAM up
+# to 41 um away slowed that leaf's edges to 85 ps at TT, over the 60 ps limit.
 foreach entry $macro_clocks {
     lassign $entry inst registers
     set pin [$inst findITerm clk]
@@ -57,8 +60,26 @@ foreach entry $macro_clocks {
     if {$leaf eq "NULL"} {
         error "flow: no register shares the clock of [$inst getName]"
     }
-    $pin connect $leaf
-    puts [format "flow: [$inst getName]/clk on [$leaf getName], %.1f um from its nearest register" \
+    set leaf_buffer [[$leaf getFirstOutput] getInst]
+    if {![regexp {^(BUF|INV)} [[$leaf_buffer getMaster] getName]]} {
+        error "flow: the leaf net of [$inst getName] is driven by [$leaf_buffer getName], not a tree buffer"
+    }
+    set leaf_input NULL
+    foreach iterm [$leaf_buffer getITerms] {
+        if {[$iterm isInputSignal]} { set leaf_input [$iterm getNet] }
+    }
+    set name [$inst getName]_clock_buffer
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+    set net [odb::dbNet_create $block ${name}_y]
+    $net setSigType CLOCK
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} { $iterm connect $leaf_input }
+        if {[$iterm isOutputSignal]} { $iterm connect $net }
+    }
+    $pin connect $net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "flow: [$inst getName]/clk on $name, beside [$leaf_buffer getName], %.1f um from its nearest register" \
         [expr {$best / double([$block getDbUnitsPerMicron])}]]
 }
 
@@ -78,9 +99,10 @@ report_clock_skew -setup
 report_clock_skew -hold
 
 # Repair setup at SS, then hold at FF
-# The hold margin covers the few picoseconds that flat timing with the second lane
-# takes from hold inside the block.
-set hold_margin 15
+# The hold margin covers the 4 to 6 ps that flat timing with the second lane takes from
+# hold inside the block. At 15 ps, four fifths of the 5,300 hold buffers went onto scan
+# links, and the routed block came out at 52.1% against 52%.
+set hold_margin 10
 repair_timing -setup -setup_margin 10 -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin
 

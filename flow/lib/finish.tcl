@@ -80,6 +80,10 @@ puts "flow: writing $gds"
 # A failed extraction leaves the written views in place and is reported as such.
 if {[catch {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build/final.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build/final.spef
+    }
     report_stage final
 } message]} {
     puts "flow: final extraction failed: $message"

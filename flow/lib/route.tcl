@@ -39,7 +39,7 @@ if {$step eq "global"} {
     estimate_parasitics -global_routing
 
     # Repair setup at SS, then hold at FF
-    set hold_margin 15
+    set hold_margin 10
     repair_timing -setup -setup_margin 5 -skip_gate_cloning
     repair_timing -hold -hold_margin $hold_margin
     global_route -start_incremental
@@ -70,7 +70,12 @@ if {$step eq "global"} {
     puts "flow: route $markers router markers left"
 
     # Extract after saving, because extraction drops the router's patches
+    # The SPEF is read back at both corners, since the extracted values in the session
+    # reached only one of them (WNS +133 ps against +20 ps from the SPEF).
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $build/route.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build/route.spef
+    }
     report_stage route
 }

@@ -16,6 +16,20 @@ foreach corner {slow fast} {
 }
 report_stage route_extracted
 
+# Keep the routed database as it is when it already meets timing
+# A repair round reruns the detailed router over the whole block (35 minutes here).
+set clean [expr {[sta::worst_slack_cmd max] >= 0
+    && [sta::worst_slack_scene [sta::find_scene slow] min] >= 0
+    && [sta::worst_slack_scene [sta::find_scene fast] min] >= 0
+    && [sta::max_slew_violation_count] == 0
+    && [sta::max_capacitance_violation_count] == 0}]
+if {$clean} {
+    puts "flow: route_eco the routed block meets timing, nothing to repair"
+    save_stage route_eco
+    file copy -force $build/route.spef $build/route_eco.spef
+    exit
+}
+
 # Note every cell and its master before the repair
 set block [ord::get_db_block]
 set masters [dict create]
@@ -76,5 +90,9 @@ check_placement -verbose
 check_supplies
 save_stage route_eco
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/route_eco.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/route_eco.spef
+}
 report_stage route_eco
 report_check_types -max_slew -max_capacitance -violators

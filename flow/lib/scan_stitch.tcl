@@ -49,8 +49,9 @@ proc release_scan_output {bterm} {
 # than by height, and runs west to east through it. Every SI is moved, so the flops that
 # were left looping on their own QN, clones included, all land on a chain.
 proc stitch_scan_chains {chains column_width} {
-    global scan_enable_port
+    global scan_enable_port primary_vt
     set block [ord::get_db_block]
+    set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$primary_vt]
     set core [$block getCoreArea]
     set dbu [$block getDbUnitsPerMicron]
     set enable [[$block findBTerm $scan_enable_port] getNet]
@@ -105,8 +106,20 @@ proc stitch_scan_chains {chains column_width} {
             }
         }
 
+        # Drive the scan output through a port buffer of its own
+        # The buffer that held the port low goes with its tie cell, and sign-off wants a
+        # buffer between every switching port and the logic.
         release_scan_output $out_port
-        $out_port connect $previous
+        set port_buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer$chain"]
+        set port_net [odb::dbNet_create $block "scan_out\[$chain\]"]
+        [$port_buffer findITerm A] connect $previous
+        [$port_buffer findITerm Y] connect $port_net
+        $out_port connect $port_net
+        set pin_box [[lindex [$out_port getBPins] 0] getBBox]
+        set buffer_x [expr {max([$core xMin], min([$core xMax] - $dbu, [$pin_box xMin]))}]
+        set buffer_y [expr {max([$core yMin], min([$core yMax] - $dbu, [$pin_box yMin]))}]
+        $port_buffer setLocation $buffer_x $buffer_y
+        $port_buffer setPlacementStatus PLACED
 
         lassign [[lindex $order 0] getLocation] start_x start_y
         lassign [[lindex $order end] getLocation] end_x end_y

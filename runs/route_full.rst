@@ -1,0 +1,108 @@
+First full pass
+===============
+
+This pass took the lane from synthesis to GDS on the fixed outline, with the SRAMs
+moved onto their routing tracks and the turned RRO SRAM reached through the
+flow's own pin via. It ran ``make place`` on 4 threads and ``make global_route``
+and ``make final`` on 8, in ``build/flow`` of the working checkout, at the flow
+commit ``4f1abc8``. A second run of ``make signoff`` on a clean clone of the same
+commit repeated every stage figure below.
+
+RRO SRAM pins
+-------------
+
+The first routing pass stopped at pin access on the turned RRO SRAM
+(``runs/route_first.rst``). A trial block with the macro alone and four buffers
+showed the cause and the fix before the full run. With the stock vias the router
+stopped as before:
+
+.. code-block:: text
+
+   [ERROR DRT-0073] No access point for u_rro/rd_out[0] (fakeram7_2048x39).
+
+The pin is a 24 nm M4 square on the macro's south face, and the macro's M4
+obstruction covers its whole area. The stock ``VIA45`` has a 46 nm wide M4
+enclosure, which reaches 11 nm into the obstruction on each side of the pin. The
+trial tried four via shapes of the project's own:
+
+============================================ ================== ==========================
+M4 of the via (um, relative to the via)      Macro's south edge Router
+============================================ ================== ==========================
+24 x 46, centred                             on an M4 track     access, 0 violations
+24 x 48, centred                             24 nm off a track  no access point
+24 x 72, cut below the macro                 24 nm off a track  no access point
+24 x 72, origin on the pin's south edge      on an M4 track     access, 0 violations
+============================================ ================== ==========================
+
+The router takes a via only where its origin lies on the pin, at a track or at
+the pin's edge. The last shape became ``VIA45_RRO_PIN``: its M4 is as wide as the
+pin and reaches 12 nm into it, its cut lies 12 to 36 nm below the macro, and both
+M4 edges fall on the 24 nm grid of the KLayout deck with a height that is an odd
+multiple of the minimum width. The trial's GDS still broke one deck rule at the
+via, ``M4.W.5`` (minimum horizontal M4 width 44 nm), because its M4 is 24 nm
+wide. No M4 shape that reaches a 24 nm pin on a horizontal face can be wider
+without entering the obstruction, so this rule stays broken at each RRO pin that
+is used.
+
+The via is read only in the routing stage. Read with the other LEFs in the
+floorplan stage, pdngen took it for some M4 to M5 grid vias, and the top row of
+rails east of the RRO SRAM was left unconnected (``PSM-0069``).
+
+The floorplan now moves each SRAM by less than one track pitch after placing it:
+the tap and log SRAMs until their pin centres lie on M4 tracks, and the RRO SRAM
+until its pin centres lie on M5 tracks and their south edges on an M4 track. The
+router then found access to every macro pin:
+
+.. code-block:: text
+
+   #macroGenAp            = 554
+   #macroValidPlanarAp    = 278
+   #macroValidViaAp       = 184
+   #macroNoAp             = 0
+
+Stages
+------
+
+=================================== ======= ========== ========= ========= ========= ======== ============= ==========
+Stage                               Time    WNS (ps)   TNS (ps)  Hold SS   Hold FF   Overflow Router DRC    Cell area
+=================================== ======= ========== ========= ========= ========= ======== ============= ==========
+Synthesis (49,862 cells)            5 min   --         --        --        --        --       --            --
+Global placement                    13 min  -29.3      -54.3     -9.9      -11.6     --       --            6,620 um2
+Placement (ideal clocks)            5 min   +25.8      0.0       -3.1      -10.1     --       --            6,893 um2
+Tree built, before repair           --      -18.4      -18.8     -83.5     -137.9    --       --            7,034 um2
+Tree stage, after repair            6 min   +10.2      0.0       +15.1     +14.8     --       --            7,395 um2
+Global route, before repair         --      -26.4      -580.4    -20.1     -3.4      0        --            7,395 um2
+Global route, after repair          20 min  +5.4       0.0       +14.8     +15.0     0        --            7,430 um2
+Detailed route, extracted           54 min  +20.2      0.0       +8.2      -0.8      --       0             7,430 um2
+=================================== ======= ========== ========= ========= ========= ======== ============= ==========
+
+Times are wall-clock. Timing is the flow's own, with the functional SDC read again
+after the tree and propagated clocks. The detailed-route row is timed on the SPEF
+that the routing stage writes, read at both corners by the repair stage. The
+routing stage's own report after in-session extraction read WNS +133.0 ps and
+hold -56.3 ps at SS, which matches neither this nor the global route, so that
+report line is not used; the stage should read its SPEF back per corner as the
+repair stage does.
+
+The router converged in six iterations and 50 minutes:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 12572.
+   [INFO DRT-0199]   Number of violations = 1191.
+   [INFO DRT-0199]   Number of violations = 708.
+   [INFO DRT-0199]   Number of violations = 12.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The tree stage inserted 4,957 hold buffers against 2,886 in the first pass, and
+the globally routed block holds 5,294 of them among 8,065 repair buffers. Of the
+5,294, 4,119 (78%) lie on paths that end at a scan input: a chain runs from
+``QN`` straight into the next ``SI``, and the chains, stitched by location,
+cross between ``core_clk`` and ``ctrl_clk`` registers and between gated
+branches, so each such link needs delay to meet the 15 ps hold margin under the
+5% derates. The worst hold paths before repair were of this kind, for example
+``u_bus_crossing.bus_b_stage1[12]`` into the scan input of
+``u_axi_lite_slave.access_addr[3]`` clone 3 at -137.9 ps at FF. Utilization rose to
+52.1% from the 51.5% that the outline was sized for.
