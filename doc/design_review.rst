@@ -23,7 +23,7 @@ First review
      - serious
      - The first outline was tall, because the RRO macro's LEF was read as R0 and MX only. Its symmetry allows R90, so the wide outline holds the 166.6 um macro turned a quarter.
      - Outline 1.6 times as wide as tall. The RRO macro is turned R90 along the north edge, pins facing south, supply stripes joined through M5 and M6.
-     - CI floorplan check (aspect 1.55 to 1.65, orientations legal by LEF): passes. Trial route of the RRO pins: fails, no access point for any pin (DRT-0073), because M4 cannot leave a south-facing pin along its tracks (``runs/route_first.rst``). Open.
+     - CI floorplan check (aspect 1.55 to 1.65, orientations legal by LEF): passes. Trial route of the RRO pins: the stock vias give no access point (DRT-0073). With the flow's own pin via and the macro on its tracks, a trial block and the full block route clean in the router and in the sign-off ``routing`` check (``runs/route_full.rst``). The KLayout deck flags ``M4.W.5`` at each used pin via, whose M4 is as wide as the 24 nm pin. Open for that rule.
    * - R2
      - serious
      - A 16x16 gain multiply with its carry-propagate add in one stage needs 1.05 to 1.14 ns at SS.
@@ -58,7 +58,7 @@ First review
      - serious
      - The first plan gave the block the whole 3% static drop, but the SoC grid adds its own.
      - The block takes 1% (7 mV), fed at its M9 pins, and the integration notes leave 2% to the SoC.
-     - Sign-off ``ir`` check at the locked 1%.
+     - Sign-off ``ir`` check at the locked 1%, fed at the M9 pins: 1.60% on VDD and 1.58% on VSS in the first full pass, worst at the log SRAMs. The mesh is now denser (M5 to M7 at 5.4 um, M9 at 10.8 um); not yet through a routed run. Open.
    * - R9
      - minor
      - The latency definition allowed 11 or 12.
@@ -106,7 +106,7 @@ Second review
      - serious
      - AXI port delays referred to the gated clock add the gate's latency to the launch, hiding hold misses at FF.
      - None needed. Port delays count from the mean clock arrival at the port registers, which includes the gate at launch and capture alike.
-     - Sign-off ``clocks`` and ``slack`` at FF after the clock tree. Open: the first routing pass stopped before a routed database, so the check has not run.
+     - Sign-off ``clocks`` and ``slack`` at FF after the clock tree. First full pass: every port register within its window of the mean at every corner and hold slack +10.2 ps at worst; the ``clocks`` check fails only on clock-pin slew at TT (see the status in the README).
    * - S5
      - minor
      - The read holding register does not say when a read counts as first again, so a re-read can return the previous revolution's data.

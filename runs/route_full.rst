@@ -106,3 +106,82 @@ branches, so each such link needs delay to meet the 15 ps hold margin under the
 ``u_bus_crossing.bus_b_stage1[12]`` into the scan input of
 ``u_axi_lite_slave.access_addr[3]`` clone 3 at -137.9 ps at FF. Utilization rose to
 52.1% from the 51.5% that the outline was sized for.
+
+The repair stage read the routing stage's SPEF (WNS +20.2 ps, hold +8.2 ps at SS
+and -0.8 ps at FF), repaired 19 cells and routed 38 nets again in 35 minutes, after
+which the router reported no violation. The finishing stage filled the rows and
+streamed the GDS.
+
+Sign-off
+--------
+
+``signoff run signoff/sdm_lane.toml -j 8`` on this database took 62 minutes, most
+of it in ``rtl``. Apart from rows of ``signoff/pending`` that no longer failed (the
+file still listed the misses of the first routing pass), it found:
+
+.. code-block:: text
+
+   OPEN  structure    4 of 6 items passed, 86 s
+           fail constant_output: 2 constant outputs not listed under [[allow]] what = "constant_output": s_axi_bresp[0], s_axi_rresp[0]
+           fail unread_input: 4 unread inputs not listed under [[allow]] what = "unread_input": s_axi_araddr[0], s_axi_araddr[1], s_axi_awaddr[0], s_axi_awaddr[1]
+   OPEN  electrical   12 of 13 items passed, 256 s
+           fail port_buffers: 16 ports meet logic with no buffer or pad between: scan_out[0], scan_out[10], ...
+   OPEN  clocks       14 of 16 items passed, 796 s
+           fail slew/func/TT: 85.433 ps (at most 60), u_tap_memory.dp_rdata[106]$_DFFE_PP_/CLK; 14 of 5355 pins over
+   OPEN  ir           0 of 2 items passed, 1378 s
+           fail drop/VDD: 1.597 % (at most 1), 11.2 mV at u_log_memory.bridge_select_q$_DFFE_PP__clone2 (186.759, 44.55)
+           fail drop/VSS: 1.5756 % (at most 1), 11 mV at u_log_memory.u_log1 (197.92, 68.064)
+   OPEN  rtl          4 of 6 items passed, 3698 s
+           fail outputs: 2 of 426 outputs differ from the RTL: s_axi_bresp[1], s_axi_rresp[1]
+           fail registers: 4164 of 5283 registers' next states differ from the RTL: ...
+   figures: ... power_mw=51.307 period_ns=1 setup_slack_ns=0.020624 hold_slack_ns=0.010244 ...
+
+Every other check passed: slack, parasitics, corners, sdc, constrained,
+exceptions, crossings, routing, lvs, drc, grid, macros, placement, power, equiv,
+gatesim on both netlists, bench, coverage, mutants, size and goals. The drc check
+ran the deck on 55 of the die's 273 windows and reported no ``M4.W.5`` marker, so
+no used RRO pin lay in its sample.
+
+==================== ================================================ ===========================================
+Miss                 Cause                                            Fix in the flow (not yet run)
+==================== ================================================ ===========================================
+structure            two response bits are constant and four byte     listed under ``[[allow]]`` with reasons;
+                     offset bits unread, as the interface states      ``--only structure`` then passed
+electrical           the stitch step removed the port buffers of the  a port buffer for every scan output
+                     scan outputs with their tie cells
+clocks               SRAM clock pins hung on register leaves, up to   a clock buffer for each SRAM beside the
+                     41 um away, slowed those leaves' edges           leaf buffer of its nearest register
+ir                   M5 and M6 straps 10.8 um apart                   M5 to M7 at 5.4 um, M9 at 10.8 um
+rtl                  not found                                        --
+utilization (own)    52.1%: 4,119 of 5,294 hold buffers on scan links hold margin 10 ps in place of 15
+==================== ================================================ ===========================================
+
+The mesh was chosen from a grid analysis of the tree-stage database of this pass,
+with the cell powers of the sign-off workload and the same via and layer
+resistances, fed at the M9 pins. The sign-off figure on the final database was
+1.60%, and the same analysis read 1.55% on the tree stage with the old mesh:
+
+=================================================== =========
+Mesh change (tree-stage database)                   VDD drop
+=================================================== =========
+none                                                1.55%
+SRAM M5 straps 0.216 um at 2.7 um                   1.53%
+that, RRO M6 at 2.7 um, M9 at 10.8 um               1.49%
+M8 at 7.2 um, M9 at 10.8 um                         1.44%
+M7 at 5.4 um, M8 at 7.2 um, M9 at 10.8 um           1.33%
+core M5 and M6 at 5.4 um                            0.77%
+that, M9 at 10.8 um                                 0.74%
+that, M7 at 5.4 um (chosen)                         0.57%
+that, M8 at 7.2 um (VSS 0.58%)                      0.55%
+=================================================== =========
+
+The drop sits in the thin M5 and M6 mesh, not at the top layers or over the
+SRAMs. A deck run on a strip of the GDS across the RRO pin row (x 100 to 168 um,
+y 106.5 to 109 um) found ``M4.W.5`` at the pin via, as on the trial block. Its
+other markers lay on via arrays cut by the strip's edge.
+
+The own checks on the final database: SLVT 14.5%, at most 32 sinks on a register,
+every port register within its window at SS and FF, the four-state run clean, and
+utilization 52.1% against 52%. The scan shift check first read 16 empty chains,
+because its tracer stopped at the hold buffers on the scan links; with the tracer
+stepping through buffers, all 16 chains shifted on the routed block.
