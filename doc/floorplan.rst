@@ -122,20 +122,23 @@ Power grid
 Layer     Direction  Width (um) Pitch (um) Use
 ========= ========== ========== ========== ==========================================
 M1, M2    horizontal 0.018      0.54       follow-pin rails
-M5        vertical   0.12       10.8       light mesh
-M6        horizontal 0.288      10.8       light mesh
-M7        vertical   0.544      10.8       straps
+M5        vertical   0.12       5.4        mesh
+M6        horizontal 0.288      5.4        mesh
+M7        vertical   0.544      5.4        straps
 M8        horizontal 1.6        10.8       straps
-M9        vertical   1.6        21.6       straps and block supply pins
+M9        vertical   1.6        10.8       straps and block supply pins
 ========= ========== ========== ========== ==========================================
 
-The M5 and M6 mesh is light because the buses need the M6 tracks. It takes about
-7% of them. Over the turned RRO SRAM, whose M4 supply stripes run north to south,
-a macro grid adds M6 stripes at a 5.4 um pitch and joins them to M4 through M5.
+The pitch of the M5 to M7 straps comes from the static drop. At 10.8 um the first
+full pass dropped 1.6% from the M9 pins against the block's 1%, almost all of it in
+the M5 and M6 mesh (``runs/route_full.rst``), and 5.4 um read 0.57% on the same
+cells. The M6 straps then take about 12% of the M6 tracks, which leaves the buses
+theirs. Over the turned RRO SRAM, whose M4 supply stripes run north to south, a
+macro grid adds M6 stripes at a 5.4 um pitch and joins them to M4 through M5.
 Over the tap and log SRAMs, whose stripes run east to west, M5 stripes at 5.4 um
 join M4 and the M6 mesh. The M6 to M7 vias use a cut pitch of 0.34 by 0.08 um and
 the M8 to M9 vias 0.114 um, because the default via arrays break the via spacing
-rules there. The block is fed at its M9 pins, ten straps a net.
+rules there. The block is fed at its M9 pins, twenty straps a net.
 
 Routing layers
 ~~~~~~~~~~~~~~
