@@ -28,8 +28,8 @@ for the first three, which have not yet been through a routed run.
 
 Layout and sign-off figures come from the first full pass at flow commit `4f1abc8`
 (`make final` in the working tree, then `signoff run signoff/sdm_lane.toml`), whose
-stage figures a `make signoff` on a clean clone of the same commit repeated. CI
-figures come from `.ci/run` on a clean clone of `ada20a4`.
+stage figures a `make signoff` on a clean clone of the same commit repeated. The
+last `.ci/run` on a clean clone, of `a317076`, passed 17 of 17 checks in 33 minutes.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
