@@ -58,7 +58,7 @@ First review
      - serious
      - The first plan gave the block the whole 3% static drop, but the SoC grid adds its own.
      - The block takes 1% (7 mV), fed at its M9 pins, and the integration notes leave 2% to the SoC.
-     - Sign-off ``ir`` check at the locked 1%, fed at the M9 pins: 1.60% on VDD and 1.58% on VSS in the first full pass, worst at the log SRAMs. The mesh is now denser (M5 to M7 at 5.4 um, M9 at 10.8 um); not yet through a routed run. Open.
+     - Sign-off ``ir`` check at the locked 1%, fed at the M9 pins: 1.60% on VDD and 1.58% on VSS in the first full pass, worst at the log SRAMs. With M5 to M7 at 5.4 um and M9 at 10.8 um the second full pass passes (``runs/route_second.rst``).
    * - R9
      - minor
      - The latency definition allowed 11 or 12.

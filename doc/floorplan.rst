@@ -138,7 +138,7 @@ macro grid adds M6 stripes at a 5.4 um pitch and joins them to M4 through M5.
 Over the tap and log SRAMs, whose stripes run east to west, M5 stripes at 5.4 um
 join M4 and the M6 mesh. The M6 to M7 vias use a cut pitch of 0.34 by 0.08 um and
 the M8 to M9 vias 0.114 um, because the default via arrays break the via spacing
-rules there. The block is fed at its M9 pins, twenty straps a net.
+rules there. The block is fed at its M9 pins, 19 straps a net.
 
 Routing layers
 ~~~~~~~~~~~~~~

@@ -4,7 +4,7 @@ Flow runs
 Each row is one run of the flow on the full lane, in order. WNS and TNS are
 setup at SS and hold is the worst at FF, all with ideal clocks up to run 8. Overflow
 is the placement overflow at the end of global placement, and from run 9 the global
-route's. Runs 10 and 11 give sign-off's worst setup and hold slack over every mode
+route's. Runs 10 to 12 give sign-off's worst setup and hold slack over every mode
 and corner on the extracted layout, and the router's count at the end. Run 9 started from run 7's database without chains, took propagated
 clocks after the tree, and its DRC figure is the router's count when it was
 stopped.
@@ -22,7 +22,8 @@ Run Netlist (cells) Stage reached                                  WNS (ps)     
 8   49,862          placement, 16 chains stitched, clean clone     +23.7          0.0             -9.0  0.10     --    6,897          ``scan_stitch.rst``
 9   49,862          global route; detailed route stopped           +5.4           0.0             +11.9 0        1,392 7,265          ``route_first.rst``
 10  49,862          GDS and whole sign-off (first full pass)       +20.6          0.0             +10.2 0        0     7,432          ``route_full.rst``
-11  49,862          GDS and whole sign-off, clean clone of run 10  see below      see below       --    0        0     7,432          ``route_full.rst``
+11  49,862          ``make signoff`` on a clean clone of run 10    +20.6          0.0             +10.2 0        0     7,432          ``route_full.rst``
+12  49,862          GDS and sign-off, second full pass             +19.3          0.0             +5.4  0        0     7,342          ``route_second.rst``
 === =============== ============================================== ============== =============== ===== ======== ===== ============== ==========================
 
 Run 5 continued run 4's global placement in a scratch session with the clone

@@ -6,7 +6,11 @@ moved onto their routing tracks and the turned RRO SRAM reached through the
 flow's own pin via. It ran ``make place`` on 4 threads and ``make global_route``
 and ``make final`` on 8, in ``build/flow`` of the working checkout, at the flow
 commit ``4f1abc8``. A second run of ``make signoff`` on a clean clone of the same
-commit repeated every stage figure below.
+commit, with an empty build folder, repeated every stage figure below and every
+sign-off figure (power 51.307 mW, setup slack 20.624 ps, hold slack 10.244 ps,
+cell area 7,366.9 um2) in 3 hours 50 minutes, of which sign-off took 80. Its
+``lock`` check read N/A, because the clone had no locked limits beside it to
+compare with.
 
 RRO SRAM pins
 -------------

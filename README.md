@@ -9,7 +9,7 @@ position bursts, corrects the PES with Hsiao-protected runout tables and sends o
 stages each. It is one flat ASAP7 block for 1.0 GHz at SS 0.63 V 100 C, with about
 50,000 cells and five SRAM macros, placed twice in the SoC.
 
-![Routed block](runs/route_full.png)
+![Routed block](runs/route_second.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with the port and register view in
 [doc/interface.rst](doc/interface.rst). The review findings and their tests are in
@@ -19,36 +19,40 @@ The specification is [doc/plan.rst](doc/plan.rst) with the port and register vie
 
 ## Status
 
-The block is **not signed off**. The first full pass took it from synthesis to GDS
-and through the whole sign-off: timing met at every corner in both modes, the
-router, LVS and the sampled DRC windows are clean, and gate simulation, equivalence,
-bench, mutants and coverage pass. The static IR drop, the clock-pin slew of one leaf,
-the scan output buffers and the RTL comparison miss, and the flow now carries fixes
-for the first three, which have not yet been through a routed run.
+The block is **not signed off**. Two full passes took it from synthesis to GDS and
+through sign-off. In the second, timing is met at every corner in both modes, and
+slack, clocks, static IR drop, routing, LVS, the sampled DRC windows, gate
+simulation, equivalence and the own checks pass. Seven pins miss the slew limit by
+13 ps, and the sign-off comparison of the final netlist with the RTL does not pass.
 
-Layout and sign-off figures come from the first full pass at flow commit `4f1abc8`
-(`make final` in the working tree, then `signoff run signoff/sdm_lane.toml`), whose
-stage figures a `make signoff` on a clean clone of the same commit repeated. The
-last `.ci/run` on a clean clone, of `a317076`, passed 17 of 17 checks in 33 minutes.
+The first full pass ran at flow commit `4f1abc8` (`make final`, then the whole
+`signoff run`), and a `make signoff` on a clean clone of that commit gave the same
+figures. The second ran at `dbb5a63` with the fixes that the first called for,
+was finished from its routed database without the repair stage, and went through
+every sign-off check but `rtl`, `mutants` and `coverage`, which depend only on the
+RTL and the unchanged synthesized netlist. Figures below are the second pass's
+unless marked. The last `.ci/run` on a clean clone, of `a317076`, passed 17 of 17
+checks in 33 minutes.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock setup, SS 0.63 V 100 C | slack at least 0 at sign-off | +20.6 ps, every mode and corner | sign-off `slack`, first full pass |
-| Hold, SS, TT and FF | slack at least 0 | +10.2 ps worst | same |
+| Core clock setup, SS 0.63 V 100 C | slack at least 0 at sign-off | +19.3 ps, every mode and corner | sign-off `slack` |
+| Hold, SS, TT and FF | slack at least 0 | +5.4 ps worst | same |
 | Timing-loop latency | one value, at most 15 cycles | 12 in model, RTL and bench | bench run `latency` |
 | Sustained samples per cycle | 2.0 | 2.0 (12 of 12 wedges match the model) | bench run `workload` |
-| Cells | about 50,000 | 49,857 at synthesis, 56,819 routed | sign-off `size`, `runs/route_full.rst` |
+| Cells | about 50,000 | 49,857 at synthesis, 55,517 routed | sign-off `size` (first pass), `runs/route_second.rst` |
 | `EQ_TAPS` | 8 to 12, nearest 50,000 cells | 12 (46,820 cells at 10) | `runs/synth_first.rst` |
-| Utilization | 52% on the routed design | 52.1% | own check `check-utilization` (open) |
+| Utilization | 52% on the routed design | 51.8% | own check `check-utilization` |
 | Outline | about 1.6 times as wide as tall | 207.360 x 129.600 um, 1.600, die 26,874 um2 | `doc/floorplan.rst` |
-| SLVT share | at most 32% of cells | 14.5% | own check `check-slvt` |
+| SLVT share | at most 32% of cells | 14.8% | own check `check-slvt` |
 | Register sinks | at most 32 after placement | 32 | own check `check-sinks` |
 | Scan | 16 chains | 16 chains of 334 or 335 flops, all shift on the routed block | own check `scan-shift` |
 | Signals on M1 to M7 | no signal above M7 | M2 to M7, router clean | sign-off `routing` |
-| Static IR drop | 1% of the supply in the block | 1.60% on VDD, 1.58% on VSS (open) | sign-off `ir` |
-| Clock-pin slew at TT | 60 ps | 85.4 ps on 14 of 5,355 pins (open) | sign-off `clocks` |
-| Power | about 50 mW (estimate) | 51.3 mW in the workload, SRAMs from their stated power | sign-off `power` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | sign-off `mutants` |
+| Static IR drop | 1% of the supply in the block | 0.64% (4.45 mV), fed at the 19 M9 pins of each net | sign-off `ir` |
+| Clock-pin slew at TT | 60 ps | 29.9 ps; skew 31.9 ps, insertion 244 ps | sign-off `clocks` |
+| Slew at SS | 320 ps | 333 ps on 7 pins (open) | sign-off `electrical` |
+| Power | about 50 mW (estimate) | 51.2 mW in the workload, SRAMs from their stated power | sign-off `power` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (first pass) | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.5% and 97.7% | sign-off `coverage` |
 
 ## Closed and open
@@ -78,22 +82,22 @@ Closed:
 
 Open (the sign-off misses stand in `signoff/pending` with their figures):
 
-- Static IR drop 1.60% against the block's 1%. The mesh now has M5 to M7 straps at
-  5.4 um and M9 at 10.8 um, which read 0.57% in a grid analysis of the same cells.
-- Clock-pin slew 85.4 ps at TT on 14 pins of leaves that also clocked SRAMs. Each
-  SRAM now has its own clock buffer.
-- The 16 scan outputs had no port buffer. The stitch step now adds one.
-- Utilization 52.1% against 52%. The hold margin is now 10 ps, and with the SRAM
-  clock buffers that took 1,100 cells out of the tree stage.
-- The sign-off `rtl` comparison finds 2 outputs and 4,164 registers that differ from
-  the RTL in its random runs, although equivalence with the synthesized netlist and
-  gate simulation pass. The cause is not found.
+- Seven pins are 13 ps over the 320 ps slew limit at SS, on the output net of
+  `u_wedge_sequencer.pes_raw[6]` and two buffers behind it. The repair stage did
+  not run in the second pass, and its test for keeping a routed database needs a
+  slew margin.
+- The sign-off `rtl` comparison found 2 outputs and 4,164 registers that differ
+  from the RTL in its random runs (first pass), although equivalence with the
+  synthesized netlist and gate simulation pass. The cause is not found; the next
+  step is to keep flop names through synthesis, as the sign-off notes advise.
+- `runs/signoff.csv` has no row yet, because no whole run has passed.
 - The KLayout deck's `M4.W.5` (minimum horizontal M4 width 44 nm) is broken at each
   RRO pin via, because the via is as wide as the 24 nm pin. The sign-off DRC sample
-  of 55 of 273 windows missed the RRO pin row; a deck run on that row found it.
+  of 55 of 273 windows missed the RRO pin row in both passes; a deck run on that
+  row found it.
 - The Liberty models have no arcs for the AXI4-Lite ports and `ctrl_rst_n`, because
   `ctrl_clk` is generated inside the block (`doc/integration.rst`).
-- Four fifths of the hold buffers sit on scan links between clock branches.
+- Most hold buffers sit on scan links between clock branches.
 - Sign-sign LMS still drifts stored taps over long runs of wedges on one head and
   zone; firmware should reload a known tap word every 16 wedges
   (`doc/units/defaults.rst`).
