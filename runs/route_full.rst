@@ -10,7 +10,10 @@ commit, with an empty build folder, repeated every stage figure below and every
 sign-off figure (power 51.307 mW, setup slack 20.624 ps, hold slack 10.244 ps,
 cell area 7,366.9 um2) in 3 hours 50 minutes, of which sign-off took 80. Its
 ``lock`` check read N/A, because the clone had no locked limits beside it to
-compare with.
+compare with. That ``make signoff`` exited with an error, as it should have: the
+sign-off verdict was FAIL (the pending rows of that commit no longer matched), the
+utilization check failed at 52.1%, and the scan shift check read 16 empty chains
+with the tracer of that commit (see the end of this record).
 
 RRO SRAM pins
 -------------
