@@ -29,8 +29,9 @@ The first full pass ran at flow commit `4f1abc8` (`make final`, then the whole
 `signoff run`), and a `make signoff` on a clean clone of that commit gave the same
 figures. The second ran at `dbb5a63` with the fixes that the first called for,
 was finished from its routed database without the repair stage, and went through
-every sign-off check but `rtl`, `mutants` and `coverage`, which depend only on the
-RTL and the unchanged synthesized netlist. Figures below are the second pass's
+every sign-off check but `rtl`, `mutants`, `coverage` and `size`, which depend only
+on the RTL and the unchanged synthesized netlist, and `crossings`, which was left
+out by mistake and passed only in the first pass. Figures below are the second pass's
 unless marked. The last `.ci/run` on a clean clone, of `a317076`, passed 17 of 17
 checks in 33 minutes.
 
@@ -53,7 +54,7 @@ checks in 33 minutes.
 | Slew at SS | 320 ps | 333 ps on 7 pins (open) | sign-off `electrical` |
 | Power | about 50 mW (estimate) | 51.2 mW in the workload, SRAMs from their stated power | sign-off `power` |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (first pass) | sign-off `mutants` |
-| Coverage | 90% of lines and branches | 99.5% and 97.7% | sign-off `coverage` |
+| Coverage | 90% of lines and branches | 99.5% and 97.7% (coverage passed again in the first pass) | sign-off `coverage` |
 
 ## Closed and open
 
