@@ -73,9 +73,10 @@ adds one via of its own, ``VIA45_RRO_PIN`` in ``flow/sdm_lane/rro_pin_via.lef``.
 Its M4 is as wide as the pin, enters the pin by 12 nm from the south edge and
 holds the cut 12 to 36 nm below the macro, so that nothing enters the obstruction.
 Its M4 is 24 nm wide, below the 44 nm minimum horizontal M4 width of the KLayout
-deck (``M4.W.5``), so each RRO pin leaves one marker of that rule. No shape of
-the right width can reach a 24 nm pin on a horizontal face without entering the
-obstruction.
+deck (``M4.W.5``), so each used RRO pin leaves two markers of that rule, one on
+each long edge. No shape of the right width can reach a 24 nm pin on a horizontal
+face without entering the obstruction or forming a T with the pin, which the
+router refuses (``runs/rro_pin_attempts.rst``).
 
 The tap SRAMs are stacked at the west edge below an 8 um channel under the RRO
 SRAM. The channel carries the RRO pins that lie above the tap stack out to the
