@@ -109,7 +109,9 @@ module viterbi_detector (
     generate
         for (slot = 0; slot < 9; slot = slot + 1) begin : metric
             localparam integer LEVEL = slot / 3 - 1;
-            localparam integer LEVEL_PREVIOUS = slot % 3 - 1;
+            // Written without %, whose result read_slang takes as unsigned, so that it
+            // turned -1 into a positive level and gave slots 0, 3 and 6 the wrong predictor.
+            localparam integer LEVEL_PREVIOUS = slot - 3 * (slot / 3) - 1;
             wire [13:0] step_level = (LEVEL > 0) ? 14'd1024 : (LEVEL < 0) ? 14'h3C00 : 14'd0;
             wire [13:0] predictor_level = (LEVEL_PREVIOUS > 0) ? np_level : (LEVEL_PREVIOUS < 0) ? (14'd0 - np_level) : 14'd0;
             wire [13:0] error0 = white0_wide - step_level + predictor_level;

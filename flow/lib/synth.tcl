@@ -28,7 +28,11 @@ chformal -remove
 delete t:\$print
 
 # Name flops after their registers
-renames -wire
+# Each flop bit gets a wire of its own, and the flop takes that wire's name, so that the
+# netlist's registers match the RTL's by name. The Tcl builtin rename shadows the
+# Yosys command, hence the explicit call.
+splitnets
+yosys rename -wire t:*DFF*
 opt -purge
 
 # Map flops
