@@ -33,9 +33,9 @@ line for each starting phase so that you can see where the loop fails.
 The waveforms come from ``wedge_writer.py``. It writes the NRZ wedge format of
 :doc:`plan` through a transition response shaped so that symbol-spaced samples
 follow PR4, samples it with a free-running ADC at the given samples per symbol
-and starting phase, adds white noise and quantizes to 6 bits. Burst amplitudes
-follow the head position as the overlap of a one-track head with each burst. The
-same seed always gives the same samples.
+and starting phase, adds white or first-order coloured noise and quantizes to 6
+bits. Burst amplitudes follow the head position as the overlap of a one-track
+head with each burst. The same seed always gives the same samples.
 
 Testbench runs
 --------------
@@ -52,7 +52,8 @@ workload      twelve wedges at 0 to 0.4% offset with bus traffic, RRO
 latency       the loop probe after a sample step, gives
               ``FIGURE loop_latency_cycles`` (12)
 phase_limit   wedges at 1.004 and 1.000 samples per symbol with the starting
-              phase at which the loop starts half a sample off
+              phase at which the loop starts half a sample off, then three
+              wedges with the noise predictor on (``np_coef`` 6 and -5)
 rro_errors    planted single errors in a data bit and a check bit, and double
               errors, then every one of the 39 single flips and six double
               flips, with the result flags, corrected values, counters and

@@ -30,6 +30,7 @@ CONTROL = 0x004
 GAIN = 0x008
 LOOP_GAIN = 0x00C
 FREQ_INIT = 0x010
+EQ_CONFIG = 0x014
 TAP_BASE = 0x1000
 LOG_BASE = 0x4000
 
@@ -348,6 +349,27 @@ def sequencer():
     return case
 
 
+def predictor():
+    case = Case("predictor")
+    base_writes(case)
+
+    # np_coef and noise correlation of each wedge, np_coef in EQ_CONFIG 7:4
+    # Seeds 704 to 706 keep every track ID with the predictor on, while a detector that
+    # flips the predictor's sign after a negative level loses all three. Check both
+    # again when the stimulus changes.
+    plans = [(6, 0.5), (6, 0.5), (-5, -0.3)]
+    case.write(EQ_CONFIG, (plans[0][0] & 0xF) << 4)
+    case.append(idle(LEAD_CYCLES))
+    for n, (np_coef, correlation) in enumerate(plans):
+        if n and np_coef != plans[n - 1][0]:
+            case.gap_write(EQ_CONFIG, (np_coef & 0xF) << 4)
+        case.append(render(Wedge(track_id=0x3C3C3 + 0x111 * n, position=0.3 - 0.25 * n, phase=0.4 * n,
+                                 noise=2.0, noise_correlation=correlation, gap_cycles=500, seed=704 + n)))
+    case.append(idle(TAIL_CYCLES))
+    case.reads += [EQ_CONFIG]
+    return case
+
+
 def simulate(case):
     """Run a case on the lane model and return the file contents."""
     lane = Lane()
@@ -414,7 +436,7 @@ def write_case(folder, files):
 
 
 def generate(target):
-    for build in (workload, latency, phase_limit, rro_errors, rro_flips, gain, sequencer):
+    for build in (workload, latency, phase_limit, rro_errors, rro_flips, gain, sequencer, predictor):
         start = time.time()
         case = build()
         files, results = simulate(case)

@@ -33,6 +33,7 @@ class Wedge:
     phase: float = 0.0
     amplitude: float = 18.0
     noise: float = 1.0
+    noise_correlation: float = 0.0
     sync_pattern: int = DEFAULT_SYNC_PATTERN
     sync_present: bool = True
     id_broken_pair: int = -1
@@ -143,8 +144,12 @@ def render(wedge):
         signal += steps[n] * transition_response(times - n)
     signal *= wedge.amplitude
 
-    # noise and 6-bit quantization
-    signal += rng.normal(0.0, wedge.noise, total_samples)
+    # noise, coloured by a first-order recursion when asked, and 6-bit quantization
+    noise = rng.normal(0.0, wedge.noise, total_samples)
+    if wedge.noise_correlation:
+        for n in range(1, total_samples):
+            noise[n] += wedge.noise_correlation * noise[n - 1]
+    signal += noise
     codes = np.clip(np.rint(signal), -32, 31).astype(int) & 0x3F
 
     # pack two samples a cycle, earlier in bits 5:0
