@@ -59,7 +59,8 @@ foreach inst [$block getInsts] {
         continue
     }
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-    set is_flop [expr {[$master findMTerm CLK] ne "NULL" && [$master findMTerm GCLK] eq "NULL"}]
+    set is_flop [expr {[$master findMTerm CLK] ne "NULL" && [$master findMTerm GCLK] eq "NULL"
+        && ![string match scan_lockup* [$inst getName]]}]
     if {$is_flop && [$master findMTerm SI] eq "NULL"} { incr plain_flops }
     lappend cells "\[[box [$inst getBBox]], [quote [$inst getName]]\]"
 }
@@ -83,8 +84,8 @@ foreach bterm [$block getBTerms] {
 }
 puts $out "\"ports\": \[[join $ports ,\n]\],"
 
-# Find the scan input that a net feeds, through hold and port buffers
-# Buffers keep the chain's polarity; an inverter on a chain is not followed.
+# Find the scan input that a net feeds, through hold buffers and lockup latches
+# Buffers and latches keep the chain's polarity; an inverter on a chain is not followed.
 proc next_scan_input {net} {
     set nets [list $net]
     while {[llength $nets]} {
@@ -94,10 +95,15 @@ proc next_scan_input {net} {
             if {[[$iterm getMTerm] getName] eq "SI"} { return $iterm }
         }
         foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            if {![$iterm isInputSignal]} continue
+            set master [[[$iterm getInst] getMaster] getName]
+            set out NULL
+            if {[regexp {^(BUF|HB)} $master]} {
                 set out [[$iterm getInst] findITerm Y]
-                if {$out ne "NULL" && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+            } elseif {[regexp {^DLL} $master] && [[$iterm getMTerm] getName] eq "D"} {
+                set out [[$iterm getInst] findITerm Q]
             }
+            if {$out ne "NULL" && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
         }
     }
     return NULL

@@ -61,8 +61,8 @@ foreach inst [$block getInsts] {
 }
 puts $out "\"scan_flops\": $flops,"
 
-# Find the scan input that a net feeds, through hold and port buffers
-# Buffers keep the chain's polarity; an inverter on a chain is not followed.
+# Find the scan input that a net feeds, through hold buffers and lockup latches
+# Buffers and latches keep the chain's polarity; an inverter on a chain is not followed.
 proc next_scan_input {net} {
     set nets [list $net]
     while {[llength $nets]} {
@@ -72,10 +72,15 @@ proc next_scan_input {net} {
             if {[[$iterm getMTerm] getName] eq "SI"} { return $iterm }
         }
         foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            if {![$iterm isInputSignal]} continue
+            set master [[[$iterm getInst] getMaster] getName]
+            set out NULL
+            if {[regexp {^(BUF|HB)} $master]} {
                 set out [[$iterm getInst] findITerm Y]
-                if {$out ne "NULL" && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+            } elseif {[regexp {^DLL} $master] && [[$iterm getMTerm] getName] eq "D"} {
+                set out [[$iterm getInst] findITerm Q]
             }
+            if {$out ne "NULL" && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
         }
     }
     return NULL
@@ -187,11 +192,11 @@ def read_liberty(path, wanted, cells):
             if match and pin:
                 cell["functions"][pin] = match.group(1)
                 continue
-            match = re.match(r"\s*ff\s*\(\s*(\w+)\s*,\s*(\w+)\s*\)", line)
+            match = re.match(r"\s*(ff|latch)\s*\(\s*(\w+)\s*,\s*(\w+)\s*\)", line)
             if match:
-                cell["ff"] = {"state": match.group(1), "inverse": match.group(2)}
+                cell["ff"] = {"kind": match.group(1), "state": match.group(2), "inverse": match.group(3)}
                 continue
-            match = re.match(r"\s*(next_state|clocked_on)\s*:\s*\"(.*)\"", line)
+            match = re.match(r"\s*(next_state|clocked_on|enable|data_in)\s*:\s*\"(.*)\"", line)
             if match and cell["ff"] is not None:
                 cell["ff"][match.group(1)] = match.group(2)
 
@@ -203,7 +208,13 @@ def cell_model(name, pins, cell):
     lines += [f"    input {pin};" for pin in inputs]
     lines += [f"    output {pin};" for pin in outputs]
     ff = cell["ff"]
-    if ff:
+    if ff and ff["kind"] == "latch":
+        lines.append(f"    reg {ff['state']};")
+        lines.append(f"    wire {ff['inverse']} = ~{ff['state']};")
+        lines.append("    always @*")
+        lines.append(f"        if ({liberty_expression(ff['enable'])}) "
+                     f"{ff['state']} <= #0.02 {liberty_expression(ff['data_in'])};")
+    elif ff:
         # Delay the flop output, so a flop behind a clock gate never samples the new value
         lines.append(f"    reg {ff['state']};")
         lines.append(f"    wire {ff['inverse']} = ~{ff['state']};")

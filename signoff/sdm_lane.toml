@@ -86,3 +86,9 @@ name = "fakeram7_2048x39"
 
 [[macro]]
 name = "fakeram_256x64"
+
+# Lockup latches between the clock branches of each scan chain
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "a chain that passes from one clock branch to another holds its data for half a shift cycle in a latch on the launching branch"

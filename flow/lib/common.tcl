@@ -179,6 +179,46 @@ proc report_stage {stage} {
     report_design_area
     report_cell_usage
     report_cell_mix $stage
+    report_hold_buffers $stage
+}
+
+# Count hold buffers, and those that only delay scan links
+proc report_hold_buffers {stage} {
+    set block [ord::get_db_block]
+    set hold 0
+    set scan 0
+    foreach inst [$block getInsts] {
+        if {![string match hold* [$inst getName]]} continue
+        incr hold
+        if {[feeds_scan_only $inst]} { incr scan }
+    }
+    set latches [llength [instances_of DLL*]]
+    puts "flow: $stage hold buffers $hold, $scan of them on scan links alone, $latches lockup latches"
+}
+
+# Tell whether a buffer's loads, through further hold buffers, are all scan inputs
+proc feeds_scan_only {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+    }
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[llength [$net getBTerms]]} { return 0 }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            if {[string match hold* [$load getName]]} {
+                foreach out [$load getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+                }
+            } elseif {[[$iterm getMTerm] getName] ne "SI"} {
+                return 0
+            }
+        }
+    }
+    return 1
 }
 
 # Report the threshold mix and the utilization of standard cells and macros

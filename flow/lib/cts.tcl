@@ -83,7 +83,11 @@ foreach entry $macro_clocks {
         [expr {$best / double([$block getDbUnitsPerMicron])}]]
 }
 
-# Legalize the tree
+# Reorder the scan chains by leaf clock net
+source $::env(FLOW_DIR)/lib/scan_stitch.tcl
+reorder_scan_chains $scan_chains
+
+# Legalize the tree, the moved lockup latches with it
 estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement

@@ -15,6 +15,44 @@ proc snake_band {band column_width origin} {
     return [lmap item $keyed {lindex $item 0}]
 }
 
+# Put a lockup latch between two segments of a chain
+# The latch opens while the launching branch's clock is low, so the next segment's first
+# flop sees new data half a shift cycle after the launch, whatever the skew between
+# the two branches.
+proc insert_lockup_latch {block previous clock name anchor} {
+    global lockup_master
+    set latch [odb::dbInst_create $block [[ord::get_db] findMaster $lockup_master] $name]
+    set out [odb::dbNet_create $block ${name}_q]
+    [$latch findITerm D] connect $previous
+    [$latch findITerm CLK] connect $clock
+    [$latch findITerm Q] connect $out
+    lassign [$anchor getLocation] x y
+    $latch setLocation $x $y
+    $latch setPlacementStatus PLACED
+    return $out
+}
+
+# Link the scan inputs of an ordered list of flops, starting from one net
+proc link_scan_flops {block order previous} {
+    global scan_enable_port
+    set enable [[$block findBTerm $scan_enable_port] getNet]
+    foreach inst $order {
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $previous
+        set se [$inst findITerm SE]
+        if {[$se getNet] eq "NULL"} {
+            $se connect $enable
+        }
+        set previous [[$inst findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+            [$inst findITerm QN] connect $previous
+        }
+    }
+    return $previous
+}
+
 # Remove the port buffer and tie cell that hold a scan output low
 proc release_scan_output {bterm} {
     set net [$bterm getNet]
@@ -49,12 +87,12 @@ proc release_scan_output {bterm} {
 # than by height, and runs west to east through it. Every SI is moved, so the flops that
 # were left looping on their own QN, clones included, all land on a chain.
 proc stitch_scan_chains {chains column_width} {
-    global scan_enable_port primary_vt
+    global primary_vt
     set block [ord::get_db_block]
     set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$primary_vt]
     set core [$block getCoreArea]
     set dbu [$block getDbUnitsPerMicron]
-    set enable [[$block findBTerm $scan_enable_port] getNet]
+    set latches 0
 
     # Collect scan flops
     set flops {}
@@ -78,7 +116,6 @@ proc stitch_scan_chains {chains column_width} {
         set length [expr {$short + ($chain < $long_chains)}]
         set band [lrange $flops $first [expr {$first + $length - 1}]]
         incr first $length
-        set order [snake_band $band $width [$core xMin]]
 
         # Link scan_in, SI to QN, and scan_out
         set in_port [$block findBTerm "scan_in\[$chain\]"]
@@ -91,41 +128,177 @@ proc stitch_scan_chains {chains column_width} {
             set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
             $in_port connect $previous
         }
-        foreach inst $order {
-            set si [$inst findITerm SI]
-            $si disconnect
-            $si connect $previous
-            set se [$inst findITerm SE]
-            if {[$se getNet] eq "NULL"} {
-                $se connect $enable
+
+        # Give each clock branch of the band a segment of its own
+        # Segments run west to east and back in turn, so no link crosses the band twice.
+        set branches [dict create]
+        foreach flop $band {
+            dict lappend branches [[[[lindex $flop 0] findITerm CLK] getNet] getName] $flop
+        }
+        set segment 0
+        set order {}
+        foreach clock [lsort [dict keys $branches]] {
+            set segment_order [snake_band [dict get $branches $clock] $width [$core xMin]]
+            if {$segment % 2} {
+                set segment_order [lreverse $segment_order]
             }
-            set previous [[$inst findITerm QN] getNet]
-            if {$previous eq "NULL"} {
-                set previous [odb::dbNet_create $block "[$inst getName]_scan"]
-                [$inst findITerm QN] connect $previous
+            if {$segment > 0} {
+                set last [lindex $order end]
+                set previous [insert_lockup_latch $block $previous [[$last findITerm CLK] getNet] \
+                    "scan_lockup${chain}_$segment" $last]
+                incr latches
             }
+            set previous [link_scan_flops $block $segment_order $previous]
+            lappend order {*}$segment_order
+            incr segment
         }
 
         # Drive the scan output through a port buffer of its own
         # The buffer that held the port low goes with its tie cell, and sign-off wants a
-        # buffer between every switching port and the logic.
+        # buffer between every switching port and the logic. The buffer sits at the last
+        # flop and drives the long wire to the port, so that the flop, which may be on a
+        # critical path, sees only a short link.
         release_scan_output $out_port
         set port_buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer$chain"]
         set port_net [odb::dbNet_create $block "scan_out\[$chain\]"]
         [$port_buffer findITerm A] connect $previous
         [$port_buffer findITerm Y] connect $port_net
         $out_port connect $port_net
-        set pin_box [[lindex [$out_port getBPins] 0] getBBox]
-        set buffer_x [expr {max([$core xMin], min([$core xMax] - $dbu, [$pin_box xMin]))}]
-        set buffer_y [expr {max([$core yMin], min([$core yMax] - $dbu, [$pin_box yMin]))}]
-        $port_buffer setLocation $buffer_x $buffer_y
+        $port_buffer setLocation {*}[[lindex $order end] getLocation]
         $port_buffer setPlacementStatus PLACED
 
         lassign [[lindex $order 0] getLocation] start_x start_y
         lassign [[lindex $order end] getLocation] end_x end_y
-        puts [format "flow: chain %2d, %d flops, from (%.1f, %.1f) to (%.1f, %.1f) um" $chain $length \
-            [expr {double($start_x) / $dbu}] [expr {double($start_y) / $dbu}] \
+        puts [format "flow: chain %2d, %d flops in %d segments, from (%.1f, %.1f) to (%.1f, %.1f) um" $chain $length \
+            $segment [expr {double($start_x) / $dbu}] [expr {double($start_y) / $dbu}] \
             [expr {double($end_x) / $dbu}] [expr {double($end_y) / $dbu}]]
     }
-    puts "flow: $total scan flops stitched into $chains chains"
+    puts "flow: $total scan flops stitched into $chains chains with $latches lockup latches"
+}
+
+# Walk a chain from its scan input to its port buffer
+# Returns the flops, lockup latches and port buffer in shift order.
+proc scan_chain_elements {block chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set elements {}
+    while {1} {
+        set next NULL
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SI"
+                || ($pin eq "D" && [string match scan_lockup* [$inst getName]])
+                || ($pin eq "A" && [string match scan_out_buffer* [$inst getName]])} {
+                set next $inst
+                break
+            }
+        }
+        if {$next eq "NULL"} {
+            error "flow: chain $chain stops at net [$net getName]"
+        }
+        lappend elements $next
+        if {[string match scan_out_buffer* [$next getName]]} {
+            return $elements
+        }
+        set out [expr {[$next findITerm SI] ne "NULL" ? "QN" : "Q"}]
+        set net [[$next findITerm $out] getNet]
+        if {[llength $elements] > [llength [$block getInsts]]} {
+            error "flow: chain $chain loops"
+        }
+    }
+}
+
+# Order flops by leaf clock net, nearest first
+# Each leaf's flops are taken together, so that most links join flops that the tree
+# clocks at the same moment and need no hold buffer.
+proc order_by_leaf {flops x y} {
+    set leaves [dict create]
+    foreach flop $flops {
+        dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+    set order {}
+    while {[dict size $leaves]} {
+        set best inf
+        dict for {leaf members} $leaves {
+            foreach flop $members {
+                lassign [$flop getLocation] flop_x flop_y
+                set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+                if {$distance < $best} {
+                    set best $distance
+                    set nearest $leaf
+                }
+            }
+        }
+        set members [dict get $leaves $nearest]
+        dict unset leaves $nearest
+        while {[llength $members]} {
+            set best inf
+            set index 0
+            foreach flop $members {
+                lassign [$flop getLocation] flop_x flop_y
+                set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+                if {$distance < $best} {
+                    set best $distance
+                    set pick $index
+                }
+                incr index
+            }
+            set flop [lindex $members $pick]
+            set members [lreplace $members $pick $pick]
+            lappend order $flop
+            lassign [$flop getLocation] x y
+        }
+    }
+    return $order
+}
+
+# Reorder every chain by leaf clock net once the tree is built
+# Segments, their lockup latches and the chain lengths stay; only the order inside a
+# segment changes, and each lockup latch and port buffer moves to its segment's new
+# last flop.
+proc reorder_scan_chains {chains} {
+    set block [ord::get_db_block]
+    set before 0
+    set after 0
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set port [$block findBTerm "scan_in\[$chain\]"]
+        set previous [$port getNet]
+        set box [[lindex [$port getBPins] 0] getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+        set segment {}
+        foreach element [scan_chain_elements $block $chain] {
+            if {[$element findITerm SI] ne "NULL"} {
+                lappend segment $element
+                continue
+            }
+            incr before [leaf_changes $segment]
+            set order [order_by_leaf $segment $x $y]
+            incr after [leaf_changes $order]
+            set previous [link_scan_flops $block $order $previous]
+            set input [expr {[string match scan_lockup* [$element getName]] ? "D" : "A"}]
+            [$element findITerm $input] disconnect
+            [$element findITerm $input] connect $previous
+            lassign [[lindex $order end] getLocation] x y
+            $element setLocation $x $y
+            $element setPlacementStatus PLACED
+            if {$input eq "D"} {
+                set previous [[$element findITerm Q] getNet]
+            }
+            set segment {}
+        }
+    }
+    puts "flow: scan links between leaf clock nets $before before reordering, $after after"
+}
+
+# Count the links of an ordered segment that join two leaf clock nets
+proc leaf_changes {order} {
+    set changes 0
+    set last ""
+    foreach flop $order {
+        set leaf [[[$flop findITerm CLK] getNet] getName]
+        if {$last ne "" && $leaf ne $last} { incr changes }
+        set last $leaf
+    }
+    return $changes
 }

@@ -31,6 +31,12 @@ proc collect_sinks {net parity driver} {
         if {[is_repeater $inst]} {
             set out [output_iterm $inst]
             if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
+
+            # Keep port buffers, which count as one sink
+            if {[llength [[$out getNet] getBTerms]]} {
+                lappend sinks [list $iterm $parity]
+                continue
+            }
             lappend tree $inst
             lappend sinks {*}[collect_sinks [$out getNet] [expr {$parity ^ [is_inverter $inst]}] $driver]
         } else {
@@ -45,7 +51,7 @@ proc collect_sinks {net parity driver} {
 
 proc sink_location {sink} {
     set object [lindex $sink 0]
-    if {[$object getObjectType] eq "dbBTerm"} {
+    if {[$object getObjectType] == $odb::dbBTermObj} {
         set box [$object getBBox]
         return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }

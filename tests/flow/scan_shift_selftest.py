@@ -28,15 +28,19 @@ def run_check(odb, work, netlist=None):
 def chain_flop(text, chain, position):
     # Walk the chain from its scan input through SI and QN
     by_input = {}
+    latches = {}
     for match in INSTANCE.finditer(text):
         pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3)))
         if "SI" in pins:
             by_input[pins["SI"].strip()] = (match, pins)
+        elif match.group(1).startswith("DLL") and "D" in pins and "Q" in pins:
+            latches[pins["D"].strip()] = pins["Q"].strip()
     net = f"scan_in[{chain}]"
     for _ in range(position):
+        net = latches.get(net, net)
         match, pins = by_input[net]
         net = pins["QN"].strip()
-    return by_input[net]
+    return by_input[latches.get(net, net)]
 
 
 def break_input(text, chain):
