@@ -9,7 +9,11 @@ VIEWS_CORNERS = ss ff
 VIEWS_GDS = $(VIEWS_DIR)/$(DESIGN).gds
 VIEWS_PHYSICAL = $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .v .sdc)
 VIEWS_SPEF = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN).$(corner).spef)
-VIEWS_LIB = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN).$(corner).lib)
+VIEWS_LIB_FUNC = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN).$(corner).lib)
+VIEWS_LIB_SHIFT = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN).shift.$(corner).lib)
+VIEWS_LIB = $(VIEWS_LIB_FUNC) $(VIEWS_LIB_SHIFT)
+SDC_VIEWS ?= constraints/$(DESIGN).views.sdc
+export SDC_VIEWS
 
 # Take the timing models from the extracted SPEF. Set VIEWS_PARASITICS=placement only
 # for a database without detailed wires, whose models are then estimates.
@@ -18,9 +22,9 @@ export VIEWS_PARASITICS
 
 # Views rebuild on content, as the stages do
 VIEWS_INPUTS = $(FINAL_ODB) $(FLOW_DIR)/lib/views.tcl $(FLOW_DIR)/lib/common.tcl \
-    $(FLOW_DIR)/$(DESIGN)/setup.tcl $(FLOW_DIR)/$(DESIGN)/route.tcl $(SDC_FUNC)
+    $(FLOW_DIR)/$(DESIGN)/setup.tcl $(FLOW_DIR)/$(DESIGN)/route.tcl $(SDC_FUNC) $(SDC_VIEWS)
 
-.PHONY: views views-physical views-spef views-lib
+.PHONY: views views-physical views-spef views-lib check-views check-views-selftest
 
 views: $(VIEWS_GDS) $(VIEWS_PHYSICAL) $(VIEWS_SPEF) $(VIEWS_LIB)
 	@ls -l $^
@@ -41,6 +45,24 @@ $(VIEWS_PHYSICAL) &: $(FLOW_BUILD)/views.inputs
 $(VIEWS_SPEF) &: $(FLOW_BUILD)/views.inputs
 	VIEWS_STEP=extract $(OPENROAD) -log $(FLOW_BUILD)/views_extract.log $(FLOW_DIR)/lib/views.tcl
 
-# One session for each corner
-$(VIEWS_DIR)/$(DESIGN).%.lib: $(FLOW_BUILD)/views.inputs $(if $(filter spef,$(VIEWS_PARASITICS)),$(VIEWS_DIR)/$(DESIGN).%.spef)
-	VIEWS_STEP=timing VIEWS_CORNER=$* $(OPENROAD) -log $(FLOW_BUILD)/views_$*.log $(FLOW_DIR)/lib/views.tcl
+# One session for each mode and corner
+VIEWS_LIB_SPEF = $(if $(filter spef,$(VIEWS_PARASITICS)),$(VIEWS_DIR)/$(DESIGN).%.spef)
+
+$(VIEWS_LIB_FUNC): $(VIEWS_DIR)/$(DESIGN).%.lib: $(FLOW_BUILD)/views.inputs $(VIEWS_LIB_SPEF)
+	VIEWS_STEP=timing VIEWS_MODE=func VIEWS_CORNER=$* $(OPENROAD) -log $(FLOW_BUILD)/views_$*.log $(FLOW_DIR)/lib/views.tcl
+
+$(VIEWS_LIB_SHIFT): $(VIEWS_DIR)/$(DESIGN).shift.%.lib: $(FLOW_BUILD)/views.inputs $(VIEWS_LIB_SPEF)
+	VIEWS_STEP=timing VIEWS_MODE=shift VIEWS_CORNER=$* $(OPENROAD) -log $(FLOW_BUILD)/views_shift_$*.log $(FLOW_DIR)/lib/views.tcl
+
+# Every signal pin of the abstract must have an arc in every model. Unread inputs and
+# tied outputs have no path, and only those that sign-off allows are let through.
+VIEWS_CLOCK = clk
+VIEWS_ALLOW = signoff/$(DESIGN).toml
+
+check-views: $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_LIB)
+	python3 scripts/check_view_arcs.py --lef $(VIEWS_DIR)/$(DESIGN).lef --clock $(VIEWS_CLOCK) \
+	    --allow $(VIEWS_ALLOW) $(VIEWS_LIB)
+
+check-views-selftest: $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).ss.lib
+	python3 tests/flow/view_arcs_selftest.py --lef $(VIEWS_DIR)/$(DESIGN).lef --clock $(VIEWS_CLOCK) \
+	    --allow $(VIEWS_ALLOW) --work $(FLOW_BUILD)/view_arcs_selftest $(VIEWS_DIR)/$(DESIGN).ss.lib

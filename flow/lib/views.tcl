@@ -91,6 +91,7 @@ if {$step eq "physical"} {
     # With several corners loaded, write_timing_model gives the fast view the slow
     # clock-to-output, which hides hold misses at the top.
     set corner $::env(VIEWS_CORNER)
+    set mode $::env(VIEWS_MODE)
     read_lef $tech_lef
     foreach lef [concat $cell_lefs $macro_lefs] {
         read_lef $lef
@@ -110,13 +111,33 @@ if {$step eq "physical"} {
     if {$parasitics eq "spef"} {
         read_spef $spef
     } else {
-        puts "views: $corner parasitics estimated from placement, not extracted"
+        puts "views: $mode $corner parasitics estimated from placement, not extracted"
         estimate_parasitics -placement
     }
 
-    # Read the constraints without a driver on the clock port
+    # Read the model constraints
+    # The sign-off SDC defines ctrl_clk at the gate inside the block, and
+    # write_timing_model makes arcs only for clocks defined at a port. The model SDC
+    # leaves ctrl_clk out, so the control registers take core_clk through the gate and
+    # every control port is referred to clk. It goes through the functional SDC's guard
+    # against patterns that match nothing.
+    set ::env(SDC_FUNC) $::env(SDC_VIEWS)
+    read_constraints
+    set_propagated_clock [all_clocks]
+    if {[llength [all_clocks]] != 1} {
+        error "views: the model constraints define [llength [all_clocks]] clocks, expected core_clk alone"
+    }
+
+    # Annotate again after the SDC's loads
+    if {$parasitics eq "spef"} {
+        read_spef $spef
+    } else {
+        estimate_parasitics -placement
+    }
+
+    # Show the clock port drivers as the timer holds them
     # write_timing_model adds the clock port's driving cell to every arc (about 25 ps),
-    # so set_driving_cell skips clock sources while the SDC is read.
+    # so the model SDC drives every input but clk.
     proc clock_ports {} {
         set names {}
         foreach clock [all_clocks] {
@@ -128,30 +149,7 @@ if {$step eq "physical"} {
         }
         return $names
     }
-    rename ::set_driving_cell ::set_driving_cell_sdc
-    proc ::set_driving_cell {args} {
-        set ports {}
-        foreach port [lindex $args end] {
-            if {[get_full_name $port] ni [clock_ports]} {
-                lappend ports $port
-            }
-        }
-        ::set_driving_cell_sdc {*}[lrange $args 0 end-1] $ports
-    }
-    read_constraints
-    rename ::set_driving_cell {}
-    rename ::set_driving_cell_sdc ::set_driving_cell
-    set_propagated_clock [all_clocks]
-
-    # Annotate again after the SDC's loads
-    if {$parasitics eq "spef"} {
-        read_spef $spef
-    } else {
-        estimate_parasitics -placement
-    }
-
-    # Show the clock port drivers as the timer holds them
-    set held $build/views_$corner.sdc
+    set held $build/views_$mode.$corner.sdc
     write_sdc -no_timestamp $held
     set handle [open $held]
     set text [read $handle]
@@ -170,14 +168,65 @@ if {$step eq "physical"} {
             error "views: clock port $port still has a driving cell"
         }
     }
-    report_checks -path_delay max -format full_clock_expanded -fields {slew} -digits 1 \
-        -to [get_ports wedge_valid]
+
+    # Show one core and one control output path
+    # The model SDC sets no port delays, so the paths are unconstrained.
+    foreach port {wedge_valid s_axi_rvalid} {
+        report_checks -unconstrained -path_delay max -format full_clock_expanded -fields {slew} \
+            -digits 1 -to [get_ports $port]
+    }
+
+    # Find the ports whose arcs pass through an SRAM
+    # The SRAMs have a typical view only, so these arcs are estimates at both corners.
+    set on_sram {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set inputs [get_pins -quiet $name/* -filter "direction == input"]
+        set outputs [get_pins -quiet $name/* -filter "direction == output"]
+        set reached {}
+        if {[llength $inputs]} {
+            set reached [concat $reached [get_fanin -to $inputs -startpoints_only -flat]]
+        }
+        if {[llength $outputs]} {
+            set reached [concat $reached [get_fanout -from $outputs -endpoints_only -flat]]
+        }
+        foreach pin $reached {
+            set port [get_full_name $pin]
+            if {[get_ports -quiet $port] ne "" && $port ni [clock_ports] && $port ni $on_sram} {
+                lappend on_sram $port
+            }
+        }
+    }
+    puts "views: [llength $on_sram] ports have arcs through an SRAM"
+    foreach port [lsort -dictionary $on_sram] {
+        puts "views: $port has an estimated arc through a typical-only SRAM model"
+    }
 
     # Write the model
-    # The ports on ctrl_clk get no arcs, because write_timing_model makes arcs only for
-    # clocks defined at a port, and ctrl_clk starts at the gate inside the block.
-    set lib $views/$design.$corner.lib
-    write_timing_model -library_name ${design}_$corner -cell_name $design $lib
+    set lib $views/$design.[expr {$mode eq "func" ? "" : "$mode."}]$corner.lib
+    write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $lib
+
+    # Mark the model as generated
+    set note "Generated by make views-lib (flow/lib/views.tcl), $mode mode, [string toupper $corner] cells"
+    append note ", parasitics from [expr {$parasitics eq "spef" ? "the extracted SPEF" : "placement estimates"}]."
+    if {$mode eq "func"} {
+        append note " Control port arcs refer to the clk edge at which ctrl_phase opens the control-clock gate, every second edge."
+    } else {
+        append note " The control-clock gate is open in shift, so control port arcs refer to every clk edge."
+    }
+    if {[llength $on_sram]} {
+        append note " The arcs of [join [lsort -dictionary $on_sram] {, }] pass through typical-only SRAM models and are estimates."
+    }
+    set handle [open $lib]
+    set text [read $handle]
+    close $handle
+    if {![regsub {comment\s*:\s*"";} $text "comment : \"$note\";" text]} {
+        error "views: $lib has no library comment to fill"
+    }
+    set handle [open $lib w]
+    puts -nonewline $handle $text
+    close $handle
     puts "views: wrote $lib"
 
 } else {
