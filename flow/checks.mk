@@ -11,7 +11,7 @@ ODB_PYTHON = openroad -python -exit -no_splash
 
 # The checks take the databases as they stand and fail on a missing one, so build the
 # stage first (make final, make cts) or point the variables at another run.
-.PHONY: own-checks check-utilization check-slvt check-sinks check-clocks xprop
+.PHONY: own-checks check-utilization check-slvt check-sinks check-clocks xprop port-hold
 .PHONY: own-checks-selftest check-utilization-selftest check-slvt-selftest check-sinks-selftest \
     check-clocks-selftest xprop-selftest
 
@@ -38,6 +38,13 @@ check-clocks:
 
 xprop:
 	python3 scripts/xprop.py --netlist $(XPROP_NETLIST) --work $(CHECKS_BUILD)/xprop
+
+# Control-port hold at FF on the routed block, one corner loaded
+PORT_HOLD_REPORT ?= $(CHECKS_BUILD)/port_hold_ff.txt
+port-hold:
+	@mkdir -p $(dir $(PORT_HOLD_REPORT))
+	PORT_HOLD_ODB=$(LAYOUT_ODB) PORT_HOLD_SPEF=$(FLOW_BUILD)/final.spef PORT_HOLD_REPORT=$(PORT_HOLD_REPORT) \
+	    openroad -exit -no_init -no_splash scripts/report_port_hold.tcl
 
 # Self-tests
 own-checks-selftest:

@@ -31,7 +31,7 @@ if {$step eq "global"} {
     # because the resizer leaves a constant net alone and its routed SE branches broke
     # the slew limit.
     unset_case_analysis [get_ports $scan_enable_port]
-    repair_design
+    repair_design -slew_margin $slew_margin -cap_margin $slew_margin
     set_case_analysis 0 [get_ports $scan_enable_port]
     global_route -start_incremental
     detailed_placement

@@ -16,20 +16,6 @@ foreach corner {slow fast} {
 }
 report_stage route_extracted
 
-# Keep the routed database as it is when it already meets timing
-# A repair round reruns the detailed router over the whole block (35 minutes here).
-set clean [expr {[sta::worst_slack_cmd max] >= 0
-    && [sta::worst_slack_scene [sta::find_scene slow] min] >= 0
-    && [sta::worst_slack_scene [sta::find_scene fast] min] >= 0
-    && [sta::max_slew_violation_count] == 0
-    && [sta::max_capacitance_violation_count] == 0}]
-if {$clean} {
-    puts "flow: route_eco the routed block meets timing, nothing to repair"
-    save_stage route_eco
-    file copy -force $build/route.spef $build/route_eco.spef
-    exit
-}
-
 # Note every cell and its master before the repair
 set block [ord::get_db_block]
 set masters [dict create]
@@ -37,28 +23,40 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair slew, setup at SS and hold at FF
-# The scan enable is freed from its case analysis for the slew repair, as in the
-# earlier stages. Gate cloning stays off, so the register sink counts hold.
+# Repair slew and load with a margin, setup at SS and hold at FF
+# Sign-off extracts its own parasitics and read up to 4% more slew than this SPEF, so
+# slew and load are repaired to 10% inside their limits. The scan enable is freed
+# from its case analysis for that repair, as in the earlier stages. Gate cloning
+# stays off, so the register sink counts hold.
 global_route -start_incremental
 unset_case_analysis [get_ports $scan_enable_port]
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 set_case_analysis 0 [get_ports $scan_enable_port]
 set hold_margin 10
 repair_timing -setup -setup_margin 5 -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin
 
-# Legalize only the new and resized cells
-# Every other cell is locked, so that routed wires stay on their pins.
+# Keep the routed database as it is when the repair changed nothing
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst isFixed]} continue
     if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
         lappend changed $inst
-    } else {
-        $inst setPlacementStatus LOCKED
     }
+}
+if {![llength $changed]} {
+    puts "flow: route_eco the routed block needs no repair"
+    global_route -end_incremental
+    save_stage route_eco
+    file copy -force $build/route.spef $build/route_eco.spef
+    exit
+}
+
+# Legalize only the new and resized cells
+# Every other cell is locked, so that routed wires stay on their pins.
+foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [lsearch -exact $changed $inst] >= 0} continue
+    $inst setPlacementStatus LOCKED
 }
 detailed_placement
 foreach inst [$block getInsts] {
@@ -85,10 +83,18 @@ puts "flow: route_eco [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $reports/congestion_route_eco.rpt
 detailed_route -output_drc $reports/route_eco_drc.rpt -verbose 1
 
-# Check and save
+# Check the repaired block on extracted wires
+# Extraction drops the router's patches, so the database is written first, under a
+# name that the finishing stage does not read until the result is clean.
 check_placement -verbose
 check_supplies
-save_stage route_eco
+write_db $build/route_eco_unchecked.odb
+set markers 0
+if {[file exists $reports/route_eco_drc.rpt]} {
+    set handle [open $reports/route_eco_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+}
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/route_eco.spef
 foreach corner {slow fast} {
@@ -96,3 +102,16 @@ foreach corner {slow fast} {
 }
 report_stage route_eco
 report_check_types -max_slew -max_capacitance -violators
+set misses {}
+if {$markers} { lappend misses "$markers router markers" }
+if {[sta::worst_slack_cmd max] < 0} { lappend misses "setup" }
+foreach corner {slow fast} {
+    if {[sta::worst_slack_scene [sta::find_scene $corner] min] < 0} { lappend misses "hold at $corner" }
+}
+if {[sta::max_slew_violation_count]} { lappend misses "[sta::max_slew_violation_count] slew" }
+if {[sta::max_capacitance_violation_count]} { lappend misses "[sta::max_capacitance_violation_count] load" }
+if {[llength $misses]} {
+    error "flow: route_eco result not clean ([join $misses {, }]), kept as route_eco_unchecked.odb"
+}
+file rename -force $build/route_eco_unchecked.odb $build/route_eco.odb
+puts "flow: route_eco result clean, saved"
