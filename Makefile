@@ -15,7 +15,7 @@ include flow/views.mk
 .PHONY: help cases cases-check unit bench mutants coverage sim phase-sweep early check-floorplan ci signoff
 
 help:
-	@echo "targets: cases cases-check unit bench mutants coverage sim phase-sweep synth floorplan global_place place cts global_route route route_eco final views check-views port-hold early check-floorplan scan-shift own-checks signoff ci"
+	@echo "targets: cases cases-check unit bench mutants coverage sim phase-sweep synth floorplan global_place place cts global_route route route_eco final views check-views port-hold readback early check-floorplan scan-shift own-checks signoff ci"
 
 # Model and vectors
 cases:
@@ -65,5 +65,5 @@ signoff: final views
 	signoff run signoff/sdm_lane.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) --no-print-directory own-checks LAYOUT_ODB=$(FINAL_ODB) CLOCKS_ODB=$(FINAL_ODB) || status=1; \
 	$(PYTHON) scripts/scan_shift.py $(FINAL_ODB) --work $(FLOW_BUILD)/scan_shift_final || status=1; \
-	$(MAKE) --no-print-directory check-views port-hold || status=1; \
+	$(MAKE) --no-print-directory check-views port-hold readback || status=1; \
 	exit $$status

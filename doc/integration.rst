@@ -11,38 +11,136 @@ Placement
 The outline is a rectangle about 1.6 times as wide as tall with the RRO macro along
 its north edge. The formatter-side bus pins are on the west edge and the DRAM-side
 pins on the east edge, both on M6, and bit i of each bus sits at the same height
-on both edges. The bus therefore runs straight through one lane, or through two
-lanes that abut east to west. The ADC pins are on the north edge, and the wedge
-result, AXI4-Lite, clock, reset and scan pins are on the south edge. The pin
-positions are in the LEF abstract.
+on both edges. The ADC pins are on the north edge, and the wedge result,
+AXI4-Lite, clock, reset and scan pins are on the south edge. The pin positions are
+in the LEF abstract.
 
 Keep SoC signal routing off M8 and M9 over the block. Those layers carry the
-block's power straps and supply pins.
+block's power straps and supply pins. The abstract obstructs every layer from M1 to
+M9 over the whole outline, so the SoC meets the signal pins at the block edge.
+
+Orientations
+~~~~~~~~~~~~
+
+The abstract carries no ``SYMMETRY`` statement, so a placer that honours it keeps
+the block at R0. You place both lanes by hand, fixed, in one of the two
+orientations below. Rotations are never used, because they would turn the gates
+and the preferred direction of every metal layer.
+
+=========== ================ ================== ========================= =========================
+Orientation West edge        East edge          North edge                South edge
+=========== ================ ================== ========================= =========================
+R0          ``fmt_in_data``, ``dram_out_data``, ``adc_data``,             ``wedge_*``, ``s_axi_*``,
+            ``fmt_out_data`` ``dram_in_data``   ``adc_servo_gate``        clock, resets, ``scan_*``
+MX          ``fmt_in_data``, ``dram_out_data``, ``wedge_*``, ``s_axi_*``, ``adc_data``,
+            ``fmt_out_data`` ``dram_in_data``   clock, resets, ``scan_*`` ``adc_servo_gate``
+=========== ================ ================== ========================= =========================
+
+MX mirrors the block about its horizontal centre line. The buses still enter on
+the west and leave on the east, but their bit order is reversed from bottom to top,
+so bit i of an MX lane no longer sits at the height of bit i of an R0 lane. The
+M9 supply straps run north to south and keep their x positions under MX. MY and R180 put the formatter-side pins on the east edge, facing
+the DRAM controller, and are not used.
+
+Arrangement of two lanes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+============= ================ ================ ===================== ==============================
+Arrangement   Lane 0           Lane 1           Spacing               Buses
+============= ================ ================ ===================== ==============================
+side by side  R0, west         R0, east         none, the lanes abut  straight through both lanes
+stacked       MX, south        R0, north        a channel that the    through one lane only
+                                                SoC sizes
+============= ================ ================ ===================== ==============================
+
+Side by side is the normal arrangement. The east pins of lane 0 touch the west pins
+of lane 1, so ``dram_out_data`` of lane 0 drives ``fmt_in_data`` of lane 1 (and
+``fmt_out_data`` of lane 1 drives ``dram_in_data`` of lane 0) by abutment, with no
+SoC wire. The buses then pass four register stages between the formatter and the
+DRAM controller instead of two, and the hop from one lane to the other is a full
+core cycle between two port registers that you must time at the top. Note that the
+die width of 207.36 um is not a whole number of M9 strap pitches (10.8 um), so the
+straps of lane 1 are offset by 2.16 um against those of lane 0. If the SoC grid
+needs one pitch over both lanes, leave a gap of 8.64 um, so that lane 1 starts
+20 pitches after lane 0, and run the 288 bus bits across the gap as straight M6
+wires at the pin heights.
+
+Stacked, the lower lane is mirrored, so the south pins of both lanes face one
+channel between them and one clock and AXI spine serves both ``clk`` pins from the
+middle. The ADC pins face away from each other, north for lane 1 and south for
+lane 0, toward the two analog front ends. The buses can cross only one of the
+stacked lanes. Tie the bus inputs of the other lane low and leave its bus outputs
+open. The channel must carry the 249 south pins of each lane, on M5 and M7 at a
+pitch of 0.576 um.
+
+Reading the views back
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make readback`` reads the views as the SoC top will. In one OpenROAD session for
+each corner it reads the ASAP7 technology and cell LEFs, the abstract and that
+corner's functional model, and it stops if a file is missing or unreadable or if a
+pin of the abstract has no pin in the model. It writes a netlist with two lanes
+chained on the buses (``build/flow/readback/sdm_lane_pair.v``), places both
+arrangements above on one die and prints, for each lane, its orientation, its
+outline and the number of pins of each port group on each edge. It also prints the
+spacing, the number of bus bits joined by abutment and the heights of bus bits 0
+and 143. It fails if the lanes overlap, leave the die, or abut without joining all
+288 bus bits. ``READBACK_VIEWS`` selects another views folder.
+``make readback-selftest`` shows the read-back failing without an abstract, with a
+model cut in half and with the lanes overlapping.
 
 Clocks and resets
 -----------------
 
-Drive ``clk`` from the SoC core clock tree at 1.0 GHz. Drive ``ctrl_phase`` high in
-the first core cycle of each cycle of the SoC control clock, so that the lane's
-control clock rises with the SoC's. The AXI4-Lite port is then timed on that
-control clock at 500 MHz.
+Drive ``clk`` of both lanes from the SoC core clock tree at 1.0 GHz. Drive
+``ctrl_phase`` high in the first core cycle of each cycle of the SoC control clock,
+so that the lane's control clock rises with the SoC's. The AXI4-Lite port is then
+timed on that control clock at 500 MHz. Each lane has its own ``ctrl_phase`` pin.
+Drive both from the same SoC signal when both AXI4-Lite ports sit on the same SoC
+control clock, so that the two lanes take the same control edges.
 
 Both resets are synchronous and registered at the port. ``rst_n`` is timed on the
 core clock and ``ctrl_rst_n`` on the control clock. Hold each asserted for at least
-two cycles of its clock.
+two cycles of its clock. The resets of the two lanes are independent, and
+:doc:`interface` gives what each one does. Neither reset stops the bus crossing, so
+a lane in reset still passes the buffer-DRAM traffic to its neighbour.
+
+Insertion delay and the port registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's clock tree runs from ``clk`` to every register. Every port register is
+clocked within 5% of the period (50 ps for ``core_clk``) of the mean arrival at the
+port registers of its clock, at every corner. The models carry the insertion
+delay to the SoC as the minimum and maximum clock tree path of ``clk``.
+``make readback`` prints both for SS and FF in
+``build/flow/readback/readback_ss.log`` and ``readback_ff.log``, and
+``make check-clocks CLOCKS_ODB=build/flow/final.odb`` prints the insertion delay,
+the skew and the spread of the port registers for each clock and corner.
 
 Port timing in the Liberty models counts from the ``clk`` pin, so the block's clock
-insertion delay is already in every arc. Balance the SoC tree to the models, not to
-a guess of the internal latency.
+insertion delay is already in every arc. Balance the SoC tree to the ``clk`` pins of
+both lanes, not to a guess of the internal latency, because any skew between the
+two pins adds directly to the bus hop between abutted lanes. Time the top with a
+propagated clock. With an ideal clock, OpenSTA takes the clock tree path of ``clk``
+out of every arc of the model, as if the SoC tree were already balanced to it, and
+the clock-to-output delays then read about one insertion delay short.
 
 Power
 -----
 
-The block's supply pins are its M9 straps. The specification allows 3% static drop
-per rail, shared between levels because the drops add. The block takes 1% (7 mV
-at 0.70 V), measured from its M9 pins, and the SoC grid must keep its own drop to
-the block's pins within 2%. The five SRAMs are taken at the specification's power
-of 6 mW for the 2048x39 macro and 3 mW for each 256x64 macro.
+The block's supply pins are its M9 straps, 19 for ``VDD`` and 19 for ``VSS``,
+1.6 um wide at a pitch of 10.8 um and running the height of the block. Run an SoC
+M9 strap onto each of them from the north or south edge, since M9 is the top
+routing layer of the PDK. The specification allows 3% static drop per rail, shared
+between levels because the drops add. The block takes 1% (7 mV at 0.70 V),
+measured from its M9 pins, and the SoC grid must keep its own drop to the pins of
+each lane within 2%.
+
+The block's drop was computed with the specification's SRAM power, 6 mW for the
+2048x39 macro and 3 mW for each of the four 256x64 macros, 18 mW a lane and 36 mW
+for two. The SRAM models have no power view of their own at any corner, so size the
+SoC grid with the same figures and revisit it if the SRAM vendor's figures are
+higher.
 
 Firmware
 --------
@@ -62,10 +160,40 @@ Scan
 ----
 
 In shift mode ``scan_en`` is 1, ``clk`` carries the 100 MHz scan clock, every clock
-gate is open and every SRAM chip enable is low. The 16 chains run from
-``scan_in[i]`` to ``scan_out[i]``. The scan flops have an inverting output, so the
-data seen at ``scan_out`` is inverted once for each flop boundary that it crosses;
-the ATPG tool must take the chain definitions from the scan insertion report.
+gate is open and every SRAM chip enable is low. Each lane has 16 chains of balanced
+length, from ``scan_in[i]`` to ``scan_out[i]``. A chain is cut into segments by
+clock branch, and a lockup latch (``DLLx1``, named ``scan_lockup<chain>_<segment>``)
+joins each segment to the next, so that a shift from one branch of the clock tree
+to another cannot fail hold. The last flop of a chain reaches ``scan_out`` through a port
+buffer (``scan_out_buffer<chain>``).
+
+The scan flops (``SDFHx1``) have only an inverting output, so each flop inverts the
+chain once and a chain of odd length shows the ``scan_in`` bit inverted at
+``scan_out``. Lockup latches and buffers do not invert. ``make views-scan`` traces
+the chains in the final database and writes their definitions for ATPG to
+``build/flow/views/sdm_lane.scan_chains.txt``. It fails if a chain stops before a
+scan output, passes a latch other than a lockup latch, or leaves a scan flop out.
+``make views-scan-selftest`` shows it refusing a copy of the database with one
+chain cut and one with a lockup latch renamed.
+
+=============== =================================================================
+Entry           Content
+=============== =================================================================
+``chain``       chain number, then its ``scan_in`` and ``scan_out`` port
+``length``      number of scan flops in the chain
+``lockups``     number of lockup latches
+``inversions``  one for each flop, with the parity and what ``scan_out`` shows
+``order``       every element in shift order: the ``scan_in`` port, each flop with
+                its ``SI`` pin and the polarity of its state against ``scan_in``,
+                each lockup latch with its ``D`` pin, each buffer with its ``A``
+                pin, then the ``scan_out`` port
+=============== =================================================================
+
+Instance names are written as the database holds them, with the escapes of the
+netlist. The two lanes have identical chains. If you join a chain of one lane to
+a chain of the other at the top, the parities add, and the path from ``scan_out``
+of one lane to ``scan_in`` of the next must meet hold with the clock skew between
+the two ``clk`` pins, from the arcs that ``make readback`` prints.
 
 Hand-off views
 --------------
@@ -75,27 +203,29 @@ in ``build/flow/views/``. The physical and extraction sessions read the database
 with the functional constraints (``constraints/sdm_lane.func.sdc``), and the
 Liberty sessions with the model constraints (``constraints/sdm_lane.views.sdc``).
 
-========================== ====== ========================================================
-File                       Corner Content and origin
-========================== ====== ========================================================
-``sdm_lane.gds``           all    copy of the stream written by the finishing stage, with
-                                  the cell layouts merged and the SRAM cells empty
-``sdm_lane.lef``           all    abstract from ``write_abstract_lef -bloat_occupied_layers``:
-                                  signal pins on M5 to M7, ``VDD`` and ``VSS`` on the M9
-                                  straps, and an obstruction over the whole outline on
-                                  every layer that the block uses
-``sdm_lane.v``             all    ``write_verilog`` netlist without fill and tap cells and
-                                  without supply pins
-``sdm_lane.sdc``           all    functional mode as read, from ``write_sdc``, with the
-                                  port budgets resolved to their reference registers
-``sdm_lane.ss.spef``       SS     OpenRCX with the platform's ``rcx_patterns.rules``
-``sdm_lane.ff.spef``       FF     the same extraction as SS, because ASAP7 has one set of
-                                  extraction rules
-``sdm_lane.ss.lib``        SS     functional model, SS 0.63 V 100 C cells, SS SPEF
-``sdm_lane.ff.lib``        FF     functional model, FF cells, FF SPEF
-``sdm_lane.shift.ss.lib``  SS     scan shift model, SS cells, SS SPEF
-``sdm_lane.shift.ff.lib``  FF     scan shift model, FF cells, FF SPEF
-========================== ====== ========================================================
+============================= ====== ============================================================
+File                          Corner Content and origin
+============================= ====== ============================================================
+``sdm_lane.gds``              all    copy of the stream written by the finishing stage, with
+                                     the cell layouts merged and the SRAM cells empty
+``sdm_lane.lef``              all    abstract from ``write_abstract_lef -bloat_occupied_layers``:
+                                     signal pins on M5 to M7, ``VDD`` and ``VSS`` on the M9
+                                     straps, and an obstruction over the whole outline on
+                                     every layer that the block uses
+``sdm_lane.v``                all    ``write_verilog`` netlist without fill and tap cells and
+                                     without supply pins
+``sdm_lane.sdc``              all    functional mode as read, from ``write_sdc``, with the
+                                     port budgets resolved to their reference registers
+``sdm_lane.ss.spef``          SS     OpenRCX with the platform's ``rcx_patterns.rules``
+``sdm_lane.ff.spef``          FF     the same extraction as SS, because ASAP7 has one set of
+                                     extraction rules
+``sdm_lane.ss.lib``           SS     functional model, SS 0.63 V 100 C cells, SS SPEF
+``sdm_lane.ff.lib``           FF     functional model, FF cells, FF SPEF
+``sdm_lane.shift.ss.lib``     SS     scan shift model, SS cells, SS SPEF
+``sdm_lane.shift.ff.lib``     FF     scan shift model, FF cells, FF SPEF
+``sdm_lane.scan_chains.txt``  all    chain order, length and parity for ATPG, traced from the
+                                     final database by ``make views-scan``
+============================= ====== ============================================================
 
 Extraction needs detailed wires. On a database that has none, the SPEF step
 stops with an error and writes no file. You can still write the other views
@@ -187,6 +317,37 @@ Ports                                        Reason
 ``s_axi_bresp[0]``, ``s_axi_rresp[0]``       the slave answers OKAY or SLVERR only
 ============================================ ==========================================
 
+Arcs at the top
+~~~~~~~~~~~~~~~
+
+After the placements, each ``make readback`` session times the pair of lanes at
+1.0 GHz with a propagated clock on ``clk``, the sign-off uncertainty (30 ps for
+setup, 10 ps for hold), no external delay and the control-port exceptions above.
+It prints the figures below for lane 0 in ``build/flow/readback/readback_ss.log``
+and ``readback_ff.log``, and writes the full paths to ``arcs.ss.txt`` and
+``arcs.ff.txt`` in the same folder. Take them from a run on the views of the final
+database.
+
+================================================ =============== ======================================
+Ports                                            Kind            Printed
+================================================ =============== ======================================
+``clk``                                          clock           minimum and maximum clock tree path
+``s_axi_awvalid``                                AXI input       setup and hold time to ``clk``
+``ctrl_rst_n``                                   control reset   setup and hold time to ``clk``
+``adc_data[0]``                                  core input      setup and hold time to ``clk``
+``scan_in[0]``                                   scan input      setup and hold time to ``clk``
+``s_axi_rvalid``                                 AXI output      clock-to-output delay, max and min
+``wedge_valid``                                  core output     clock-to-output delay, max and min
+``scan_out[0]``                                  scan output     clock-to-output delay, max and min
+``dram_out_data`` of lane 0 to ``fmt_in_data``   bus hop         setup and hold slack
+of lane 1
+================================================ =============== ======================================
+
+A negative setup time means that the port register captures after the ``clk``
+edge at the pin, because the insertion delay is longer than the input path. The
+clock-to-output delays are taken into an unloaded top port, so add the delay of
+your own load from the model's table.
+
 Estimates
 ~~~~~~~~~
 
@@ -197,6 +358,13 @@ with such an arc, and the model's library comment repeats the list. Only
 reaches the SRAMs through registers.
 The models carry no on-chip variation derate, because ``write_timing_model`` sets
 the derates aside. Apply your own derate to the ``sdm_lane`` cell at the top.
+
+The FF SPEF holds the SS resistance and capacitance, because ASAP7 has one set of
+extraction rules, so the wire part of every FF arc is the SS figure. Models written
+with ``VIEWS_PARASITICS=placement`` rest on placement estimates of the wires, and
+their library comment says so. Everything that ``make readback`` prints from such
+models is an estimate as well. The SRAM power of the Power section is the
+specification's figure, not a measurement.
 
 Checking the models
 ~~~~~~~~~~~~~~~~~~~

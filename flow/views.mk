@@ -66,3 +66,39 @@ check-views: $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_LIB)
 check-views-selftest: $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).ss.lib
 	python3 tests/flow/view_arcs_selftest.py --lef $(VIEWS_DIR)/$(DESIGN).lef --clock $(VIEWS_CLOCK) \
 	    --allow $(VIEWS_ALLOW) --work $(FLOW_BUILD)/view_arcs_selftest $(VIEWS_DIR)/$(DESIGN).ss.lib
+
+# Read the views back as the SoC top does, in one session for each corner. The
+# folder can point at any views, for example estimated ones.
+READBACK_VIEWS ?= $(VIEWS_DIR)
+READBACK_BUILD ?= $(FLOW_BUILD)/readback
+
+.PHONY: readback readback-selftest
+
+readback:
+	@mkdir -p $(READBACK_BUILD)
+	@for corner in $(VIEWS_CORNERS); do \
+	    echo "readback: $$corner model from $(READBACK_VIEWS)"; \
+	    READBACK_VIEWS=$(READBACK_VIEWS) READBACK_CORNER=$$corner READBACK_WORK=$(READBACK_BUILD) \
+	        $(OPENROAD) -no_splash -log $(READBACK_BUILD)/readback_$$corner.log scripts/readback_views.tcl || exit 1; \
+	done
+
+# The read-back must fail without an abstract, on a cut model and on overlapping lanes
+readback-selftest:
+	python3 tests/flow/readback_selftest.py --views $(READBACK_VIEWS) --work $(READBACK_BUILD)/selftest --threads $(NUM_CORES)
+
+# Scan chain definitions for ATPG, traced from the final database
+VIEWS_SCAN = $(VIEWS_DIR)/$(DESIGN).scan_chains.txt
+SCAN_CHAINS_ODB ?= $(FINAL_ODB)
+
+.PHONY: views-scan views-scan-selftest
+
+views: $(VIEWS_SCAN)
+views-scan: $(VIEWS_SCAN)
+
+$(VIEWS_SCAN): $(SCAN_CHAINS_ODB) scripts/write_scan_chains.py
+	@mkdir -p $(VIEWS_DIR)
+	python3 scripts/write_scan_chains.py $(SCAN_CHAINS_ODB) --out $@ --work $(FLOW_BUILD)/scan_chains
+
+# The chain writer must refuse a cut chain and a stray latch
+views-scan-selftest:
+	python3 tests/flow/scan_chains_selftest.py $(SCAN_CHAINS_ODB) --work $(FLOW_BUILD)/scan_chains_selftest
