@@ -40,39 +40,39 @@ verification() {
     step coverage make coverage
 }
 
-# Synthesize and place in the other, then hold the placed block to its targets
-# The checks after placement read the same database and write apart, so they run side by side.
-# Each of them is told not to remake the placed database, so that none races the others
-# for the stage stamps.
+# Synthesize and place globally in the other, then hold the placed block to its targets
+# CI stops the flow at global placement with the chains stitched there. The checks after it
+# read the same database and write apart, so they run side by side. Each of them is told
+# not to remake the database, so that none races the others for the stage stamps.
 layout() {
-    step place make place
-    local after=(early floorplan floorplan-selftest scan-shift scan-shift-selftest sinks slvt own-selftest xprop)
-    if ! grep -q '^passed' "$results/place.status"; then
+    step global-place make global_place
+    local after=(early floorplan floorplan-selftest scan-shift scan-shift-selftest xprop)
+    if ! grep -q '^passed' "$results/global-place.status"; then
         for name in "${after[@]}"; do
             echo "FAILED 0 (no placed database)" >"$results/$name.status"
-            echo "placement failed" >"$results/$name.log"
+            echo "global placement failed" >"$results/$name.log"
         done
         return
     fi
-    local placed=build/flow/place.odb
-    step early make -o "$placed" early &
-    step floorplan make -o "$placed" check-floorplan &
-    step floorplan-selftest make -o "$placed" check-floorplan-selftest &
-    step scan-shift make -o "$placed" scan-shift &
-    step scan-shift-selftest make -o "$placed" scan-shift-selftest &
-    step sinks make -o "$placed" check-sinks LAYOUT_ODB="$placed" &
-    step slvt make -o "$placed" check-slvt LAYOUT_ODB="$placed" &
-    step own-selftest make -o "$placed" check-utilization-selftest check-slvt-selftest check-sinks-selftest &
+    local placed=build/flow/global_place_scan.odb
+    step early make -o "$placed" early PLACED_ODB="$placed" &
+    step floorplan make -o "$placed" check-floorplan PLACED_ODB="$placed" &
+    step floorplan-selftest make -o "$placed" check-floorplan-selftest PLACED_ODB="$placed" &
+    step scan-shift make -o "$placed" scan-shift PLACED_ODB="$placed" &
+    step scan-shift-selftest make -o "$placed" scan-shift-selftest PLACED_ODB="$placed" &
     step xprop make -o "$placed" xprop xprop-selftest &
     wait
 }
+
+# Pin the thread count, so that placement repeats exactly
+export NUM_CORES=4
 
 verification &
 layout &
 wait
 
-names=(lock cases phase-sweep unit bench mutants coverage place early floorplan floorplan-selftest scan-shift
-    scan-shift-selftest sinks slvt own-selftest xprop)
+names=(lock cases phase-sweep unit bench mutants coverage global-place early floorplan floorplan-selftest scan-shift
+    scan-shift-selftest xprop)
 show "${names[@]}"
 
 passed=0

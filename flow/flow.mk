@@ -12,6 +12,7 @@ SDC_SHIFT ?= constraints/$(DESIGN).shift.sdc
 SYNTH_NETLIST = $(FLOW_BUILD)/synth.v
 FLOORPLAN_ODB = $(FLOW_BUILD)/floorplan.odb
 PLACED_ODB = $(FLOW_BUILD)/place.odb
+GLOBAL_PLACE_ODB = $(FLOW_BUILD)/global_place_scan.odb
 
 export FLOW_HOME DESIGN FLOW_DIR FLOW_BUILD NUM_CORES SDC_FUNC SDC_SHIFT
 
@@ -22,16 +23,19 @@ FLOORPLAN_TCL = $(addprefix $(FLOW_DIR)/$(DESIGN)/,setup.tcl floorplan.tcl power
 PLACE_TCL = $(addprefix $(FLOW_DIR)/$(DESIGN)/,setup.tcl clock.tcl eco.tcl)
 OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 
-.PHONY: synth floorplan place image check-floorplan-selftest clean-flow
+.PHONY: synth floorplan global_place place image check-floorplan-selftest clean-flow
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_ODB)
+global_place: $(GLOBAL_PLACE_ODB)
 place: $(PLACED_ODB)
 
 # Rebuild a stage when the content of its inputs changes, not their dates, because
 # a fresh checkout dates every file anew while build/ is kept.
 SYNTH_INPUTS = $(RTL_FILES) $(FLOW_DIR)/lib/synth.tcl $(FLOW_DIR)/$(DESIGN)/setup.tcl
 FLOORPLAN_INPUTS = $(FLOW_DIR)/lib/floorplan.tcl $(FLOW_DIR)/lib/common.tcl $(FLOW_DIR)/lib/scan.tcl $(FLOORPLAN_TCL) $(SDC_FUNC)
+GLOBAL_PLACE_INPUTS = $(FLOW_DIR)/lib/global_place.tcl $(FLOW_DIR)/lib/common.tcl $(FLOW_DIR)/lib/scan_stitch.tcl \
+    $(addprefix $(FLOW_DIR)/$(DESIGN)/,setup.tcl clock.tcl scan.tcl) $(SDC_FUNC)
 PLACE_INPUTS = $(FLOW_DIR)/lib/place.tcl $(FLOW_DIR)/lib/common.tcl $(PLACE_TCL) $(SDC_FUNC)
 
 .PHONY: FORCE
@@ -53,6 +57,10 @@ $(FLOORPLAN_ODB): $(SYNTH_NETLIST) $(FLOW_BUILD)/floorplan.inputs
 
 $(PLACED_ODB): $(FLOORPLAN_ODB) $(FLOW_BUILD)/place.inputs
 	$(OPENROAD) -log $(FLOW_BUILD)/place.log $(FLOW_DIR)/lib/place.tcl
+
+# Global placement with chains stitched, where CI stops
+$(GLOBAL_PLACE_ODB): $(FLOORPLAN_ODB) $(FLOW_BUILD)/global_place.inputs
+	$(OPENROAD) -log $(FLOW_BUILD)/global_place.log $(FLOW_DIR)/lib/global_place.tcl
 
 image: $(PLACED_ODB)
 	IMAGE_ODB=$(PLACED_ODB) IMAGE_SHAPES=$(FLOW_BUILD)/place.shapes $(OPENROAD) $(FLOW_DIR)/lib/image.tcl > $(FLOW_BUILD)/image.log
