@@ -215,7 +215,12 @@ Modes
 ``func`` is the normal mode. In ``shift`` the scan clock enters on ``clk`` at
 100 MHz, ``scan_en`` is 1, every clock gate is open (so ``ctrl_clk`` equals
 ``core_clk``) and every SRAM chip enable is held low. There are 16 balanced chains,
-stitched by placement. The ASAP7 scan flip-flop has only an inverted output, so
+each a band of flops by location. Within a band the flops of each clock branch
+(``core_clk`` ungated, ``ctrl_clk`` and the two unit gates) form one segment, and a
+lockup latch on the launching branch joins two segments, so a chain never passes
+between branches flop to flop. Once the tree is built, each segment is reordered
+by leaf clock net, so that most links join flops that the tree clocks together
+and need no hold buffer. The ASAP7 scan flip-flop has only an inverted output, so
 chains invert between cells.
 
 Hsiao code

@@ -1,0 +1,86 @@
+Sign-off rtl: anonymous flops, then a front-end fault
+=====================================================
+
+The sign-off ``rtl`` check compares the final netlist with the RTL register by
+register. On the first full pass it failed with 2 of 426 outputs and 4,164 of
+5,283 registers different in its random runs, while ``equiv`` (synthesized
+against final netlist) and gate simulation of the bench passed on both netlists.
+
+Flop names
+----------
+
+The synthesis script meant to name every flop after its register with
+``renames -wire``. Yosys has no such command, and in a Tcl script the Yosys
+command ``rename`` is shadowed by the Tcl builtin, so the line did nothing and the
+flops left synthesis as ``_12345_``. The check could then pair only the flops
+whose output net kept a name. The script now runs ``splitnets`` and
+``yosys rename -wire t:*DFF*`` before ``dfflibmap``, and every flop carries its
+register's name, for example ``u_viterbi_detector.branch0[55]$_SDFFCE_PP1P_``.
+
+``signoff run --only rtl`` on the floorplan database of that netlist (a copy of
+the configuration whose ``odb`` points at it) took 15 minutes:
+
+.. code-block:: text
+
+   OPEN  rtl          5 of 6 items passed, 926 s
+         fail registers: 469 of 5133 registers' next states differ from the RTL:
+         u_viterbi_detector.branch0[55], u_viterbi_detector.branch1[55],
+         u_burst_correlator2.term_q, u_adc_capture.probe_done, ...
+
+The outputs now matched. ``points.txt`` listed 3 registers that differ, 466 that
+have no partner, 292 RTL registers missing from the netlist (24 bits each of
+``branch0`` and ``branch1``, burst correlator windows) and 153 undecided.
+
+The first differing register
+----------------------------
+
+``branch0`` holds nine 8-bit branch metrics of the Viterbi detector. The netlist
+had 48 of its 72 bits: synthesis had merged slots 0, 3 and 6 with slots 2, 5 and
+8 (``Adding EN signal ... D = { metric0_next[55:48] metric0_next[63:48] ... }``
+in the synthesis log). Those slots differ only in the sign of the noise-predictor
+level, ``LEVEL_PREVIOUS = slot % 3 - 1``, so they are equal only when
+``np_coef`` is 0. Elaborated alone, ``read_slang`` gave slot 6 a predictor level
+of +192 for ``np_coef`` 3, and ``read_verilog`` gave -192. The smallest case:
+
+.. code-block:: verilog
+
+   localparam integer B = 2 % 3 - 3;
+   assign g = (B > 0) ? 8'd1 : 8'd0;   // read_slang: 1, read_verilog: 0
+
+``read_slang`` takes the result of ``%`` as unsigned, so ``-1 > 0`` holds. The flow
+synthesizes with ``read_slang``, so the netlist ignored the sign of the predictor
+in three of the nine slots. RTL simulation is not affected.
+
+No bench case set ``np_coef``, so gate simulation could not see it. A new case,
+``predictor`` (three wedges at ``np_coef`` 6 and -5 with coloured noise, played
+in the ``phase_limit`` run), fails at gate level on a netlist synthesized from the
+old line, from all four start states:
+
+.. code-block:: text
+
+   1315: MISMATCH result 0: 0251765ed65ed65ec0000000, expected 0651765ed65ed65ec7878600
+   BENCH FAIL phase_limit: 3 mismatches
+
+and passes on the RTL and on the netlist of the fixed line.
+
+Fix and result
+--------------
+
+The localparam is written without ``%``, as ``slot - 3 * (slot / 3) - 1``, which
+both front ends evaluate to -1, 0 and 1. The detector unit test passes on the new
+RTL. Synthesis grew from 50,667 to 52,397 cells, because the three slots are real
+again. ``rtl`` on the floorplan database of the new netlist:
+
+.. code-block:: text
+
+   FAIL  rtl          7 of 8 items passed, 595 s
+         fail pending/*: nothing fails under the pending row sdm_lane:rtl: remove the row
+         note: not a full proof: 47 of 16483 compare points rest on 20000 random
+         cycles (u_interpolator.product[118], ...)
+
+The pending row was removed. The check on the final netlist runs with the whole
+sign-off of the third pass (``runs/route_third.rst``).
+
+Not checked: the other constant expressions of the RTL under both front ends one
+by one. The two remaining uses of ``%`` (``rtl/equalizer.v``) give non-negative
+values, and ``rtl`` passes with them.
