@@ -102,13 +102,13 @@ report_stage cts_built
 report_clock_skew -setup
 report_clock_skew -hold
 
-# Repair setup at SS, then hold at FF
-# The hold margin covers the 4 to 6 ps that flat timing with the second lane takes from
-# hold inside the block. At 15 ps, four fifths of the 5,300 hold buffers went onto scan
-# links, and the routed block came out at 52.1% against 52%.
-set hold_margin 10
+# Repair setup at SS; hold waits for global routing
+# Here the clock wires are placement estimates. On the third pass's placed block they
+# gave 100 to 280 ps of skew inside the ungated tree (121.6 ps of wire and 365 ps of
+# slew into one leaf buffer, where its neighbours took about 30 ps), which routing does
+# not keep. Repaired here and again at global route, hold took 3,524 buffers; repaired
+# only at global route, 1,854, with hold at +9.2 / +9.4 ps there.
 repair_timing -setup -setup_margin 10 -skip_gate_cloning
-repair_timing -hold -hold_margin $hold_margin
 
 # Legalize and check
 detailed_placement
