@@ -102,3 +102,15 @@ $(VIEWS_SCAN): $(SCAN_CHAINS_ODB) scripts/write_scan_chains.py
 # The chain writer must refuse a cut chain and a stray latch
 views-scan-selftest:
 	python3 tests/flow/scan_chains_selftest.py $(SCAN_CHAINS_ODB) --work $(FLOW_BUILD)/scan_chains_selftest
+
+# Hand-off views kept in the repository: the abstract and the four Liberty models of
+# the last signed-off build. Sign-off holds them equal to the views just built.
+HANDOFF_DIR = views
+HANDOFF_VIEWS = $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_LIB)
+
+.PHONY: handoff
+
+handoff: $(HANDOFF_VIEWS)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(HANDOFF_VIEWS) $(HANDOFF_DIR)/
+	@ls -l $(HANDOFF_DIR)
