@@ -12,10 +12,10 @@ include flow/route.mk
 include flow/checks.mk
 include flow/views.mk
 
-.PHONY: help cases cases-check unit bench mutants coverage sim phase-sweep early check-floorplan ci signoff
+.PHONY: help cases cases-check unit unit-faults bench mutants coverage sim phase-sweep early check-floorplan ci signoff
 
 help:
-	@echo "targets: cases cases-check unit bench mutants coverage sim phase-sweep synth floorplan global_place place cts global_route route route_eco final views check-views port-hold readback early check-floorplan scan-shift own-checks signoff ci"
+	@echo "targets: cases cases-check unit unit-faults bench mutants coverage sim phase-sweep synth floorplan global_place place cts global_route route route_eco final views check-views port-hold readback early check-floorplan scan-shift own-checks signoff ci"
 
 # Model and vectors
 cases:
@@ -30,6 +30,10 @@ phase-sweep:
 # Unit tests against the model
 unit:
 	@for test in tests/unit/*/run.py; do echo "unit: $$test"; $(PYTHON) $$test || exit 1; done
+
+# Control unit test on a gate enabled by the unregistered phase, which must fail
+unit-faults:
+	$(PYTHON) tests/unit/control/phase_fault.py
 
 # Testbench through sign-off
 bench:

@@ -35,6 +35,7 @@ verification() {
     step cases make cases-check
     step phase-sweep make phase-sweep
     step unit make unit
+    step unit-faults make unit-faults
     step bench make bench
     step mutants make mutants
     step coverage make coverage

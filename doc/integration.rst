@@ -284,9 +284,11 @@ captured by the lane at the next, two core cycles later, and a lane output
 launched at a control edge is captured by the SoC at the next. This is the
 two-cycle window that the 900 ps AXI budgets of :doc:`interface` divide.
 ``ctrl_phase`` itself is an ordinary core-clock input with a single-cycle arc. The
-testbench drives ``ctrl_phase`` in this way, but it does not yet check that the
-gate passes only the control edges, so the exceptions rest on the RTL of the
-clock control until it does.
+control unit test drives ``ctrl_phase`` in this way and asserts that ``ctrl_clk``
+rises at every ``clk`` edge after a core cycle with the registered phase high and
+at no other, two core periods apart and together with the SoC control clock, and
+at every ``clk`` edge while ``scan_en`` is high. ``make unit-faults`` shows this
+check failing on a gate enabled by the unregistered ``ctrl_phase``.
 
 In shift mode every clock gate is open and ``ctrl_clk`` follows every ``clk``
 edge, so the control ports need no exception there.

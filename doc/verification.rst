@@ -18,6 +18,9 @@ Command                        What it covers
 ``make unit``                  each unit's RTL against its model, every output in
                                every cycle (front end, detector, back end,
                                control)
+``make unit-faults``           the control unit test on a control-clock gate
+                               enabled by the unregistered ``ctrl_phase``, which
+                               must fail on the control-clock check
 ``make cases-check``           the committed vectors in ``tests/cases/`` are what
                                the current model writes
 ``make phase-sweep``           the starting phase over one sample in 32 steps at

@@ -176,15 +176,95 @@ module control_tb;
         .bridge_rdata (log_rdata), .bridge_rvalid (log_rvalid)
     );
 
-    // core clock and control phase
-    always #5 clk = ~clk;
+    // core clock, SoC control clock and control phase
+    localparam CORE_PERIOD = 10;
+
+    always #(CORE_PERIOD / 2) clk = ~clk;
 
     integer cycle = 0;
     reg     settled = 1'b0;
+    reg     soc_ctrl_clk = 1'b0;
 
+    // The SoC launches the AXI inputs at the rise of its control clock and drives
+    // ctrl_phase high in the first core cycle after it.
     always @(posedge clk) begin
         cycle <= cycle + 1;
-        ctrl_phase <= ~ctrl_phase;
+        soc_ctrl_clk <= ~soc_ctrl_clk;
+        ctrl_phase <= ~soc_ctrl_clk;
+    end
+
+    // check the control clock edges
+    localparam CLOCK_ERRORS_SHOWN = 10;
+
+    reg      clock_armed = 1'b0;
+    reg      phase_q = 1'b0;
+    reg      pass_expected = 1'b0;
+    reg      shift_latched = 1'b0;
+    reg      shift_edge = 1'b0;
+    realtime clk_rise = 0.0;
+    realtime soc_rise = -1.0;
+    realtime ctrl_rise = -1.0;
+    realtime previous_ctrl_rise = -1.0;
+    integer  ctrl_rises = 0;
+    integer  control_edges = 0;
+    integer  shift_edges = 0;
+    integer  clock_errors = 0;
+
+    task clock_error;
+        input [8*80-1:0] message;
+        begin
+            clock_errors = clock_errors + 1;
+            if (clock_errors <= CLOCK_ERRORS_SHOWN)
+                $display("ERROR ctrl_clk %0s at clk edge %0d", message, cycle);
+        end
+    endtask
+
+    // register the phase and scan_en as the gate sees them
+    always @(posedge clk) begin
+        clk_rise = $realtime;
+        phase_q <= ctrl_phase;
+        pass_expected <= phase_q;
+        shift_edge <= shift_latched;
+        if (rst_sync_n === 1'b1 && ctrl_rst_sync_n === 1'b1)
+            clock_armed <= 1'b1;
+    end
+
+    always @(posedge soc_ctrl_clk)
+        soc_rise = $realtime;
+
+    always @(posedge ctrl_clk) begin
+        ctrl_rises = ctrl_rises + 1;
+        ctrl_rise = $realtime;
+    end
+
+    // Judge each clk edge half a cycle later, when the gate output has settled.
+    always @(negedge clk) begin
+        if (clock_armed && shift_edge) begin
+            if (ctrl_rises != 1 || ctrl_rise != clk_rise)
+                clock_error("missed in shift");
+            shift_edges = shift_edges + 1;
+        end else if (clock_armed) begin
+            if (ctrl_rises != 0 && !pass_expected)
+                clock_error("rose after a core cycle with the registered phase low");
+            if (ctrl_rises == 0 && pass_expected)
+                clock_error("did not rise after a core cycle with the registered phase high");
+            if (ctrl_rises > 1 || (ctrl_rises == 1 && ctrl_rise != clk_rise))
+                clock_error("rose away from the clk edge");
+            if (ctrl_rises != 0 && ctrl_rise != soc_rise)
+                clock_error("rose away from the SoC control clock edge");
+            if (ctrl_rises != 0 && previous_ctrl_rise >= 0.0 && ctrl_rise - previous_ctrl_rise != 2 * CORE_PERIOD)
+                clock_error("edges not two core periods apart");
+            if (ctrl_rises != 0)
+                control_edges = control_edges + 1;
+        end
+
+        // restart the spacing check in shift and when the phase stops alternating
+        if (!clock_armed || shift_edge || ctrl_phase == phase_q)
+            previous_ctrl_rise = -1.0;
+        else if (ctrl_rises != 0)
+            previous_ctrl_rise = ctrl_rise;
+        ctrl_rises = 0;
+        shift_latched = scan_en;
     end
 
     // log every datapath read
@@ -424,8 +504,12 @@ module control_tb;
         end
     endtask
 
+    reg [8*256-1:0] command_path;
+
     initial begin
-        file = $fopen("build/u_ctrl/control_unit/commands.txt", "r");
+        if (!$value$plusargs("commands=%s", command_path))
+            command_path = "build/u_ctrl/control_unit/commands.txt";
+        file = $fopen(command_path, "r");
         if (file == 0) begin
             $display("ERROR no command file");
             $finish;
@@ -563,6 +647,20 @@ module control_tb;
                 endcase
             end
         end
+
+        // shift with every gate open, then back to the functional phase
+        @(posedge clk);
+        #1;
+        scan_en = 1'b1;
+        repeat (16) @(posedge clk);
+        #1;
+        scan_en = 1'b0;
+        repeat (8) @(posedge clk);
+        #1;
+
+        if (clock_errors > CLOCK_ERRORS_SHOWN)
+            $display("ERROR ctrl_clk %0d more errors not shown", clock_errors - CLOCK_ERRORS_SHOWN);
+        $display("CLOCK %0d control edges %0d shift edges %0d errors", control_edges, shift_edges, clock_errors);
         $display("DONE %0d", errors);
         $finish;
     end

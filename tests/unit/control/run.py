@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Control unit test"""
 
+import argparse
 import random
 import subprocess
 import sys
@@ -316,21 +317,28 @@ def reset_scenario(bench):
 
 
 def main():
-    seed = int(sys.argv[1]) if len(sys.argv) > 1 else 1
-    BUILD.mkdir(parents=True, exist_ok=True)
-    bench = Bench(seed)
-    print(f"control unit test, seed {seed}", flush=True)
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("seed", nargs="?", type=int, default=1)
+    parser.add_argument("--clock-control", default="rtl/clock_control.v", help="clock control source to test")
+    parser.add_argument("--build", type=Path, default=BUILD)
+    args = parser.parse_args()
+    build = args.build.resolve()
+    build.mkdir(parents=True, exist_ok=True)
+    sources = [args.clock_control if source == "rtl/clock_control.v" else source for source in SOURCES]
+    bench = Bench(args.seed)
+    print(f"control unit test, seed {args.seed}", flush=True)
     scenario(bench)
     reset_scenario(bench)
-    (BUILD / "commands.txt").write_text("\n".join(bench.commands) + "\n")
+    (build / "commands.txt").write_text("\n".join(bench.commands) + "\n")
     print(f"  {len(bench.commands)} commands written", flush=True)
 
     print("compiling with iverilog", flush=True)
-    subprocess.run(["iverilog", "-g2005-sv", "-o", str(BUILD / "sim"), *SOURCES], cwd=ROOT, check=True)
+    subprocess.run(["iverilog", "-g2005-sv", "-o", str(build / "sim"), *sources], cwd=ROOT, check=True)
     print("simulating", flush=True)
-    run = subprocess.run(["vvp", "-n", str(BUILD / "sim")], cwd=ROOT, capture_output=True, text=True, timeout=300)
+    run = subprocess.run(["vvp", "-n", str(build / "sim"), f"+commands={build / 'commands.txt'}"], cwd=ROOT,
+                         capture_output=True, text=True, timeout=300)
     lines = run.stdout.splitlines()
-    (BUILD / "sim.log").write_text(run.stdout + run.stderr)
+    (build / "sim.log").write_text(run.stdout + run.stderr)
 
     failed = 0
     errors = [line for line in lines if line.startswith("ERROR")]
@@ -367,11 +375,19 @@ def main():
         failed += 1
         print(f"  {len(reads)} datapath reads seen, {len(bench.dp_reads)} expected")
 
+    # control clock edges against the core clock and the SoC control clock
+    clock = [line for line in lines if line.startswith("CLOCK")]
+    if clock:
+        print(f"  {clock[0]}")
+    if not clock or int(clock[0].split()[1]) == 0 or int(clock[0].split()[4]) == 0:
+        failed += 1
+        print("  no control clock edges checked in one of the modes")
+
     if not any(line.startswith("DONE") for line in lines):
         failed += 1
         print("  simulation did not finish")
 
-    checked = len(bench.expected) + len(bench.dp_reads) + 1
+    checked = len(bench.expected) + len(bench.dp_reads) + 2
     print(f"{checked - min(failed, checked)} passed, {failed} failed")
     return 1 if failed else 0
 
