@@ -72,7 +72,7 @@ verification &
 layout &
 wait
 
-names=(lock cases phase-sweep unit bench mutants coverage global-place early floorplan floorplan-selftest scan-shift
+names=(lock cases phase-sweep unit unit-faults bench mutants coverage global-place early floorplan floorplan-selftest scan-shift
     scan-shift-selftest xprop)
 show "${names[@]}"
 
