@@ -26,7 +26,7 @@ STAGE_INPUTS = $(FLOW_DIR)/lib/common.tcl $(FLOW_DIR)/$(DESIGN)/setup.tcl $(FLOW
 CTS_INPUTS = $(PLACED_ODB) $(FLOW_DIR)/lib/cts.tcl $(FLOW_DIR)/lib/scan_stitch.tcl $(STAGE_INPUTS)
 GLOBAL_ROUTE_INPUTS = $(FLOW_DIR)/lib/route.tcl $(FLOW_DIR)/$(DESIGN)/rro_pin_via.lef $(STAGE_INPUTS)
 ROUTE_INPUTS = $(GLOBAL_ROUTE_INPUTS)
-ROUTE_ECO_INPUTS = $(FLOW_DIR)/lib/route_eco.tcl $(STAGE_INPUTS)
+ROUTE_ECO_INPUTS = $(FLOW_DIR)/lib/route_eco.tcl $(FLOW_DIR)/lib/route_eco_check.tcl $(STAGE_INPUTS)
 FINAL_INPUTS = $(FLOW_DIR)/lib/finish.tcl $(STAGE_INPUTS)
 
 .PHONY: cts global_route route route_eco final gds route-image
@@ -50,8 +50,14 @@ $(ROUTED_ODB): $(GLOBAL_ROUTE_ODB) $(FLOW_BUILD)/route.inputs
 	ROUTE_STEP=detail NUM_CORES=$(ROUTE_CORES) $(OPENROAD_ROUTE) -log $(FLOW_BUILD)/route.log $(FLOW_DIR)/lib/route.tcl
 
 # Repair the last timing misses on the routed database
+# The repair is judged one corner at a time, as sign-off does, and kept only when clean.
 $(ROUTE_ECO_ODB): $(ROUTED_ODB) $(FLOW_BUILD)/route_eco.inputs
 	NUM_CORES=$(ROUTE_CORES) $(OPENROAD_ROUTE) -log $(FLOW_BUILD)/route_eco.log $(FLOW_DIR)/lib/route_eco.tcl
+	for corner in slow fast; do \
+	    CHECK_CORNER=$$corner NUM_CORES=$(ROUTE_CORES) $(OPENROAD_ROUTE) \
+	        -log $(FLOW_BUILD)/route_eco_$$corner.log $(FLOW_DIR)/lib/route_eco_check.tcl || exit 1; \
+	done
+	mv $(FLOW_BUILD)/route_eco_unchecked.odb $@
 
 # The database, the DEF and the GDS come from one session, before extraction drops
 # the router's patches.

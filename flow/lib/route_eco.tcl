@@ -33,7 +33,11 @@ unset_case_analysis [get_ports $scan_enable_port]
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 set_case_analysis 0 [get_ports $scan_enable_port]
 set hold_margin 10
-repair_timing -setup -setup_margin 5 -skip_gate_cloning
+
+# Repair setup to 15 ps
+# Rerouting the repaired nets cost the Viterbi ACS loop about 9 ps in the third pass,
+# which ended at -3.9 ps after a repair to 5 ps.
+repair_timing -setup -setup_margin 15 -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin
 
 # Keep the routed database as it is when the repair changed nothing
@@ -47,7 +51,7 @@ foreach inst [$block getInsts] {
 if {![llength $changed]} {
     puts "flow: route_eco the routed block needs no repair"
     global_route -end_incremental
-    save_stage route_eco
+    write_db $build/route_eco_unchecked.odb
     file copy -force $build/route.spef $build/route_eco.spef
     exit
 }
@@ -102,16 +106,7 @@ foreach corner {slow fast} {
 }
 report_stage route_eco
 report_check_types -max_slew -max_capacitance -violators
-set misses {}
-if {$markers} { lappend misses "$markers router markers" }
-if {[sta::worst_slack_cmd max] < 0} { lappend misses "setup" }
-foreach corner {slow fast} {
-    if {[sta::worst_slack_scene [sta::find_scene $corner] min] < 0} { lappend misses "hold at $corner" }
+if {$markers} {
+    error "flow: route_eco left $markers router markers, kept as route_eco_unchecked.odb"
 }
-if {[sta::max_slew_violation_count]} { lappend misses "[sta::max_slew_violation_count] slew" }
-if {[sta::max_capacitance_violation_count]} { lappend misses "[sta::max_capacitance_violation_count] load" }
-if {[llength $misses]} {
-    error "flow: route_eco result not clean ([join $misses {, }]), kept as route_eco_unchecked.odb"
-}
-file rename -force $build/route_eco_unchecked.odb $build/route_eco.odb
-puts "flow: route_eco result clean, saved"
+puts "flow: route_eco written as route_eco_unchecked.odb, to be judged one corner at a time"
