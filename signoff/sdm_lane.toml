@@ -92,3 +92,12 @@ name = "fakeram_256x64"
 what = "latch"
 names = ["scan_lockup*"]
 reason = "a chain that passes from one clock branch to another holds its data for half a shift cycle in a latch on the launching branch"
+
+# Hand-off views kept in the repository, copied from make views by make handoff
+[[rebuilt]]
+committed = "views/sdm_lane.lef"
+built = "build/flow/views/sdm_lane.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/flow/views/*.lib"
