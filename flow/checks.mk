@@ -64,3 +64,13 @@ check-clocks-selftest:
 
 xprop-selftest:
 	python3 tests/flow/own_checks_selftest.py xprop $(XPROP_NETLIST) --work $(CHECKS_BUILD)/selftest
+
+# Which windows of the sign-off DRC a set of draws covered: the used RRO pins and
+# every macro edge must be among them. Each draw is a signoff run --only drc --seed N
+# with its own --out under build/signoff/.
+DRC_RUNS ?= $(sort $(wildcard build/signoff/drc_seed*))
+
+.PHONY: drc-coverage
+
+drc-coverage:
+	python3 scripts/drc_coverage.py --odb $(FINAL_ODB) $(DRC_RUNS)
