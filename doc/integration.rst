@@ -129,9 +129,13 @@ Power
 -----
 
 The block's supply pins are its M9 straps, 19 for ``VDD`` and 19 for ``VSS``,
-1.6 um wide at a pitch of 10.8 um and running the height of the block. Run an SoC
-M9 strap onto each of them from the north or south edge, since M9 is the top
-routing layer of the PDK. The specification allows 3% static drop per rail, shared
+1.6 um wide at a pitch of 10.8 um. In the abstract they run from y = 1.071 um to
+129.28 um, so they stop 1.07 um short of the south edge and 0.32 um short of the
+north edge, and the abstract obstructs M8 and M9 over the whole outline. Lay the
+SoC's M9 straps over the block exactly on the pins, so that each strap meets its
+pin along its length, since M9 is the top routing layer of the PDK. The read-back
+places the lanes but does not build or check an SoC grid, so this hookup has not
+been tried with the views. The specification allows 3% static drop per rail, shared
 between levels because the drops add. The block takes 1% (7 mV at 0.70 V),
 measured from its M9 pins, and the SoC grid must keep its own drop to the pins of
 each lane within 2%.
