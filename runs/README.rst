@@ -4,7 +4,7 @@ Flow runs
 Each row is one run of the flow on the full lane, in order. WNS and TNS are
 setup at SS and hold is the worst at FF, all with ideal clocks up to run 8. Overflow
 is the placement overflow at the end of global placement, and from run 9 the global
-route's. Runs 10 to 12 give sign-off's worst setup and hold slack over every mode
+route's. Runs 10 to 12 and 16 give sign-off's worst setup and hold slack over every mode
 and corner on the extracted layout, and the router's count at the end. Run 9 started from run 7's database without chains, took propagated
 clocks after the tree, and its DRC figure is the router's count when it was
 stopped.
@@ -24,6 +24,10 @@ Run Netlist (cells) Stage reached                                  WNS (ps)     
 10  49,862          GDS and whole sign-off (first full pass)       +20.6          0.0             +10.2 0        0     7,432          ``route_full.rst``
 11  49,862          ``make signoff`` on a clean clone of run 10    +20.6          0.0             +10.2 0        0     7,432          ``route_full.rst``
 12  49,862          GDS and sign-off, second full pass             +19.3          0.0             +5.4  0        0     7,342          ``route_second.rst``
+13  52,397          third pass, first attempt: global route; lost  +5.2           0.0             +10.1 0        --    7,613          ``route_third.rst``
+14  52,397          trial: hold repaired at global route only      +5.1           0.0             +9.4  0        --    7,491          ``route_third.rst``
+15  52,397          trial: power recovery at global route, stopped --             --              --    --       --    --             ``route_third.rst``
+16  52,397          GDS and whole sign-off, third pass             +2.8           0.0             +1.3  0        0     7,499          ``route_third.rst``
 === =============== ============================================== ============== =============== ===== ======== ===== ============== ==========================
 
 Run 5 continued run 4's global placement in a scratch session with the clone
@@ -33,3 +37,11 @@ bad inputs (``flow_checks.rst``). The master of the control clock was settled
 before these runs (``control_clock_master.rst``). Run 8 is the placement of
 ``.ci/run`` on a clean clone of commit ``e833abe``, repeated with the same
 figures on ``127f207``, and its picture is ``place.png``.
+
+Runs 13 to 16 carry the fixed detector RTL. Run 13 ran hold repair at the tree
+stage and at global route and was lost with its machine during detailed routing.
+Runs 14 and 15 were trials on its placed database: hold repaired at global route
+only, which the third pass then took, and a power recovery that was stopped
+without a result. Run 16 is the third full pass, whose routed repair failed its
+own check once at 5 ps of setup margin and passed at 15 ps. Its DRC draws by seed
+are in ``drc_seeds.rst``, and its picture is ``route_third.png``.
