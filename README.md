@@ -95,8 +95,9 @@ Closed:
   and held to each new build by sign-off. `make check-views` and `make readback`
   read them as the SoC top will.
 - Own checks with self-tests: utilization, SLVT share, register sinks, clock
-  insertion and skew, the four-state reset run, the scan shift, the view arcs, the
-  port hold report and the DRC window coverage.
+  insertion and skew, the four-state reset run, the scan shift and the view arcs.
+  The port hold report and the DRC window coverage have no self-test; the coverage
+  check is seen failing on the three draws of this pass.
 - CI stops the flow at global placement and takes about 15 minutes.
 
 Open (the sign-off misses stand in `signoff/pending` with their figures):
