@@ -67,7 +67,8 @@ SIGNOFF_FLAGS ?=
 signoff: final views
 	status=0; \
 	signoff run signoff/sdm_lane.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
-	$(MAKE) --no-print-directory own-checks LAYOUT_ODB=$(FINAL_ODB) CLOCKS_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory own-checks LAYOUT_ODB=$(FINAL_ODB) CLOCKS_ODB=$(FINAL_ODB) \
+	    CLOCKS_SPEF=$(FLOW_BUILD)/final.spef || status=1; \
 	$(PYTHON) scripts/scan_shift.py $(FINAL_ODB) --work $(FLOW_BUILD)/scan_shift_final || status=1; \
 	$(MAKE) --no-print-directory check-views port-hold readback || status=1; \
 	exit $$status

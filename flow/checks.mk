@@ -5,6 +5,8 @@ CHECKS_BUILD ?= build/checks
 NUM_CORES ?= 4
 LAYOUT_ODB ?= $(FLOW_BUILD)/final.odb
 CLOCKS_ODB ?= $(FLOW_BUILD)/cts.odb
+# Extracted parasitics for a routed CLOCKS_ODB; empty means placement estimates
+CLOCKS_SPEF ?=
 XPROP_NETLIST ?= $(FLOW_BUILD)/synth.v
 SELFTEST_ODB ?= $(FLOW_BUILD)/place.odb
 ODB_PYTHON = openroad -python -exit -no_splash
@@ -34,7 +36,8 @@ check-sinks:
 	$(ODB_PYTHON) scripts/check_sinks.py $(LAYOUT_ODB)
 
 check-clocks:
-	python3 scripts/check_clocks.py $(CLOCKS_ODB) --work $(CHECKS_BUILD)/clocks --threads $(NUM_CORES)
+	python3 scripts/check_clocks.py $(CLOCKS_ODB) $(if $(CLOCKS_SPEF),--spef $(CLOCKS_SPEF)) \
+	    --work $(CHECKS_BUILD)/clocks --threads $(NUM_CORES)
 
 xprop:
 	python3 scripts/xprop.py --netlist $(XPROP_NETLIST) --work $(CHECKS_BUILD)/xprop

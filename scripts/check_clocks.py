@@ -29,7 +29,11 @@ set ::clock_tree_built 1
 read_constraints
 source $::env(FLOW_DIR)/$::env(DESIGN)/clock.tcl
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {$::env(CHECK_SPEF) ne ""} {
+    read_spef $::env(CHECK_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 # Count register clock pins still on the clock port net
 set block [ord::get_db_block]
@@ -78,7 +82,7 @@ class CheckError(Exception):
     pass
 
 
-def arrivals(odb, corner, work, threads):
+def arrivals(odb, corner, work, threads, spef):
     script = os.path.join(work, "arrivals.tcl")
     facts = os.path.join(work, f"arrivals_{corner}.json")
     log = os.path.join(work, f"arrivals_{corner}.log")
@@ -87,12 +91,13 @@ def arrivals(odb, corner, work, threads):
     if os.path.exists(facts):
         os.remove(facts)
     env = dict(os.environ, CHECK_ODB=odb, CHECK_CORNER=corner, CHECK_SCENE=CORNERS[corner], CHECK_JSON=facts,
-               FLOW_BUILD=work, NUM_CORES=str(threads))
+               CHECK_SPEF=spef or "", FLOW_BUILD=work, NUM_CORES=str(threads))
     env.setdefault("FLOW_HOME", "/opt/orfs/flow")
     env.setdefault("FLOW_DIR", os.path.join(ROOT, "flow"))
     env.setdefault("DESIGN", "sdm_lane")
     env.setdefault("SDC_FUNC", os.path.join(ROOT, "constraints", "sdm_lane.func.sdc"))
-    print(f"check_clocks: timing {os.path.basename(odb)} at {corner}", flush=True)
+    wires = f"extracted wires from {os.path.basename(spef)}" if spef else "placement estimates of the wires"
+    print(f"check_clocks: timing {os.path.basename(odb)} at {corner} with {wires}", flush=True)
     with open(log, "w") as handle:
         try:
             result = subprocess.run(["openroad", "-exit", "-no_init", "-no_splash", "-threads", str(threads), script],
@@ -161,6 +166,7 @@ def main():
     parser.add_argument("odb")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "checks", "clocks"))
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--spef", help="extracted parasitics of a routed database; placement estimates without")
     args = parser.parse_args()
     work = os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
@@ -170,8 +176,11 @@ def main():
     try:
         if not os.path.isfile(odb):
             raise CheckError(f"no database {odb}")
+        spef = os.path.abspath(args.spef) if args.spef else None
+        if spef and not os.path.isfile(spef):
+            raise CheckError(f"no parasitics {spef}")
         for corner in CORNERS:
-            failed += judge(corner, arrivals(odb, corner, work, args.threads))
+            failed += judge(corner, arrivals(odb, corner, work, args.threads, spef))
     except (CheckError, OSError, json.JSONDecodeError, KeyError) as error:
         print(f"FAIL read: {error}")
         return 1

@@ -86,12 +86,23 @@ proc next_scan_input {net} {
     return NULL
 }
 
-# Follow a chain's last net through its port buffer to the scan output
+# Follow a chain's last net through buffers to the scan output
+# Repair may put a buffer of its own ahead of the port buffer (chain 8 of the third pass
+# ran through a slew buffer), so every buffer or delay cell on the way is walked.
 proc port_net {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
-            set out [[$iterm getInst] findITerm Y]
-            if {$out ne "NULL" && [$out getNet] ne "NULL" && [llength [[$out getNet] getBTerms]]} { return [$out getNet] }
+    set nets [list $net]
+    set seen {}
+    while {[llength $nets]} {
+        set current [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[dict exists $seen [$current getName]]} continue
+        dict set seen [$current getName] 1
+        if {[llength [$current getBTerms]]} { return $current }
+        foreach iterm [$current getITerms] {
+            if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                set out [[$iterm getInst] findITerm Y]
+                if {$out ne "NULL" && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+            }
         }
     }
     return $net

@@ -77,7 +77,11 @@ foreach entry $macro_clocks {
         if {[$iterm isOutputSignal]} { $iterm connect $net }
     }
     $pin connect $net
-    $buffer setLocation $pin_x $pin_y
+    # The buffer stands beside the leaf buffer, so that the long wire to the SRAM pin hangs
+    # on its own output. Placed at the pin, it put that wire on the level above the leaves:
+    # three SRAM buffers loaded one level-3 net of the register tree to 90 fF and made
+    # its 22 leaves 30 ps late, most of the 55 ps of register skew in the third pass.
+    $buffer setLocation {*}[$leaf_buffer getLocation]
     $buffer setPlacementStatus PLACED
     puts [format "flow: [$inst getName]/clk on $name, beside [$leaf_buffer getName], %.1f um from its nearest register" \
         [expr {$best / double([$block getDbUnitsPerMicron])}]]

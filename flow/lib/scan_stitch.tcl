@@ -260,6 +260,7 @@ proc reorder_scan_chains {chains} {
     set block [ord::get_db_block]
     set before 0
     set after 0
+    set moved_latches 0
     for {set chain 0} {$chain < $chains} {incr chain} {
         set port [$block findBTerm "scan_in\[$chain\]"]
         set previous [$port getNet]
@@ -279,16 +280,25 @@ proc reorder_scan_chains {chains} {
             set input [expr {[string match scan_lockup* [$element getName]] ? "D" : "A"}]
             [$element findITerm $input] disconnect
             [$element findITerm $input] connect $previous
-            lassign [[lindex $order end] getLocation] x y
+            set last [lindex $order end]
+            lassign [$last getLocation] x y
             $element setLocation $x $y
             $element setPlacementStatus PLACED
             if {$input eq "D"} {
+                # The latch moves to the segment's new last flop and takes that flop's leaf
+                # clock net. On the leaf that the tree gave it where it stood before, it
+                # hung up to 135 um from its buffer, with 110.7 ps of clock slew at TT.
+                set clock_pin [$element findITerm CLK]
+                $clock_pin disconnect
+                $clock_pin connect [[$last findITerm CLK] getNet]
+                incr moved_latches
                 set previous [[$element findITerm Q] getNet]
             }
             set segment {}
         }
     }
     puts "flow: scan links between leaf clock nets $before before reordering, $after after"
+    puts "flow: $moved_latches lockup latches moved to the leaf clock net of their launching flop"
 }
 
 # Count the links of an ordered segment that join two leaf clock nets
