@@ -84,3 +84,59 @@ sign-off of the third pass (``runs/route_third.rst``).
 Not checked: the other constant expressions of the RTL under both front ends one
 by one. The two remaining uses of ``%`` (``rtl/equalizer.v``) give non-negative
 values, and ``rtl`` passes with them.
+
+Third pass: the final netlist
+-----------------------------
+
+On the third pass's final netlist ``rtl`` failed again (4,219 s): 2 of 426 outputs
+(``s_axi_bresp[1]``, ``s_axi_rresp[1]``) and 4,235 of 5,261 registers differ, 420
+netlist registers and 270 RTL registers have no partner. ``points.txt`` named
+the 363 register clones, the 37 lockup latches and 20 more among the registers
+without partner. ``equiv`` (synthesized against final netlist) and gate simulation
+passed on the same netlist.
+
+Each run below is ``signoff run --only rtl`` with its own ``--out`` on a copy of
+the configuration whose ``odb`` points at a diagnostic copy of a third-pass
+database. The copies fold some or all register clones back into their register
+(the clone's loads go to the register's output, its scan input to the next flop)
+or take the lockup latches out of the chains. None of these copies is a design:
+they differ from the database only in register duplication or in scan paths.
+
+=============================================== ======= ========= ============================
+Database and change                             Verdict Seconds   Registers that differ
+=============================================== ======= ========= ============================
+floorplan (no clone, no latch)                  PASS    542       --
+final, as routed                                FAIL    4,219     4,235, and 2 outputs
+final, lockup latches taken out                 FAIL    2,475     4,177, and 2 outputs
+final, all 363 clones folded                    FAIL    1,432     371
+final, clones folded and latches taken out      FAIL    985       389
+placed, as placed                               FAIL    2,777     4,258, and 2 outputs
+placed, all 363 clones folded                   FAIL    1,006     389
+placed, all folded but the 14 bus-slave clones  PASS    566       --
+placed, all folded but the 38 reset clones      PASS    1,671     --
+placed, the 38 reset clones folded              FAIL    1,544     3,645
+=============================================== ======= ========= ============================
+
+The lockup latches change nothing. The clones make the bulk of the failure, but
+no group of them does alone: with only the bus-slave clones or only the reset
+clones left in, the placed netlist passes; with the 325 other clones left in it
+fails on 3,645 registers (its outputs match); and with every clone folded it fails
+on 389 registers. There ``points.txt`` shows the nine ``term_q`` registers of one
+burst correlator without partner (correlator 1 or 2, from run to run), and the
+accumulators that read them differ in the random runs. The netlists of the last
+three rows compute the same function, register for register; the check passes two
+of them and fails the one that is closest to the RTL.
+
+Small cases do not show it. A 41-register design, and one of 51 registers with a
+reset register, a counter and sink registers, each with its flops turned into
+scan flops and split by the flow's own clone step at limits of 8 and 16, pass
+``rtl`` in 10 to 20 s; so do a 74-register multiplier case with 49 clones, chains
+stitched through the clones, a buffered scan enable, a buffer on a clone's data
+input or clock, and a clock gate whose enable reads a clone of the reset register.
+
+The row in ``signoff/pending`` for ``rtl`` starts with 'tool:'. The comparison of
+the final netlist with the RTL stands on two runs instead: ``rtl`` on the
+floorplan database, whose netlist is the synthesized one with scan flops (PASS,
+47 of 16,483 points on random cycles), and ``equiv`` on the final netlist against
+the synthesized one, in which an undecided point fails. ``make rtl-floorplan`` runs
+the first with ``make signoff``.
