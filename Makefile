@@ -62,16 +62,22 @@ ci:
 # Whole sign-off: the block to GDS and its views, the sign-off command, then the own
 # checks on the same databases. A failure of one does not stop the others.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# KEEP names stage databases to take as they stand in the recipe's own makes, as
+# make's -o does (which make does not pass down): a run that starts from a copied
+# database gives both, make -o build/flow/place.odb signoff KEEP=build/flow/place.odb.
+# Without it, the fourth pass's own checks began to rebuild its placement.
 SIGNOFF_DIR = build/signoff/full
 SIGNOFF_FLAGS ?=
+KEEP ?=
+SUBMAKE = $(MAKE) --no-print-directory $(addprefix -o ,$(KEEP))
 signoff: final views
 	status=0; \
 	signoff run signoff/sdm_lane.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
-	$(MAKE) --no-print-directory own-checks LAYOUT_ODB=$(FINAL_ODB) CLOCKS_ODB=$(FINAL_ODB) \
+	$(SUBMAKE) own-checks LAYOUT_ODB=$(FINAL_ODB) CLOCKS_ODB=$(FINAL_ODB) \
 	    CLOCKS_SPEF=$(FLOW_BUILD)/final.spef || status=1; \
 	$(PYTHON) scripts/scan_shift.py $(FINAL_ODB) --work $(FLOW_BUILD)/scan_shift_final || status=1; \
-	$(MAKE) --no-print-directory check-views port-hold readback || status=1; \
-	$(MAKE) --no-print-directory rtl-floorplan || status=1; \
+	$(SUBMAKE) check-views port-hold readback || status=1; \
+	$(SUBMAKE) rtl-floorplan || status=1; \
 	exit $$status
 
 # Stand-in for sign-off's rtl on the final netlist, which fails on the register

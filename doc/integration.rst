@@ -114,8 +114,9 @@ port registers of its clock, at every corner. The models carry the insertion
 delay to the SoC as the minimum and maximum clock tree path of ``clk``.
 ``make readback`` prints both for SS and FF in
 ``build/flow/readback/readback_ss.log`` and ``readback_ff.log``, and
-``make check-clocks CLOCKS_ODB=build/flow/final.odb`` prints the insertion delay,
-the skew and the spread of the port registers for each clock and corner.
+``make check-clocks CLOCKS_ODB=build/flow/final.odb CLOCKS_SPEF=build/flow/final.spef``
+prints the insertion delay, the skew and the spread of the port registers for
+each clock and corner, on the extracted wires.
 
 Port timing in the Liberty models counts from the ``clk`` pin, so the block's clock
 insertion delay is already in every arc. Balance the SoC tree to the ``clk`` pins of

@@ -7,9 +7,9 @@ Release 1.0
 Release 1.0 of ``sdm_lane`` is not made yet. A release is the routed block of a
 ``make signoff`` on a clean checkout, followed by ``signoff run
 signoff/sdm_lane.toml --release`` on its build, and the release bars allow no
-open item. The block of the third full pass (commit ``2e5c30f``,
-``runs/route_third.rst``) has three open items, listed below, so no release run
-was made. The hand-off views in ``views/`` come from that block, and the notes
+open item. The block of the fourth full pass (commit ``3e574e4``,
+``runs/route_fourth.rst``) still has the open items listed below, so no release
+run was made. The hand-off views in ``views/`` come from that block, and the notes
 below describe what 1.0 will contain once the misses are closed.
 
 Contents
@@ -41,10 +41,10 @@ failed check until they are copied again.
 Figures
 ~~~~~~~
 
-The figures of the third pass are in the README's table, each with the check
-that gave it. Setup slack at SS is +2.8 ps, on the Viterbi ACS loop. Hold slack is
-+1.3 ps at FF, on the write data of a tap SRAM, whose timing view is typical only,
-so that figure is an estimate.
+The figures of the fourth pass are in the README's table, each with the check
+that gave it. Setup slack at SS is +7.5 ps, from the ``wedge_ready`` port through
+two hold buffers into the result FIFO. Hold slack is +9.4 ps at FF, from an ADC sample
+register into the interpolator's product register.
 
 Known misses
 ~~~~~~~~~~~~
@@ -52,14 +52,18 @@ Known misses
 =============================== ===================================================
 Miss                            Figure and cause
 =============================== ===================================================
-Clock slew at TT                110.7 ps against 60 ps on two lockup-latch clock
-                                pins; the scan reorder leaves the latch up to
-                                135 um from its leaf buffer
+``rtl`` on the final netlist    the sign-off comparison fails on the register
+                                clones and gives opposite verdicts on netlists that
+                                differ only in register duplication; ``rtl`` on
+                                the floorplan database and ``equiv`` on the final
+                                netlist pass in its place
 DRC ``M4.W.5`` at the RRO pins  two markers at each of the 92 used pin vias, whose
                                 M4 is as wide as the 24 nm pin; no via that both
                                 the router and the deck accept was found
 Utilization                     52.4% against the 52% that fixed the outline
                                 (own check)
+Register skew                   61 ps on ``core_clk`` against the own 50 ps window;
+                                port registers within theirs (own check)
 =============================== ===================================================
 
 ``signoff/pending`` holds each with its figure and the attempts made.

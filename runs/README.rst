@@ -4,31 +4,34 @@ Flow runs
 Each row is one run of the flow on the full lane, in order. WNS and TNS are
 setup at SS and hold is the worst at FF, all with ideal clocks up to run 8. Overflow
 is the placement overflow at the end of global placement, and from run 9 the global
-route's. Runs 10 to 12 and 16 give sign-off's worst setup and hold slack over every mode
+route's. Runs 10 to 12, 16 and 19 give sign-off's worst setup and hold slack over every mode
 and corner on the extracted layout, and the router's count at the end. Run 9 started from run 7's database without chains, took propagated
 clocks after the tree, and its DRC figure is the router's count when it was
 stopped.
 
-=== =============== ============================================== ============== =============== ===== ======== ===== ============== ==========================
-Run Netlist (cells) Stage reached                                  WNS (ps)       TNS (ps)        Hold  Overflow DRC   Area (um2)     Record
-=== =============== ============================================== ============== =============== ===== ======== ===== ============== ==========================
-1   49,377          synthesis                                      --             --              --    --       --    6,068          ``synth_first.rst``
-2   48,456          global placement, stopped at a report command  -786.8         -786.8          -12.0 0.10     --    --             ``place_scan_enable.rst``
-3   46,820          clone step, stopped by the sink check          -62.0 (global) -113.6 (global) -11.6 0.10     --    6,259 (global) ``place_clone_passes.rst``
-4   46,820          repair, stopped by RSZ-3006 on the scan enable -62.0 (global) -113.6 (global) -11.6 0.10     --    6,259 (global) ``place_scan_enable.rst``
-5   46,820          placement, sizing off                          -68.9          -566.0          -10.5 0.10     --    6,525          ``place_final.rst``
-6   46,820          placement                                      +20.7          0.0             -10.5 0.10     --    6,526          ``place_final.rst``
-7   49,862          placement                                      +25.2          0.0             -11.2 0.10     --    6,898          ``place_final.rst``
-8   49,862          placement, 16 chains stitched, clean clone     +23.7          0.0             -9.0  0.10     --    6,897          ``scan_stitch.rst``
-9   49,862          global route; detailed route stopped           +5.4           0.0             +11.9 0        1,392 7,265          ``route_first.rst``
-10  49,862          GDS and whole sign-off (first full pass)       +20.6          0.0             +10.2 0        0     7,432          ``route_full.rst``
-11  49,862          ``make signoff`` on a clean clone of run 10    +20.6          0.0             +10.2 0        0     7,432          ``route_full.rst``
-12  49,862          GDS and sign-off, second full pass             +19.3          0.0             +5.4  0        0     7,342          ``route_second.rst``
-13  52,397          third pass, first attempt: global route; lost  +5.2           0.0             +10.1 0        --    7,613          ``route_third.rst``
-14  52,397          trial: hold repaired at global route only      +5.1           0.0             +9.4  0        --    7,491          ``route_third.rst``
-15  52,397          trial: power recovery at global route, stopped --             --              --    --       --    --             ``route_third.rst``
-16  52,397          GDS and whole sign-off, third pass             +2.8           0.0             +1.3  0        0     7,499          ``route_third.rst``
-=== =============== ============================================== ============== =============== ===== ======== ===== ============== ==========================
+=== =============== ============================================== ============== =============== ====== ======== ===== ============== ==========================
+Run Netlist (cells) Stage reached                                  WNS (ps)       TNS (ps)        Hold   Overflow DRC   Area (um2)     Record
+=== =============== ============================================== ============== =============== ====== ======== ===== ============== ==========================
+1   49,377          synthesis                                      --             --              --     --       --    6,068          ``synth_first.rst``
+2   48,456          global placement, stopped at a report command  -786.8         -786.8          -12.0  0.10     --    --             ``place_scan_enable.rst``
+3   46,820          clone step, stopped by the sink check          -62.0 (global) -113.6 (global) -11.6  0.10     --    6,259 (global) ``place_clone_passes.rst``
+4   46,820          repair, stopped by RSZ-3006 on the scan enable -62.0 (global) -113.6 (global) -11.6  0.10     --    6,259 (global) ``place_scan_enable.rst``
+5   46,820          placement, sizing off                          -68.9          -566.0          -10.5  0.10     --    6,525          ``place_final.rst``
+6   46,820          placement                                      +20.7          0.0             -10.5  0.10     --    6,526          ``place_final.rst``
+7   49,862          placement                                      +25.2          0.0             -11.2  0.10     --    6,898          ``place_final.rst``
+8   49,862          placement, 16 chains stitched, clean clone     +23.7          0.0             -9.0   0.10     --    6,897          ``scan_stitch.rst``
+9   49,862          global route; detailed route stopped           +5.4           0.0             +11.9  0        1,392 7,265          ``route_first.rst``
+10  49,862          GDS and whole sign-off (first full pass)       +20.6          0.0             +10.2  0        0     7,432          ``route_full.rst``
+11  49,862          ``make signoff`` on a clean clone of run 10    +20.6          0.0             +10.2  0        0     7,432          ``route_full.rst``
+12  49,862          GDS and sign-off, second full pass             +19.3          0.0             +5.4   0        0     7,342          ``route_second.rst``
+13  52,397          third pass, first attempt: global route; lost  +5.2           0.0             +10.1  0        --    7,613          ``route_third.rst``
+14  52,397          trial: hold repaired at global route only      +5.1           0.0             +9.4   0        --    7,491          ``route_third.rst``
+15  52,397          trial: power recovery at global route, stopped --             --              --     --       --    --             ``route_third.rst``
+16  52,397          GDS and whole sign-off, third pass             +2.8           0.0             +1.3   0        0     7,499          ``route_third.rst``
+17  52,397          sign-off ``rtl`` on copies of run 16's layouts --             --              --     --       --    --             ``rtl_check.rst``
+18  52,397          trial: new tree stage on run 16's placement    +10.1 (tree)   0.0             -120.6 --       --    7,335          ``route_fourth.rst``
+19  52,397          GDS and whole sign-off, fourth pass            +4.1           0.0             +9.4   0        0     7,503          ``route_fourth.rst``
+=== =============== ============================================== ============== =============== ====== ======== ===== ============== ==========================
 
 Run 5 continued run 4's global placement in a scratch session with the clone
 step as it then stood, to see the timing after cloning without waiting for a
@@ -45,3 +48,10 @@ only, which the third pass then took, and a power recovery that was stopped
 without a result. Run 16 is the third full pass, whose routed repair failed its
 own check once at 5 ps of setup margin and passed at 15 ps. Its DRC draws by seed
 are in ``drc_seeds.rst``, and its picture is ``route_third.png``.
+
+Run 17 is nine runs of the sign-off ``rtl`` check alone on diagnostic copies of
+run 16's placed and final databases, with register clones folded back or lockup
+latches taken out, which read the ``rtl`` failure down to the check's handling of
+clones. Run 18 ran the fixed tree stage on run 16's placed database, and run 19,
+the fourth pass, took it from there to GDS and through the whole sign-off; its
+picture is ``route_fourth.png``.

@@ -65,3 +65,34 @@ Not done: the other 67 target windows, which are mostly SRAM edges with few
 wires and so rarely drawn, and a full-die run of the deck. The M4.W.5 miss stands
 as an own row of ``signoff/pending``, because a sign-off row under which the
 default draw finds nothing fails the run.
+
+Fourth pass
+-----------
+
+The fourth pass's layout differs from the third's from the tree stage on, so its
+draws are counted on their own. ``make drc-coverage`` over the default draw of its
+whole sign-off run and draws of seeds 3 and 4 (``--only drc --seed N -j 4``, each
+with its own ``--out``):
+
+.. code-block:: text
+
+   build/signoff/full: 55 windows, 1 of them targets, 0 on the RRO pin row, 0 M4.W.5 markers
+   build/signoff/drc_seed3: 55 windows, 1 of them targets, 1 on the RRO pin row, 12 M4.W.5 markers
+   build/signoff/drc_seed4: 55 windows, 4 of them targets, 2 on the RRO pin row, 20 M4.W.5 markers
+   FAIL coverage: 5 of 72 target squares drawn in 3 runs
+
+The default draw passes. Seeds 3 and 4 reached the pin row and found the same
+class, the two markers of each pin via in the drawn windows (6 vias in seed 3's
+window, 10 in seed 4's two), and no other class beyond the deck's stock list.
+Seed 3's lines:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 1536 s
+           fail rule/M4.W.5: 12 of 'Min. horizontal width of M4 : 44nm' at (110.78, 107.95)
+           in sdm_lane, (110.81, 107.95) in sdm_lane, (112.56, 107.95) in sdm_lane and 9 more;
+           stock blocks have none
+
+In the six draws of the two passes, no window in columns 19 and 20 (the log
+SRAMs on the east edge) was drawn, one in row 12 (over the RRO SRAM) and four in
+column 0, so more seeds alone may not reach the 72 targets.
