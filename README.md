@@ -39,10 +39,9 @@ Figures below are the fourth pass's at commit `3e574e4`. Synthesis, floorplan an
 placement are the third pass's (commit `2e5c30f`), taken with `make -o`: since
 then their inputs changed only in `flow/lib/scan_stitch.tcl`, in a procedure that
 runs at the tree stage. The tree and routing stages ran at `022241b`, whose inputs
-to them are those of `3e574e4`. The last `.ci/run` on a clean clone, of `104e302`,
-passed 15 of 15 checks in about 16 minutes; the later commits add `KEEP` to the
-sign-off recipe's own makes and change views, records, documents and
-`signoff/pending`.
+to them are those of `3e574e4`. The last `.ci/run` on a clean clone, of `329095a`,
+passed 15 of 15 checks in about 13 minutes; the commit after it changes this
+README only.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
