@@ -188,6 +188,23 @@ that macro.
   window and any access to an unlisted address are answered SLVERR and change
   nothing. A read answered SLVERR returns 0.
 
+Stored taps
+~~~~~~~~~~~
+
+With ``CONTROL.tap_store_enable`` set, a wedge that found its sync mark and a
+valid track ID writes its adapted taps back to the word of its head and zone, and
+the next wedge there starts from them. In release 1.1 the stored words keep two
+sums of the word that you wrote: ``c1 + c5 + c9`` and ``c3 + c7 + c11`` never
+change while no odd tap reaches a 10-bit limit. With ``CONTROL.lms_allowed`` set,
+each even tap other than 0 is loaded one LSB nearer zero at every wedge, so a word
+read back after some wedges differs from the one written in its even taps as well
+as by the adaptation. Put the main tap at an even index. A lane can then run a
+whole revolution of 512 wedges on one head and zone with the LMS and the tap store
+on and no reload (:doc:`units/front_end`, section "Tap update of release 1.1"). In
+the model it still loses single wedges to track ID errors, at about the rate that
+it does when every wedge starts from the written word. Release 1.0 needed a reload
+at least every 16 wedges.
+
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
