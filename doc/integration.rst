@@ -130,16 +130,76 @@ Power
 -----
 
 The block's supply pins are its M9 straps, 19 for ``VDD`` and 19 for ``VSS``,
-1.6 um wide at a pitch of 10.8 um. In the abstract they run from y = 1.071 um to
-129.28 um, so they stop 1.07 um short of the south edge and 0.32 um short of the
-north edge, and the abstract obstructs M8 and M9 over the whole outline. Lay the
-SoC's M9 straps over the block exactly on the pins, so that each strap meets its
-pin along its length, since M9 is the top routing layer of the PDK. The read-back
-places the lanes but does not build or check an SoC grid, so this hookup has not
-been tried with the views. The specification allows 3% static drop per rail, shared
-between levels because the drops add. The block takes 1% (7 mV at 0.70 V),
-measured from its M9 pins, and the SoC grid must keep its own drop to the pins of
-each lane within 2%.
+1.6 um wide at a pitch of 10.8 um. The first ``VSS`` pin starts 5.68 um and the
+first ``VDD`` pin 8.88 um from the west edge. Both nets start at y = 1.071 um. The
+``VDD`` pins end at y = 129.28 um, 0.32 um short of the north edge, and the ``VSS``
+pins at y = 128.529 um, 1.071 um short of it. The abstract obstructs M8 and M9 over
+the whole outline, including the strips between the pin ends and the edges. An SoC
+strap that carries a pin out of the lane on M9 therefore crosses the obstruction,
+and so does any M8 that joins the straps over the lane. You reach the pins from
+above instead, through V9 from Pad, which is the routing layer above M9 in the
+ASAP7 technology LEF.
+
+The grid below has been checked over two lanes side by side, both R0 and abutted.
+Lane 1 starts 207.36 um east of lane 0, which is 19.2 strap pitches, so its straps
+sit 2.16 um off the pitch of lane 0 and the SoC straps follow each lane.
+
+============== ============ ========= =============================================
+Layer          Width (um)   Pitch     Shapes
+============== ============ ========= =============================================
+M9             1.6          10.8 um   one strap on each supply pin, exactly the pin
+                                      rectangle, 38 for each lane
+V9             0.04 cuts    0.097 um  17 x 41 cuts at each crossing of a pin strap
+                                      with a Pad strap of the same net
+Pad            4.0          10.8 um   12 straps across both lanes, ``VDD`` first,
+                                      centred 5.4 um above the south edge of the
+                                      lanes
+M9             2.0          none      one trunk for each net west of lane 0 and
+                                      east of lane 1, joined to every Pad strap of
+                                      its net by 21 x 41 cuts
+============== ============ ========= =============================================
+
+``make supply-hookup`` builds this top from the abstract, writes it to
+``build/hookup/sdm_lane_pair_supply.def`` and checks it. It reads the top into
+KLayout, extracts the supply nets from the SoC metal and the lane pins together,
+and probes each pin on its own. It also checks that the lanes are R0 and abut,
+that no SoC shape touches or comes closer than the layer's widest spacing rule to
+the other net, and that no SoC metal lies on a lane obstruction except on that
+lane's pins. OpenROAD then reads the same top and runs ``check_power_grid`` on
+both nets. Note that OpenROAD treats all shapes of one lane terminal as joined, so
+it cannot see a single unjoined pin, and the KLayout probe is the check that
+counts. ``HOOKUP_LEF`` selects another abstract, and the overlap of every pin is
+written to ``build/hookup/supply_hookup_pins.txt``. On the abstract in ``views/``
+the check gives these figures.
+
+============================================ =====================================
+Result                                       Value
+============================================ =====================================
+Supply pins joined to the SoC net            76 of 76, 19 of each net in each lane
+Shorts and spacing faults between the nets   none
+SoC M9 over the obstruction of each lane     7,772.277 um2, all of it on the pins
+``VDD`` strap on its pin                     1.6 x 128.209 um, the whole pin
+``VSS`` strap on its pin                     1.6 x 127.458 um, the whole pin
+Pad straps over each pin                     6, with 4,182 V9 cuts
+``check_power_grid``                         all shapes connected on both nets
+============================================ =====================================
+
+``make supply-hookup-selftest`` shows the check failing on straps shifted by half
+a pitch, on lane 1 mirrored (MX or MY) or placed 1.08 um from lane 0, on one strap
+given the other net, on a missing abstract and on one cut in half. It also fails on
+straps carried past the lanes to M8 rails, which leaves 107.403 um2 of SoC M9 on
+the obstruction of each lane.
+
+The kit's KLayout layer map has no entry for Pad, so add one when you stream out
+the top. The kit's DRC deck reads Pad as layer 96/0. The check covers connectivity
+and placement only. It does not run DRC on the top, it does not check the density
+rules of Pad, and it does not compute the drop of the SoC grid. The stacked
+arrangement has not been checked. Everything rests on the abstract's pins and
+obstructions, not on the block's GDS.
+
+The specification allows 3% static drop per rail, shared between levels because
+the drops add. The block takes 1% (7 mV at 0.70 V), measured from its M9 pins, and
+the SoC grid must keep its own drop to the pins of each lane within 2%.
 
 The block's drop was computed with the specification's SRAM power, 6 mW for the
 2048x39 macro and 3 mW for each of the four 256x64 macros, 18 mW a lane and 36 mW
