@@ -10,7 +10,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from sdm_model.front_end import signed, unpack
+from sdm_model.front_end import TAP_LIMIT, Equalizer, signed, unpack
 from sdm_model.lane import DEFAULTS, EQ_TAPS, START_TAPS, Lane, tap_word
 from sdm_model.wedge_writer import Wedge, idle, render
 
@@ -56,12 +56,80 @@ def pin(taps, reference, what):
     return [int(round(value)) for value in values]
 
 
+def sign_of(value):
+    return (value > 0) - (value < 0)
+
+
+# Tap rules tried against the drift. Each replaces the model's own load and step:
+# 'one' is the 1.0 step, 'pairs' moves the odd taps in pairs four apart, 'all-pairs'
+# moves the even taps in pairs two apart as well, and 'leak-even' and 'leak-all'
+# take the loaded taps one LSB toward zero while the LMS is allowed.
+TRIALS = {
+    "1.0": ("one", ""),
+    "leak-all": ("one", "all"),
+    "pairs": ("pairs", ""),
+    "all-pairs": ("all-pairs", ""),
+    "pairs-leak-even": ("pairs", "even"),
+    "pairs-leak-all": ("pairs", "all"),
+}
+
+
+class TrialEqualizer(Equalizer):
+    rule = ("one", "")
+
+    def clock(self, inputs):
+        adapt = inputs["rst_sync_n"] and not inputs["tap_load"] and inputs["lms_enable"] and self.lms_allowed
+        load = inputs["rst_sync_n"] and inputs["tap_load"]
+        allowed = self.lms_allowed
+        before = list(self.tap)
+        pull = []
+        for t in range(self.taps):
+            total = 0
+            for lane in range(2):
+                sign = (self.data_sign >> (t + 1 - lane)) & 1
+                if self.lms_valid[lane]:
+                    total += 1 if self.error_sign[lane] == sign else -1
+            pull.append(total)
+        step = 1 << self.lms_shift
+        super().clock(inputs)
+
+        step_rule, leak = self.rule
+        if load:
+            taps = unpack(inputs["tap_word"], 10, self.taps)
+            if allowed and leak:
+                taps = [value - sign_of(value) if leak == "all" or t % 2 == 0 else value
+                        for t, value in enumerate(taps)]
+            self.tap = taps
+        elif adapt:
+            delta = [-sign_of(value) for value in pull]
+            if step_rule in ("pairs", "all-pairs"):
+                for t in range(1, self.taps, 2):
+                    delta[t] = 0
+                for t in range(1, self.taps - 4, 2):
+                    move = sign_of(pull[t + 4] - pull[t])
+                    delta[t] += move
+                    delta[t + 4] -= move
+            if step_rule == "all-pairs":
+                for t in range(0, self.taps, 2):
+                    delta[t] = 0
+                for t in range(0, self.taps - 2, 2):
+                    move = sign_of(pull[t + 2] - pull[t])
+                    delta[t] += move
+                    delta[t + 2] -= move
+            self.tap = [max(-TAP_LIMIT - 1, min(TAP_LIMIT, value + step * d)) for value, d in zip(before, delta)]
+
+
 def result_ok(result, track):
     return bool((result >> 89) & 1 and (result >> 90) & 1 and ((result >> 9) & 0xFFFFF) == track)
 
 
-def run(rate, wedges, seed, noise, control, what, trace):
+def run(rate, wedges, seed, noise, control, what, trace, trial=None):
     lane = Lane()
+    if trial:
+        TrialEqualizer.rule = TRIALS[trial]
+        equalizer = TrialEqualizer(lane.equalizer.taps)
+        lane.dsp_units[lane.dsp_units.index(lane.equalizer)] = equalizer
+        lane.equalizer = equalizer
     for address, value in DEFAULTS.items():
         lane.write(address, value)
     reference = firmware_taps()
@@ -122,6 +190,8 @@ def main():
     parser.add_argument("--reload", action="store_true",
                         help="clear tap_store_enable, so every wedge starts from the firmware word")
     parser.add_argument("--pin", default="", help="diagnostic: put 'phase' and/or 'nyquist' back after each wedge")
+    parser.add_argument("--trial", choices=sorted(TRIALS),
+                        help="replace the model's tap load and step by a rule that was tried")
     parser.add_argument("--trace", action="store_true", help="print every stored word")
     parser.add_argument("--bound", type=int, help="fail when a stored tap leaves the firmware word by more")
     parser.add_argument("--keep-sums", action="store_true",
@@ -133,7 +203,7 @@ def main():
     failed = []
     for rate in arguments.rates:
         lost, deviation, sums_kept, taps = run(rate, arguments.wedges, arguments.seed, arguments.noise,
-                                                control, arguments.pin, arguments.trace)
+                                                control, arguments.pin, arguments.trace, arguments.trial)
         dc, nyquist, gain, phase = modes(taps)
         print("%.3f samples per symbol: %d of %d wedges lost%s, longest run %d, largest tap move %d (%s)"
               % (rate, len(lost), arguments.wedges,
