@@ -194,16 +194,24 @@ Stored taps
 With ``CONTROL.tap_store_enable`` set, a wedge that found its sync mark and a
 valid track ID writes its adapted taps back to the word of its head and zone, and
 the next wedge there starts from them. In release 1.1 the stored words keep two
-sums of the word that you wrote: ``c1 + c5 + c9`` and ``c3 + c7 + c11`` never
-change while no odd tap reaches a 10-bit limit. With ``CONTROL.lms_allowed`` set,
-each even tap other than 0 is loaded one LSB nearer zero at every wedge, so a word
-read back after some wedges differs from the one written in its even taps as well
-as by the adaptation. Put the main tap at an even index. A lane can then run a
-whole revolution of 512 wedges on one head and zone with the LMS and the tap store
-on and no reload (:doc:`units/front_end`, section "Tap update of release 1.1"). In
-the model it still loses single wedges to track ID errors, at about the rate that
-it does when every wedge starts from the written word. Release 1.0 needed a reload
-at least every 16 wedges.
+sums of the word that the run started from: ``c1 + c5 + c9`` and ``c3 + c7 + c11``
+never change while no odd tap reaches a 10-bit limit, and the LMS never corrects
+them, so write a word whose sums are right. With ``CONTROL.lms_allowed`` set, each
+nonzero even tap is loaded one LSB nearer zero at every wedge, with the tap store on
+or off, so a word read back after some wedges differs from the one written in its
+even taps as well as by the adaptation. Put the main tap at an even index and keep
+``EQ_CONFIG.lms_shift`` at 0. A lane can then run a whole revolution of 512 wedges
+on one head and zone with the LMS and the tap store on and no reload
+(:doc:`units/front_end`, section "Tap update of release 1.1"). In the model it
+still loses single wedges to track ID errors, at about the rate that it does when
+every wedge starts from the written word. Release 1.0 needed a reload at least
+every 16 wedges.
+
+A wedge that is in progress stores its adapted taps over any word written to its
+head and zone after its tap read (see the table below), in both releases. To load
+a new word into the head and zone in use, clear ``tap_store_enable``, wait until
+``STATUS`` shows no wedge active, write the word and set ``tap_store_enable``
+again. This order follows from the outcomes below and was not simulated.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

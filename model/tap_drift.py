@@ -123,7 +123,7 @@ def result_ok(result, track):
     return bool((result >> 89) & 1 and (result >> 90) & 1 and ((result >> 9) & 0xFFFFF) == track)
 
 
-def run(rate, wedges, seed, noise, control, what, trace, trial=None):
+def run(rate, wedges, seed, noise, control, what, trace, trial=None, lms_shift=0):
     lane = Lane()
     if trial:
         TrialEqualizer.rule = TRIALS[trial]
@@ -132,6 +132,7 @@ def run(rate, wedges, seed, noise, control, what, trace, trial=None):
         lane.equalizer = equalizer
     for address, value in DEFAULTS.items():
         lane.write(address, value)
+    lane.write(0x014, (DEFAULTS[0x014] & ~3) | lms_shift)
     reference = firmware_taps()
     word = tap_word(reference)
     for part in range(4):
@@ -192,6 +193,7 @@ def main():
     parser.add_argument("--pin", default="", help="diagnostic: put 'phase' and/or 'nyquist' back after each wedge")
     parser.add_argument("--trial", choices=sorted(TRIALS),
                         help="replace the model's tap load and step by a rule that was tried")
+    parser.add_argument("--lms-shift", type=int, choices=range(4), default=0, help="EQ_CONFIG.lms_shift")
     parser.add_argument("--trace", action="store_true", help="print every stored word")
     parser.add_argument("--bound", type=int, help="fail when a stored tap leaves the firmware word by more")
     parser.add_argument("--keep-sums", action="store_true",
@@ -203,7 +205,8 @@ def main():
     failed = []
     for rate in arguments.rates:
         lost, deviation, sums_kept, taps = run(rate, arguments.wedges, arguments.seed, arguments.noise,
-                                                control, arguments.pin, arguments.trace, arguments.trial)
+                                                control, arguments.pin, arguments.trace, arguments.trial,
+                                                arguments.lms_shift)
         dc, nyquist, gain, phase = modes(taps)
         print("%.3f samples per symbol: %d of %d wedges lost%s, longest run %d, largest tap move %d (%s)"
               % (rate, len(lost), arguments.wedges,
