@@ -117,3 +117,73 @@ Second review
      - The RRO table is addressed by the two low track bits only, so track 104 uses track 100's runout, with good check bits.
      - ``TRACK_BASE`` register. RRO applies only when the ID is valid and within the four tracks from the base.
      - Bench run ``sequencer``: wedges outside the table and without a valid ID get no correction.
+
+Review of release 1.1
+---------------------
+
+The change to the equalizer's tap update was reviewed once before the ECO, by
+working concrete cases through the requirements, the specification with its 1.1
+sections and the patch, on the 1.1 model and on the equalizer RTL against it. The
+cases were a whole revolution on one head and zone, a head or zone switch in
+mid-run, wedges without a sync mark or with a broken ID, a reset of each clock
+domain in mid-run, the first wedge after a firmware reload, and the tap store with
+``lms_allowed`` clear and changed between wedges. The model has no ``rst_n`` input,
+so the resets were worked on an emulation of it, and the lane testbench was not run
+for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - E1
+     - serious
+     - 512 stored wedges with ``EQ_CONFIG.lms_shift`` at 1: the even taps walk, and 356 of 512 are lost at 1.000 samples per symbol against 28 with a reload at every wedge. At 2 the model loses most wedges even with the reload.
+     - The revolution without reload is stated for ``lms_shift`` 0, the reset value, in :doc:`units/front_end` and :doc:`interface`. A leak of one LMS step instead of one LSB was tried in the model and lost 128, 29 and 132.
+     - ``model/tap_drift.py --trial pairs-leak-even --lms-shift 1``. Open: the revolution at ``lms_shift`` 1 is a listed miss.
+   * - E2
+     - moderate
+     - A word written to the head and zone in use between the wedge's tap read and its store is overwritten by the store, in 1.0 as in 1.1, so the wedges go on from the old word and its sums.
+     - The order for a reload is given in :doc:`interface`, section "Stored taps": clear ``tap_store_enable``, wait until no wedge is active, write, set it again.
+     - None. The order follows from the outcomes of "Requests that meet" and was not simulated. Open.
+   * - E3
+     - moderate
+     - ``make eco-model-run`` asks every wedge to keep its sync mark and ID, and the model loses single wedges even with a reload at every wedge, so the run fails on every build.
+     - The criterion stays and the run is a listed miss, with the reload run beside it for the floor (``runs/eco_1_1.rst``).
+     - ``make eco-model-run``, run by ``make signoff``.
+   * - E4
+     - minor
+     - With ``CONTROL`` = 0x17 (LMS on, store off), every wedge starts from the written word with its nonzero even taps one LSB nearer zero, which 1.0 did not do.
+     - Stated in both documents. Moving the leak to the stored word would keep 1.0's load, but changes the tap memory's write data as well, and was not tried.
+     - Equalizer unit test, load rule with ``lms_allowed`` set.
+   * - E5
+     - minor
+     - A main tap at an odd index: the pairs then hold the in-phase gain and the phase walks (unity at tap 3 lost 385, 462 and 400 of 512), as 1.0 does.
+     - The documents ask for an even main tap and say that the drift stays otherwise.
+     - Model runs of the review, not kept in the project.
+   * - E6
+     - minor
+     - The LMS can no longer correct the odd sums of the written word. A word with 64 and -64 there lost 27, 56 and 55 of 64 wedges with the store.
+     - The documents say that the written word must carry the right sums.
+     - Equalizer unit test, sums kept over every LMS cycle.
+   * - E7
+     - minor
+     - Below 12 taps, a written tap at index ``EQ_TAPS`` or above is dropped at the first store.
+     - The sums are stated for T = 12, the block's tap count.
+     - None; the block is built at 12 taps.
+   * - E8
+     - minor
+     - The LMS text still gave the 1.0 step for every tap, the 1.0 reload rule stood in two documents, "other than 0" read as a tap index, the clamp condition was loose, and the tap stage had no timing.
+     - Text corrected, the clamp condition stated per step, and the stage timing added (698.5 ps at 12 taps, 713.9 ps at 10).
+     - ``EQ_TAPS=12`` and ``EQ_TAPS=10 bash tests/unit/front_end/stage_timing.sh LVT equalizer``.
+
+The other cases passed in the model: a head or zone switch between wedges moves
+the load and the store, one in mid-wedge leaves the store on the latched word,
+wedges without a sync mark or with a broken ID store nothing, a reset in mid-wedge
+stores nothing and the next wedge starts from the stored word, and ``lms_allowed``
+clear loads and stores the word unchanged. The review also saw every wedge lost at
+``lms_shift`` 3, in both releases.

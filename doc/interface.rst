@@ -195,7 +195,7 @@ With ``CONTROL.tap_store_enable`` set, a wedge that found its sync mark and a
 valid track ID writes its adapted taps back to the word of its head and zone, and
 the next wedge there starts from them. In release 1.1 the stored words keep two
 sums of the word that the run started from: ``c1 + c5 + c9`` and ``c3 + c7 + c11``
-never change while no odd tap reaches a 10-bit limit, and the LMS never corrects
+never change while no step of an odd tap would pass a 10-bit limit, and the LMS never corrects
 them, so write a word whose sums are right. With ``CONTROL.lms_allowed`` set, each
 nonzero even tap is loaded one LSB nearer zero at every wedge, with the tap store on
 or off, so a word read back after some wedges differs from the one written in its

@@ -106,6 +106,124 @@ resets now start asserted in their declarations, and the monitor follows the
 outputs while checking is off. The netlist was correct, and the synthesized
 netlist then passed all 48 runs in gate simulation.
 
+Tap rule of release 1.1
+-----------------------
+
+The tap rule of release 1.1 (:doc:`units/front_end`, section "Tap update of
+release 1.1") is checked at two levels. The tests are part of the release 1.1
+patch, ``eco/tap_rule.patch``, which ``make eco-src`` applies to a copy of the
+project in ``build/eco/src``. There ``make unit`` and ``bash tb/run.sh`` run them,
+and the sign-off configuration of release 1.1 plays the bench from the copy. The front end unit test holds the
+equalizer's own taps to the rule at every edge, and the ``tap_store`` run of the
+testbench plays many wedges on one head and zone from one written tap word.
+
+Unit test
+~~~~~~~~~
+
+When you type ``make unit``, the front end test runs the equalizer alone at
+``EQ_TAPS`` 10 and 12 ahead of its chain cases
+(``tests/unit/front_end/equalizer_tb.v``). The testbench records
+``taps_flat`` and the LMS registers before every edge, and
+``tests/unit/front_end/tap_rule.py`` checks each edge against the rule as the
+specification states it, apart from the model:
+
+- A load moves every nonzero even tap one LSB toward zero while ``lms_allowed``
+  is set and loads the odd taps as written. With ``lms_allowed`` clear every tap
+  loads as written. A load takes priority over an update.
+- An update moves each even tap by one step against its pull, and each pair
+  (t, t + 4) of odd taps one up and one down by the step, as the pulls of the
+  two taps decide. Each tap is then clamped to the 10-bit range.
+- While no odd tap is at a 10-bit limit before or after an update, the sums
+  ``c1 + c5 + c9`` and ``c3 + c7 + c11`` do not change, and the odd moves split
+  into pair moves of exactly one step.
+- Without an update the taps hold, also while ``lms_enable`` is high with
+  ``lms_allowed`` clear.
+
+The stimulus starts with 18 single edges worked by hand: four window patterns at
+each of the steps 1, 2, 4 and 8 (both lanes with positive errors, lanes opposed
+with the middle odd taps held, lane 0 sliced to 0, both lanes with negative
+errors), and two edges at step 8 that clamp odd and even taps at both limits.
+Loads of limit values and of ±1 follow, then random samples at each step, from a
+word near the limits and with random tap words. The RTL's ports are also compared
+with the model in every cycle. The same edge checks run on the RTL's taps in the
+chain cases (random traffic at 8, 10 and 12 taps and two wedges at 10 and 12).
+
+A run fails when the stimulus did not show one of the events below.
+
+================================================ ============ ============
+Event                                            10 taps      12 taps
+================================================ ============ ============
+updates                                          2,961        2,967
+odd moves with the sums held                     2,242        2,307
+pair moves at step 1, 2, 4, 8                    607, 1,153,  803, 1,485,
+                                                 1,375, 1,165 1,723, 1,612
+middle odd tap moved two steps                   739          1,476
+middle odd tap held between its pairs            112          216
+odd taps clamped high, low                       4, 5         12, 6
+even taps clamped high, low                      3, 2         3, 3
+updates with an odd tap at a limit               19           60
+loads with ``lms_allowed`` set, clear            31, 3        31, 3
+even taps loaded toward zero                     85           99
+updates held with ``lms_allowed`` clear          104          106
+================================================ ============ ============
+
+With the equalizer of release 1.0 in its place, every case of the test fails
+except ``latency``. The equalizer alone fails 8,095 checks at 10 taps and 8,935
+at 12: the odd sums, the pair moves, the exact update, the clamp, the even taps
+at a load and the hand-worked edges, and a middle odd tap never moves two steps.
+For example:
+
+.. code-block:: text
+
+   random EQ_TAPS 8: cycle 271: sum of taps [1, 5] moves from 0 to 2
+   random EQ_TAPS 8: cycle 271: odd taps move by [1, 1, 1, 1], not by pairs four apart of step 1
+   random EQ_TAPS 8: cycle 395: load with lms_allowed 1 gives tap 0 = -224 from -224, rule gives -223
+
+The checks that 1.0 passes were each seen to fail on a changed copy of the 1.1
+equalizer: taps that adapt with ``lms_allowed`` clear, LMS settings latched in
+every cycle instead of at the gate rise, and a reset value of 127 for tap 0.
+
+Testbench run
+~~~~~~~~~~~~~
+
+``test=tap_store`` plays the ``tap_store`` vectors, 32 wedges at 1.002 samples per
+symbol on ``HEAD_ZONE`` 0 with ``CONTROL`` at 0x1F and the tap word (unity at
+tap 2) written once. The results must equal the vectors. Every result must have
+its sync mark and a valid track ID, counting up from the first, and the tap word
+read after 8, 16 and 24 wedges and after the run must keep the odd sums of the
+written word. ``model/gen_cases.py`` refuses to write the case unless the model
+itself meets the same conditions.
+
+=================================== =============== =================
+Figure                              Release 1.1     Release 1.0
+=================================== =============== =================
+wedges with sync mark and own ID    32 of 32        16 of 32, first
+                                                    lost wedge 9
+odd sums of the stored words        0 and 0         (-9, 26) after 8
+                                                    wedges, (-52, 38)
+                                                    after 32
+largest stored tap move             15 LSB          33 LSB
+simulated cycles                    31,007
+=================================== =============== =================
+
+On the 1.0 RTL the run stops at the bench's error limit after result 16, because
+every result differs from the vectors from the first wedge on. Played against
+vectors written by the 1.0 model, whose 32 results the 1.0 RTL matches, it
+fails on the same 16 lost wedges and on all four stored words.
+
+Timed three times in turn on the same machine, the 12 runs before took 0.81 to
+0.95 seconds of wall time on Verilator and the 13 runs now take 1.01 to 1.14
+seconds, of which ``tap_store`` takes 0.10 to 0.14 seconds. The budget is 40
+seconds.
+
+Open points
+~~~~~~~~~~~
+
+The predictor case's claim that a detector which flips the predictor's sign loses
+all three track IDs was not checked again, although its vectors changed with the
+tap load. The run covers 32 wedges, not a revolution. The revolution is the
+model's ``make eco-model-run`` (``runs/eco_1_1.rst``).
+
 Own checks
 ----------
 

@@ -53,7 +53,7 @@ elsewhere, so the LMS has two taps ahead of the main one.
 Known limits
 ~~~~~~~~~~~~
 
-The taps are not held to any target between wedges. With
+In release 1.0 the taps are not held to any target between wedges. With
 ``CONTROL.tap_store_enable`` set, each wedge starts from the taps that the last
 good wedge stored, and the sign-sign updates add up. The six wedges in a row of
 the ``rro_errors`` case all keep their track ID with the LMS allowed. Longer runs
@@ -61,8 +61,13 @@ on one head and zone drift further. In the lane model at 12 taps, 24 stored
 wedges in a row keep their track ID in 24, 20 and 24 cases at 1.000, 1.002 and
 1.004 samples per symbol, and the main tap ends at 154, 146 and 145. The first
 loss is the eighteenth wedge at 1.002, and with the LMS off all 72 wedges keep
-their ID. When you run many wedges on one head and zone with the LMS allowed,
-reload a known tap word at least every 16 wedges or clear ``tap_store_enable``.
+their ID. With release 1.0, reload a known tap word at least every 16 wedges or
+clear ``tap_store_enable`` when you run many wedges on one head and zone with the
+LMS allowed.
+
+Release 1.1 holds the stored taps over a whole revolution at ``lms_shift`` 0
+(:doc:`front_end`, section "Tap update of release 1.1"), so that rule falls away
+there. At ``lms_shift`` 1 it still applies.
 
 A wedge without a sync mark never reaches the end of its track ID, so its LMS runs
 into the bursts and its taps wander far. They are not stored, because the tap

@@ -1,0 +1,104 @@
+# Release 1.1: functional ECO of the equalizer's tap update on the 1.0 routed block
+#
+# The patch turns a copy of the project into release 1.1 (RTL, model, tests and
+# vectors). The copy synthesizes the patched RTL, and the new next-state cones of the
+# tap registers replace the old ones in the 1.0 final database. The ECO stages run
+# the 1.0 flow scripts with FLOW_BUILD pointing at build/eco.
+
+ECO_PATCH = eco/tap_rule.patch
+ECO_BUILD = build/eco
+ECO_SRC = $(ECO_BUILD)/src
+ECO_SYNTH = $(ECO_SRC)/build/flow/synth.v
+ECO_CONES = $(ECO_BUILD)/cones.json
+ECO_REGISTERS = u_equalizer.tap[[]*
+ECO_FINAL = $(ECO_BUILD)/final.odb
+ECO_ROUTE = FLOW_BUILD=$(ECO_BUILD) NUM_CORES=$(ROUTE_CORES) $(OPENROAD_ROUTE)
+ECO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef \
+    $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+ECO_SIGNOFF_DIR = build/signoff/eco
+
+.PHONY: eco-src eco-cases eco-synth eco eco-views eco-model-run eco-signoff eco-checks
+
+# Copy the project and apply the patch, again whenever a tracked file or the patch changes
+eco-src:
+	bash scripts/eco_copy.sh $(ECO_PATCH) $(ECO_SRC)
+
+# Vectors of the patched model, and the design description that sign-off reads from here
+eco-cases: eco-src
+	$(MAKE) --no-print-directory -C $(ECO_SRC) cases
+	python3 scripts/eco_design.py $(ECO_SRC) --out $(ECO_BUILD)/design.json
+
+eco-synth: eco-src
+	$(MAKE) --no-print-directory -C $(ECO_SRC) synth
+
+$(ECO_CONES): eco-synth
+	@mkdir -p $(ECO_BUILD)
+	python3 flow/lib/eco_cones.py $(ECO_SYNTH) --lef $(ECO_LEFS) --registers '$(ECO_REGISTERS)' \
+	    --prefix eco11_ --out $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ECO stages rebuild on the content of their inputs, as the 1.0 stages do
+ECO_EDIT_INPUTS = $(FINAL_ODB) $(ECO_CONES) $(FLOW_DIR)/lib/eco_edit.tcl $(STAGE_INPUTS)
+ECO_REPAIR_INPUTS = $(FLOW_DIR)/lib/eco_repair.tcl $(FLOW_DIR)/lib/route_eco_check.tcl $(STAGE_INPUTS)
+ECO_FINISH_INPUTS = $(FLOW_DIR)/lib/finish.tcl $(STAGE_INPUTS)
+
+$(ECO_BUILD)/%.inputs: FORCE
+	@mkdir -p $(ECO_BUILD)
+	@sha256sum $(ECO_$(shell echo $* | tr a-z A-Z)_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco $*: inputs changed"; fi
+
+# Replace the cones, place the new cells, route what changed
+$(ECO_BUILD)/route.odb: $(ECO_BUILD)/edit.inputs
+	ECO_START=$(FINAL_ODB) ECO_CONES=$(ECO_CONES) $(ECO_ROUTE) -log $(ECO_BUILD)/eco_edit.log \
+	    $(FLOW_DIR)/lib/eco_edit.tcl
+
+# Repair timing on the routed ECO with the released cells held, judged one corner at a time
+$(ECO_BUILD)/route_eco.odb: $(ECO_BUILD)/route.odb $(ECO_BUILD)/repair.inputs
+	$(ECO_ROUTE) -log $(ECO_BUILD)/route_eco.log $(FLOW_DIR)/lib/eco_repair.tcl
+	for corner in slow fast; do \
+	    CHECK_CORNER=$$corner $(ECO_ROUTE) -log $(ECO_BUILD)/route_eco_$$corner.log \
+	        $(FLOW_DIR)/lib/route_eco_check.tcl || exit 1; \
+	done
+	mv $(ECO_BUILD)/route_eco_unchecked.odb $@
+
+# Fill, database, DEF and GDS of release 1.1
+$(ECO_FINAL) $(ECO_BUILD)/final.gds &: $(ECO_BUILD)/route_eco.odb $(ECO_BUILD)/finish.inputs
+	FINISH_FROM=route_eco $(ECO_ROUTE) -log $(ECO_BUILD)/final.log $(FLOW_DIR)/lib/finish.tcl
+
+eco: $(ECO_FINAL) eco-cases
+
+# Views of release 1.1, by the 1.0 view scripts on the ECO's database
+eco-views: $(ECO_FINAL)
+	$(MAKE) --no-print-directory -o $(ECO_FINAL) -o $(ECO_BUILD)/final.gds views FLOW_BUILD=$(ECO_BUILD)
+
+# 512 wedges on one head and zone at each rate on the 1.1 model, and the control that
+# reloads the firmware's word every wedge
+eco-model-run: eco-src
+	@mkdir -p $(ECO_BUILD)/model
+	cd $(ECO_SRC) && python3 model/tap_drift.py --reload > ../model/control.txt; cat ../model/control.txt
+	cd $(ECO_SRC) && python3 model/tap_drift.py --keep-sums --bound 48 --every-wedge | tee ../model/store.txt
+
+# Frozen table of the release 1.1 sign-off, written from the ECO's cell report
+eco-frozen: $(ECO_FINAL)
+	python3 scripts/eco_frozen.py $(ECO_BUILD)/reports/eco_cells.txt --out signoff/sdm_lane_1_1.frozen.toml
+
+# Release 1.1 views kept in the repository
+eco-handoff: eco-views
+	@mkdir -p views/1.1
+	cp $(ECO_BUILD)/views/$(DESIGN).lef $(ECO_BUILD)/views/*.lib views/1.1/
+	@ls -l views/1.1
+
+# Own checks on release 1.1, as on 1.0: the databases, the scan shift of every chain,
+# the views and their read-back, and the model's run of a whole revolution
+ECO_SUBMAKE = $(MAKE) --no-print-directory -o $(ECO_FINAL) -o $(ECO_BUILD)/final.gds
+eco-checks:
+	status=0; \
+	$(ECO_SUBMAKE) own-checks LAYOUT_ODB=$(ECO_FINAL) CLOCKS_ODB=$(ECO_FINAL) \
+	    CLOCKS_SPEF=$(ECO_BUILD)/final.spef XPROP_NETLIST=$(ECO_SYNTH) CHECKS_BUILD=$(ECO_BUILD)/checks || status=1; \
+	python3 scripts/scan_shift.py $(ECO_FINAL) --work $(ECO_BUILD)/scan_shift_final || status=1; \
+	$(ECO_SUBMAKE) check-views port-hold readback FLOW_BUILD=$(ECO_BUILD) CHECKS_BUILD=$(ECO_BUILD)/checks || status=1; \
+	$(ECO_SUBMAKE) eco-model-run || status=1; \
+	exit $$status

@@ -1,0 +1,25 @@
+#!/usr/bin/env bash
+# Copy of the project with the release 1.1 patch applied
+set -euo pipefail
+patch_file=$(realpath "$1")
+copy=$2
+
+# Hash the tracked files and the patch
+sum=$( (git ls-files -z | xargs -0 sha256sum; sha256sum "$patch_file") | sha256sum | cut -d' ' -f1)
+if [ -f "$copy/.eco_source" ] && [ "$(cat "$copy/.eco_source")" = "$sum" ]; then
+    echo "eco-src: $copy is up to date"
+    exit 0
+fi
+
+# Copy the tracked files and keep the copy's own build folder
+mkdir -p "$copy"
+rm -f "$copy/.eco_source"
+find "$copy" -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} +
+git ls-files -z | rsync -a --from0 --files-from=- ./ "$copy/"
+mkdir -p "$copy/build"
+
+# Apply the patch as a plain patch, whether or not the copy lies inside this work tree
+copy_path=$(realpath "$copy")
+(cd "$copy_path" && GIT_CEILING_DIRECTORIES=$(dirname "$copy_path") git apply -p1 --verbose "$patch_file")
+echo "$sum" > "$copy/.eco_source"
+echo "eco-src: $copy made from the tracked files and $(basename "$patch_file")"
