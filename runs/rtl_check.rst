@@ -140,3 +140,109 @@ floorplan database, whose netlist is the synthesized one with scan flops (PASS,
 47 of 16,483 points on random cycles), and ``equiv`` on the final netlist against
 the synthesized one, in which an undecided point fails. ``make rtl-floorplan`` runs
 the first with ``make signoff``.
+
+Release 1.0: flops named after top-level nets
+---------------------------------------------
+
+A clean-checkout run of ``rtl`` on the 1.0 final database failed with the figures
+of the fifth pass's release run: 4,218 of 5,247 registers and 2 outputs
+(``s_axi_bresp[1]``, ``s_axi_rresp[1]``) differ. Its ``points.txt`` showed two things:
+
+- The register clones are listed as only in the final netlist
+  (``u_equalizer.tap[0]$_SDFFE_PN0P__clone1``,
+  ``u_adc_capture.sample_d1[5]$_DFF_P__clone1``), although their data, clock and
+  enable nets are those of the register that they copy.
+- 289 RTL registers without partner go by the net that they drive at the top
+  (``cfg_probe_threshold``, ``rro_diag``, ``track_id``, ``cfg_np_coef``,
+  ``s_axi_bresp``, ``s_axi_rresp``), while their flops are named after the
+  register inside the unit (``u_register_file.probe_threshold_q``,
+  ``u_register_file.rro_diag_lo_q``). On the floorplan database they pair, and
+  the two outputs that differ on the final netlist are driven by two of them.
+
+To see whether the names keep these registers apart, their flops were renamed on
+a copy of the final database and ``rtl`` was run once on that copy.
+
+Renaming
+~~~~~~~~
+
+The mapping comes from the RTL as the check reads it (the check's own
+``read_slang`` script, run on the 1.0 RTL) and from the synthesized netlist. In
+the flattened RTL every alias of a register's output is kept, and the check names
+the register by the first of them, which is a top-level net for 1,645 registers.
+For all but 20 of the 5,100 synthesized flops, the instance name without its cell
+suffix is one of those aliases. Every flop whose RTL register goes by a top-level
+net took that net's name, with its own suffix kept:
+
+===================================================== =======================================
+Flop in the final database                            Renamed to
+===================================================== =======================================
+``u_register_file.probe_threshold_q[3]$_SDFFE_PN0P_`` ``cfg_probe_threshold[3]$_SDFFE_PN0P_``
+``u_register_file.rro_diag_lo_q[0]$_SDFFE_PP0P_``     ``rro_diag[0]$_SDFFE_PP0P_``
+``u_register_file.eq_config_q[4]$_SDFFE_PN0P_``       ``cfg_np_coef[0]$_SDFFE_PN0P_``
+``u_servo_field_decoder.track_id[0]$_SDFFE_PP0P_``    ``track_id[0]$_SDFFE_PP0P_``
+``u_axi_lite_slave.s_axi_bresp[1]$_SDFFE_PN0P_``      ``s_axi_bresp[1]$_SDFFE_PN0P_``
+``u_equalizer.tap[0]$_SDFFE_PN0P__clone1``            ``dp_tap_wdata[0]$_SDFFE_PN0P__clone1``
+===================================================== =======================================
+
+That is 1,617 flops, more than the 289 without partner, because the rule takes every
+register named at the top. The other 28 such registers have no flop of their own (24
+bits of ``coef``, one bit each of ``dec_index`` and ``pair_index``, and bit 0 of
+each response, which is constant). The check strips the cell suffix from a flop's
+name but lists a clone by its whole name, so a clone's name cannot pair it with its
+register. The 120 clones of these flops and the 110 inverters on their outputs were
+still renamed with the same stem and their ``_clone`` suffix kept, so that every
+copy of a register reads alike.
+
+The copy was taken from ``build/flow/final.odb`` of a 1.0 rebuild (55,522 cells, as
+in the fifth pass), renamed with ``dbInst rename`` in OpenROAD and written back. It
+holds the same 460,056 instances. Its configuration is ``signoff/sdm_lane.toml``
+with ``odb`` pointing at the copy, as ``make rtl-floorplan`` builds its own.
+
+Result
+~~~~~~
+
+.. code-block:: text
+
+   signoff run build/rtl_names/sdm_lane_names.toml --only rtl -j 4 --out build/signoff/rtl_names
+
+   FAIL  rtl          4 of 6 items passed, 1064 s
+         fail outputs: 2 of 426 outputs differ from the RTL: s_axi_bresp[1], s_axi_rresp[1]
+         fail registers: 4227 of 5256 registers' next states differ from the RTL: u_memory_bridge.done_q,
+         u_memory_bridge.request_q, u_memory_bridge.wait_q, u_rro_memory.ce_q, u_rro_memory.wd_q[0] and 4222 more
+         note: 280 registers of the RTL have no partner: cfg_shift[1], cfg_shift[0], cfg_np_coef[2], ...
+         note: 441 registers of the final netlist have no partner: access_addr[2]$_SDFFE_PN0P__clone1, ...
+   SIGNOFF FAIL sdm_lane_names (not signed off): 0 passed; failed: rtl
+
+The names did not pair them. The check fails as before:
+
+============================================ ======= =============================== ==================
+Database and change                          Verdict Registers that differ           RTL registers
+                                                                                     without partner
+============================================ ======= =============================== ==================
+final, as routed (clean-checkout run)        FAIL    4,218 of 5,247, and 2 outputs   289
+final, 1,617 flops and their clones renamed  FAIL    4,227 of 5,256, and 2 outputs   280
+============================================ ======= =============================== ==================
+
+``points.txt`` lists 44 registers that differ (``u_memory_bridge.done_q``,
+``request_q`` and ``wait_q``, and ``u_rro_memory.ce_q``, ``we_q`` and the 39 bits
+of ``wd_q``), 4,183 registers and the 2 outputs left unmatched, 280 registers only
+in the RTL and 441 only in the final netlist. Of the 441, 328 are clones, 117 of
+them with a renamed stem, and 36 are lockup latches.
+
+The telling entries are the 71 names that stand on both sides, once as only in the
+RTL and once as only in the final netlist. Forty of them are renamed flops
+(``track_id`` 20, ``dp_log_addr`` 9, ``cfg_np_coef`` 4, ``cfg_shift`` 3,
+``cfg_lms_shift`` 2, ``s_axi_bresp[1]`` and ``s_axi_rresp[1]``). The other 31 were
+never renamed, because their RTL names are already those of the flops
+(``u_register_file.wedge_next_q`` 9, ``u_adc_capture.probe_threshold`` 6,
+``u_axi_lite_slave.state`` 3, ``u_wedge_sequencer.state`` 3 and others). A
+register with the same name in both designs is thus left without partner, so the
+top-level names are how the check prints these registers, not why they lose their
+partner. Of the other RTL registers without partner, 10 go by a top-level net and
+have no flop of their own (8 bits of ``coef``, bit 0 of each response), and 199 go
+by unit names that no flop carries (Viterbi branch metrics and survivor bits, burst
+correlator windows).
+
+The 'tool:' row for ``rtl`` stands, and the renamed copy is no design. Not run:
+``rtl`` on the unrenamed final database of the same rebuild, so the before row is
+the clean-checkout run, whose register total differs by nine.
