@@ -11,11 +11,13 @@ include flow/scan.mk
 include flow/route.mk
 include flow/checks.mk
 include flow/views.mk
+include flow/eco.mk
+include flow/hookup.mk
 
 .PHONY: help cases cases-check unit unit-faults bench mutants coverage sim phase-sweep early check-floorplan ci signoff
 
 help:
-	@echo "targets: cases cases-check unit unit-faults bench mutants coverage sim phase-sweep synth floorplan global_place place cts global_route route route_eco final views check-views port-hold readback early check-floorplan scan-shift own-checks signoff ci"
+	@echo "targets: cases cases-check unit unit-faults bench mutants coverage sim phase-sweep synth floorplan global_place place cts global_route route route_eco final views check-views port-hold readback early check-floorplan scan-shift own-checks eco-src eco eco-views eco-handoff eco-frozen eco-checks eco-model-run supply-hookup signoff ci"
 
 # Model and vectors
 cases:
@@ -59,9 +61,10 @@ check-floorplan: $(PLACED_ODB)
 ci:
 	bash .ci/checks.sh
 
-# Whole sign-off: the block to GDS and its views, the sign-off command, then the own
-# checks on the same databases. A failure of one does not stop the others.
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# Whole sign-off: release 1.0 to GDS and its views, then the release 1.1 ECO on the 1.0
+# database and its views, then the sign-off command and the own checks on each release.
+# A failure of one does not stop the others.
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 # KEEP names stage databases to take as they stand in the recipe's own makes, as
 # make's -o does (which make does not pass down): a run that starts from a copied
 # database gives both, make -o build/flow/place.odb signoff KEEP=build/flow/place.odb.
@@ -70,7 +73,7 @@ SIGNOFF_DIR = build/signoff/full
 SIGNOFF_FLAGS ?=
 KEEP ?=
 SUBMAKE = $(MAKE) --no-print-directory $(addprefix -o ,$(KEEP))
-signoff: final views
+signoff: final views eco eco-views
 	status=0; \
 	signoff run signoff/sdm_lane.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
 	$(SUBMAKE) own-checks LAYOUT_ODB=$(FINAL_ODB) CLOCKS_ODB=$(FINAL_ODB) \
@@ -78,6 +81,8 @@ signoff: final views
 	$(PYTHON) scripts/scan_shift.py $(FINAL_ODB) --work $(FLOW_BUILD)/scan_shift_final || status=1; \
 	$(SUBMAKE) check-views port-hold readback || status=1; \
 	$(SUBMAKE) rtl-floorplan || status=1; \
+	signoff run signoff/sdm_lane_1_1.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR) || status=1; \
+	$(SUBMAKE) eco-checks || status=1; \
 	exit $$status
 
 # Stand-in for sign-off's rtl on the final netlist, which fails on the register

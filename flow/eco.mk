@@ -92,7 +92,8 @@ eco-handoff: eco-views
 	@ls -l views/1.1
 
 # Own checks on release 1.1, as on 1.0: the databases, the scan shift of every chain,
-# the views and their read-back, and the model's run of a whole revolution
+# the views, their read-back and the supply hookup of two lanes, the model's run of a
+# whole revolution, and the rtl stand-in on the floorplan database of the patched copy
 ECO_SUBMAKE = $(MAKE) --no-print-directory -o $(ECO_FINAL) -o $(ECO_BUILD)/final.gds
 eco-checks:
 	status=0; \
@@ -100,5 +101,7 @@ eco-checks:
 	    CLOCKS_SPEF=$(ECO_BUILD)/final.spef XPROP_NETLIST=$(ECO_SYNTH) CHECKS_BUILD=$(ECO_BUILD)/checks || status=1; \
 	python3 scripts/scan_shift.py $(ECO_FINAL) --work $(ECO_BUILD)/scan_shift_final || status=1; \
 	$(ECO_SUBMAKE) check-views port-hold readback FLOW_BUILD=$(ECO_BUILD) CHECKS_BUILD=$(ECO_BUILD)/checks || status=1; \
+	$(ECO_SUBMAKE) supply-hookup HOOKUP_LEF=$(ECO_BUILD)/views/$(DESIGN).lef HOOKUP_BUILD=$(ECO_BUILD)/hookup || status=1; \
 	$(ECO_SUBMAKE) eco-model-run || status=1; \
+	$(MAKE) --no-print-directory -C $(ECO_SRC) rtl-floorplan || status=1; \
 	exit $$status

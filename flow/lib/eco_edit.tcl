@@ -56,9 +56,8 @@ proc source_net {source} {
     return [$iterm getNet]
 }
 
-# Remove the fill, which the new cells need room from, and note the routes as they stand
+# Remove the fill, which the new cells need room from
 remove_fillers
-global_route -start_incremental
 
 # Find the old next-state cones of the changed registers
 # Register clones share the D net of their register, so every flop on that net moves.
@@ -129,6 +128,7 @@ foreach target $targets {
 # Remove the old cells that now drive nothing
 # Old cells that still feed other logic stay.
 set removed {}
+set bared [dict create]
 set swept 1
 while {$swept} {
     set swept 0
@@ -146,6 +146,7 @@ while {$swept} {
             if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { lappend nets [$iterm getNet] }
         }
         lappend removed [list $name [[$inst getMaster] getName]]
+        foreach net $nets { dict set bared [$net getName] 1 }
         odb::dbInst_destroy $inst
         dict unset old_cone $name
         foreach net $nets {
@@ -205,6 +206,213 @@ foreach inst $added {
     $inst setPlacementStatus PLACED
 }
 
+# Keep every source register within its sink limit
+# The new cones load the registers that they read. The release split registers with
+# many sinks over clones, and the new cones hang on the register alone, so their
+# sinks move to the copy with room that stands nearest. Sinks that find no room get
+# new clones, made as the placement stage makes them.
+proc sink_count {net driver} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {$inst eq $driver && [[$iterm getMTerm] getName] eq "SI"} continue
+        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    incr count [sink_count [$out getNet] $driver]
+                }
+            }
+        } else {
+            incr count
+        }
+    }
+    return [expr {$count + [llength [$net getBTerms]]}]
+}
+
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+# Leaf sinks behind a new sink pin, walking through the new cones' repeaters
+# Each leaf is {iterm parity x}; the repeaters walked are noted for removal.
+set dropped_repeaters {}
+proc new_leaves {iterm parity} {
+    global placed
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+        return [list [list $iterm $parity [lindex [dict get $placed [$inst getName]] 0]]]
+    }
+    lappend ::dropped_repeaters $inst
+    set parity [expr {$parity ^ [string match INV* $master]}]
+    set leaves {}
+    foreach sink [[[output_of $inst] getNet] getITerms] {
+        if {[$sink isOutputSignal]} continue
+        lappend leaves {*}[new_leaves $sink $parity]
+    }
+    return $leaves
+}
+
+proc group_centre {group} {
+    global placed
+    set xs {}
+    set ys {}
+    foreach leaf $group {
+        lassign [dict get $placed [[[lindex $leaf 0] getInst] getName]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+}
+
+# Connect leaves to a register output, the inverted ones through an inverter of their own
+proc hang_group {group net base} {
+    global block db placed added added_names primary_vt
+    set inverted {}
+    foreach leaf $group {
+        if {[lindex $leaf 1]} {
+            lappend inverted $leaf
+        } else {
+            [lindex $leaf 0] connect $net
+        }
+    }
+    if {![llength $inverted]} return
+    set index 1
+    while {[$block findInst eco11_${base}_inv$index] ne "NULL"} { incr index }
+    set name eco11_${base}_inv$index
+    set inverter [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_$primary_vt] $name]
+    set inverted_net [odb::dbNet_create $block ${name}_y]
+    [$inverter findITerm A] connect $net
+    [$inverter findITerm Y] connect $inverted_net
+    foreach leaf $inverted { [lindex $leaf 0] connect $inverted_net }
+    set location [group_centre $inverted]
+    $inverter setLocation {*}$location
+    $inverter setPlacementStatus PLACED
+    dict set placed $name $location
+    dict set added_names $name 1
+    lappend added $inverter
+}
+
+set added_names [dict create]
+foreach inst $added { dict set added_names [$inst getName] 1 }
+set new_clones {}
+set sources [dict create]
+foreach cell [dict get $cones cells] {
+    dict for {pin connection} [dict get $cell pins] {
+        if {[dict exists $connection source inst]} {
+            dict set sources [dict get $connection source inst] [dict get $connection source pin]
+        }
+    }
+}
+dict for {name pin} $sources {
+    set register [$block findInst $name]
+    if {![sequential $register] || $pin ne "QN" || [string match fakeram* [[$register getMaster] getName]]} continue
+    set d_net [[$register findITerm D] getNet]
+
+    # The register and its clones, which share its D net
+    set members [list $register]
+    foreach iterm [$d_net getITerms] {
+        set other [$iterm getInst]
+        if {$other ne $register && [[$iterm getMTerm] getName] eq "D"
+            && [string first ${name}_clone [$other getName]] == 0} {
+            lappend members $other
+        }
+    }
+    set room [dict create]
+    set over 0
+    foreach member $members {
+        set left [expr {$clone_fanout_limit - [sink_count [[$member findITerm QN] getNet] $member]}]
+        dict set room [$member getName] $left
+        if {$left < 0} { incr over [expr {-$left}] }
+    }
+    if {!$over} continue
+
+    # Take the new sinks off every member, through the new cones' own repeaters, which go
+    set leaves {}
+    foreach member $members {
+        set net [[$member findITerm QN] getNet]
+        foreach iterm [$net getITerms] {
+            if {[dict exists $added_names [[$iterm getInst] getName]]} {
+                lappend leaves {*}[new_leaves $iterm 0]
+            }
+        }
+    }
+    foreach leaf $leaves { [lindex $leaf 0] disconnect }
+    set bare_nets [lmap repeater $::dropped_repeaters {[output_of $repeater] getNet}]
+    foreach repeater $::dropped_repeaters {
+        dict unset added_names [$repeater getName]
+        dict unset placed [$repeater getName]
+        set added [lsearch -all -inline -not -exact $added $repeater]
+        odb::dbInst_destroy $repeater
+    }
+    foreach net $bare_nets {
+        if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
+    }
+    set ::dropped_repeaters {}
+    foreach member $members {
+        dict set room [$member getName] \
+            [expr {$clone_fanout_limit - [sink_count [[$member findITerm QN] getNet] $member]}]
+    }
+
+    # Hang each sink on the nearest member with room, then on new clones
+    set groups [dict create]
+    set homeless {}
+    foreach leaf $leaves {
+        set here [dict get $placed [[[lindex $leaf 0] getInst] getName]]
+        set best ""
+        foreach member $members {
+            if {[dict get $room [$member getName]] <= 0} continue
+            if {$best eq "" || [distance [$member getLocation] $here] < [distance [$best getLocation] $here]} {
+                set best $member
+            }
+        }
+        if {$best eq ""} {
+            lappend homeless $leaf
+            continue
+        }
+        dict lappend groups [$best getName] $leaf
+        dict incr room [$best getName] -1
+    }
+    dict for {member_name group} $groups {
+        hang_group $group [[[$block findInst $member_name] findITerm QN] getNet] $member_name
+    }
+    set homeless [lsort -integer -index 2 $homeless]
+    while {[llength $homeless]} {
+        set group [lrange $homeless 0 [expr {$clone_fanout_limit - 1}]]
+        set homeless [lrange $homeless $clone_fanout_limit end]
+        set index 1
+        while {[$block findInst ${name}_clone$index] ne "NULL" || [$block findNet ${name}_clone${index}_qn] ne "NULL"} {
+            incr index
+        }
+        set clone [odb::dbInst_create $block [$register getMaster] ${name}_clone$index]
+        set clone_net [odb::dbNet_create $block ${name}_clone${index}_qn]
+        foreach pin {CLK D SE} {
+            [$clone findITerm $pin] connect [[$register findITerm $pin] getNet]
+        }
+        [$clone findITerm QN] connect $clone_net
+        [$clone findITerm SI] connect $clone_net
+        set location [group_centre $group]
+        $clone setLocation {*}$location
+        $clone setPlacementStatus PLACED
+        dict set placed [$clone getName] $location
+        dict set added_names [$clone getName] 1
+        lappend added $clone
+        lappend new_clones $clone
+        hang_group $group $clone_net ${name}_clone$index
+    }
+}
+puts "flow: eco [llength $new_clones] new register clones"
+global_connect
+
 # Legalize the new cells with every released cell locked
 foreach inst [$block getInsts] {
     if {[dict exists $released [$inst getName]] && ![$inst isFixed]} {
@@ -256,12 +464,64 @@ foreach target $targets {
     set net [[lindex $target 0] getNet]
     dict set touched [$net getName] $net
 }
+foreach name [dict keys $bared] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set touched $name $net }
+}
+
+# Route the nets of the released cells beside the new ones again as well
+# The first ECO route stopped in its third pass with DRT-1231 on the D pin of a
+# released flop beside new cells, on a net that it had not touched, so every net of
+# a released cell within a micron of a new cell is routed anew.
+set bin 5000
+set bins [dict create]
+foreach inst [$block getInsts] {
+    if {![dict exists $released [$inst getName]] || [$inst isFixed]} continue
+    set box [$inst getBBox]
+    for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+        for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+            dict lappend bins $bx,$by $inst
+        }
+    }
+}
+set neighbours [dict create]
+foreach inst $added {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - 1000}]
+    set x1 [expr {[$box xMax] + 1000}]
+    set y0 [expr {[$box yMin] - 300}]
+    set y1 [expr {[$box yMax] + 300}]
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+        for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+            if {![dict exists $bins $bx,$by]} continue
+            foreach other [dict get $bins $bx,$by] {
+                set near [$other getBBox]
+                if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} continue
+                dict set neighbours [$other getName] $other
+            }
+        }
+    }
+}
+foreach inst [dict values $neighbours] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+}
+puts "flow: eco [dict size $neighbours] released cells beside new cells"
+
 foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "flow: eco [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+# Route globally from the edited netlist, then in detail
+# The global router's incremental mode crashed in updateDirtyRoutes (signal 11) after
+# this edit destroyed nets, so the guides come from a whole global route. The detailed
+# router keeps the wires of every net that still has them and routes the rest.
+pin_access
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
 detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
 save_stage route
 

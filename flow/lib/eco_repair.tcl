@@ -104,11 +104,50 @@ foreach inst $changed {
         dict set touched [$net getName] $net
     }
 }
+
+# Route the nets of the cells beside the changed ones again as well
+# The ECO's first route stopped with DRT-1231 on a pin beside new cells, on a net
+# that it had not touched, so the nets of every cell within a micron go too.
+set bin 5000
+set bins [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isFiller]} continue
+    set box [$inst getBBox]
+    for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+        for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+            dict lappend bins $bx,$by $inst
+        }
+    }
+}
+set neighbours [dict create]
+foreach inst $changed {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - 1000}]
+    set x1 [expr {[$box xMax] + 1000}]
+    set y0 [expr {[$box yMin] - 300}]
+    set y1 [expr {[$box yMax] + 300}]
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+        for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+            if {![dict exists $bins $bx,$by]} continue
+            foreach other [dict get $bins $bx,$by] {
+                set near [$other getBBox]
+                if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} continue
+                dict set neighbours [$other getName] $other
+            }
+        }
+    }
+}
+foreach inst [dict values $neighbours] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+}
 foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "flow: route_eco [dict size $touched] nets rerouted"
+puts "flow: route_eco [dict size $touched] nets rerouted, [dict size $neighbours] cells beside the changed ones"
 global_route -end_incremental -congestion_report_file $reports/congestion_route_eco.rpt
 detailed_route -output_drc $reports/route_eco_drc.rpt -verbose 1
 

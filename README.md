@@ -181,11 +181,16 @@ self-tests and the four-state run. It ends with a line `ci: N passed, M failed`.
 | `make own-checks`, `make own-checks-selftest` | the own checks on the final database, and their self-tests |
 | `make drc-coverage` | which sign-off DRC windows a set of seeded draws covered |
 | `make rtl-floorplan` | sign-off's `rtl` on the floorplan database, the stand-in for its `rtl` on the final netlist |
-| `make signoff` | everything from a clean checkout to GDS and views, then the sign-off command and the own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, and `KEEP` names databases that the recipe's own makes take as they stand (give `-o` as well) |
+| `make eco-src`, `make eco` | release 1.1: a copy of the project in `build/eco/src` with `eco/tap_rule.patch` applied and its vectors written, then the functional ECO on the 1.0 final database to the 1.1 database, DEF and GDS in `build/eco` |
+| `make eco-views`, `make eco-handoff`, `make eco-frozen` | the 1.1 views in `build/eco/views`, their copy to `views/1.1/`, and the frozen table of the 1.1 sign-off written from the ECO's cell report |
+| `make eco-checks`, `make eco-model-run` | the own checks on the 1.1 database and views, and the model's 512 stored wedges at each rate beside the reload run |
+| `make supply-hookup`, `make supply-hookup-selftest` | the supply hookup of two abutted lanes under an SoC grid, read from the abstract, and the check's self-test |
+| `make signoff` | everything from a clean checkout: 1.0 to GDS and views, the 1.1 ECO and its views, then the sign-off command and the own checks on each release; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, and `KEEP` names databases that the recipe's own makes take as they stand (give `-o` as well) |
 
 `build/` is expected to be a link to a cache folder. `NUM_CORES` (default 4) pins
 the thread count of synthesis and placement, and `ROUTE_CORES` (default 8) that of
-the tree, routing and finishing stages. A `make signoff` takes about four hours.
+the tree, routing and finishing stages. A `make signoff` took about four and a half
+hours for release 1.0 alone; the ECO and its sign-off add about two.
 
 ## Tools
 
