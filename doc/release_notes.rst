@@ -1,6 +1,95 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 of ``sdm_lane`` is a functional ECO on the routed block of release 1.0.
+It changes the equalizer's tap update so that a lane runs a whole revolution of 512
+wedges on one head and zone with the LMS and the tap store on, without a reload of
+the tap word. Ports, registers, memories, the loop latency of 12 cycles, the 2.0
+samples per cycle and the timing of every other unit are those of 1.0. It is not
+signed off: at this writing the ECO's database is routed with no router marker and
+misses setup by 276 ps before its repair stage, and the 1.1 sign-off has not run.
+
+What changed
+~~~~~~~~~~~~
+
+The odd taps step in pairs four taps apart, one up and one down, so the sums
+``c1 + c5 + c9`` and ``c3 + c7 + c11`` of every stored word keep the values of the
+word that the run started from. Those sums set the equalizer's phase at the
+preamble frequency, which the timing loop shares, and in 1.0 that phase walked from
+wedge to wedge. Each nonzero even tap is loaded one LSB nearer zero while
+``lms_allowed`` is set, which pulls back the gain at DC and at half the symbol rate.
+:doc:`units/front_end`, section "Tap update of release 1.1", gives the rule and its
+bounds, and ``runs/eco_1_1.rst`` the cause, the rules that were tried and the ECO.
+
+In the layout, the next-state cones of the 120 tap registers and their clones were
+replaced by those of the patched RTL synthesized alone. 2,391 cells came in, 1,139
+went out, 50 register clones keep the sinks of the registers that the new cones read
+within 32, and no released cell moved. ``runs/eco_1_1.rst`` gives the figures.
+
+Firmware
+~~~~~~~~
+
+Firmware written for 1.0 runs unchanged, with no new register or field. The rule
+to reload a tap word every 16 wedges falls away when ``EQ_CONFIG.lms_shift`` is 0
+(its reset value) and the main tap of the word is at an even index. The word must
+carry the right odd sums, because the LMS no longer corrects them. At
+``lms_shift`` 1 or more, or with an odd main tap, keep the 1.0 rule. To load a new
+word into the head and zone in use, clear ``tap_store_enable``, wait until no wedge
+is active, write the word and set ``tap_store_enable`` again, since a wedge in
+progress stores over a word written after its tap read (:doc:`interface`, section
+"Stored taps").
+
+Contents
+~~~~~~~~
+
+============================== ================================================
+Item                           Where
+============================== ================================================
+Patch of RTL, model, tests     ``eco/tap_rule.patch``, applied by ``make eco-src``
+and vectors                    to a copy of the project in ``build/eco/src``
+ECO scripts                    ``flow/eco.mk``, ``flow/lib/eco_cones.py``,
+                               ``flow/lib/eco_edit.tcl``, ``flow/lib/eco_repair.tcl``
+Sign-off configuration         ``signoff/sdm_lane_1_1.toml`` with the frozen table
+                               in ``signoff/sdm_lane_1_1.frozen.toml``
+LEF abstract and Liberty       ``views/1.1/``
+models
+GDS, netlist, SPEF, SDC        built by ``make eco-views`` in
+                               ``build/eco/views/``, not kept in the repository
+============================== ================================================
+
+Figures
+~~~~~~~
+
+The routed ECO database, before its repair stage, has 56,650 cells, 7,492 um2 of
+cell area, 52.3% utilization and 11.2% SLVT cells, no router marker, and misses
+setup by 276.4 ps and hold by 27.7 ps at FF in the flow's own timing. The model
+and the tests of the change are in ``runs/eco_1_1.rst`` and :doc:`verification`.
+
+Known misses
+~~~~~~~~~~~~
+
+=============================== ===================================================
+Miss                            Figure and cause
+=============================== ===================================================
+Setup and hold of the ECO       -276.4 ps and -27.7 ps before the repair stage, on
+                                the new cones, whose cells are as synthesis mapped
+                                them
+1.1 sign-off                    not run
+Every wedge of 512 stored       the model loses single wedges to track ID errors,
+                                also with a reload at every wedge
+                                (``make eco-model-run``)
+Revolution at ``lms_shift`` 1   356 of 512 lost at 1.000 samples per symbol, 28
+                                with a reload at every wedge
+Reload of the word in use       the order that avoids the overwrite by a wedge's
+                                store was not simulated
+=============================== ===================================================
+
+Release 1.0's misses stand for 1.1 as well, ``rtl`` on the final netlist among
+them.
+
 Release 1.0
 -----------
 
@@ -76,7 +165,8 @@ Limits of use
 The sign-sign LMS of the equalizer drifts the stored taps of one head and zone
 over long runs of wedges. Firmware must reload a known tap word for each head and
 zone in use at least every 16 wedges, or clear ``tap_store_enable``
-(:doc:`units/defaults`, section "Known limits").
+(:doc:`units/defaults`, section "Known limits"). Release 1.1 lifts this rule at
+``lms_shift`` 0.
 
 The SRAM macros have typical-corner Liberty views only. Every timing figure of a
 path through an SRAM, at SS and at FF, rests on those views and is an estimate,
@@ -87,6 +177,8 @@ not a measurement.
 ASAP7 has one set of extraction rules, so the FF SPEF and the wire part of every
 FF arc carry the SS resistance and capacitance.
 
-The abstract obstructs M1 to M9 over the whole outline. Its supply pins on M9 have
-not been read back against an SoC grid, so the strap hookup of two abutted lanes
-(:doc:`integration`, section "Power") is a plan, not a checked result.
+The abstract obstructs M1 to M9 over the whole outline. At release its supply pins
+on M9 had not been read back against an SoC grid. ``make supply-hookup`` has since
+done so for two abutted lanes: straps laid on the pins and carried out of the lane
+on M9 cross the obstruction, and the grid that passes reaches the pins from Pad
+through V9 (:doc:`integration`, section "Power").

@@ -33,6 +33,8 @@ Run Netlist (cells) Stage reached                                  WNS (ps)     
 19  52,397          GDS and whole sign-off, fourth pass            +4.1           0.0             +9.4   0        0     7,503          ``route_fourth.rst``
 20  52,397          trial: skew and repeater sizes read on run 19  +4.1           0.0             +9.4   --       --    7,354          ``route_fifth.rst``
 21  52,397          GDS and whole sign-off, fifth pass             +16.1          0.0             +4.2   0        0     7,385          ``route_fifth.rst``
+22  52,397          1.0 rebuilt from synthesis, whole sign-off     +16.1          0.0             +4.2   0        0     7,385          ``eco_1_1.rst``
+23  52,425          1.1: ECO on run 22's final database, routed    -276.4         -23,000.1       -27.7  --       0     7,492          ``eco_1_1.rst``
 === =============== ============================================== ============== =============== ====== ======== ===== ============== ==========================
 
 Run 5 continued run 4's global placement in a scratch session with the clone
@@ -63,3 +65,10 @@ arrivals of every register read by leaf and branch buffer, and the repeaters shr
 where slack allowed (its area is that session's). Run 21, the fifth pass, took
 run 16's placed database through the changed tree stage, routing and the whole
 sign-off; its picture is ``route_fifth.png``.
+
+Run 22 rebuilt release 1.0 at commit ``eaf07ce`` from synthesis on the build
+machine of release 1.1, whose stage scripts are those of ``a0b89cb``. Its cell counts at
+each stage, its views and its sign-off figures equal run 21's. Run 23 is the
+functional ECO of release 1.1 on run 22's final database; the netlist column gives
+the patched RTL's synthesis, from which the new cones were taken. Its picture is
+``eco_1_1.png``.

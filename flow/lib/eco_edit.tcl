@@ -539,6 +539,8 @@ foreach corner {slow fast} {
     read_spef -corner $corner $build/route.spef
 }
 report_stage eco_route
+# The repair stage routes the nets at any marker left here again, and fails on any
+# marker that it leaves
 if {$markers} {
-    error "flow: eco route left $markers router markers"
+    puts "flow: eco route left $markers router markers, handed to the repair stage"
 }

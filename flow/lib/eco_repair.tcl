@@ -19,27 +19,23 @@ report_stage route_extracted
 # Note every cell and its master before the repair
 set block [ord::get_db_block]
 set masters [dict create]
+set places [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set places [$inst getName] [$inst getLocation]
 }
 
-# Hold the released cells as they are
-# The repair may add buffers and size the ECO's own cells, but no cell of the release
-# changes its master or its place.
+# Note the released cells
+# Held as dont_touch, they stopped repair_design with RSZ-3006 twice, where it had
+# to put a buffer in front of their pins (the D pins of the tap registers, then a
+# net of its own), so the repair may size them, and the legalization below keeps
+# every released cell that it did not size where it stands.
 set handle [open $build/released.txt]
 set released [dict create]
 foreach name [split [string trim [read $handle]] "\n"] {
     dict set released $name 1
 }
 close $handle
-set held 0
-foreach inst [$block getInsts] {
-    if {[dict exists $released [$inst getName]]} {
-        $inst setDoNotTouch 1
-        incr held
-    }
-}
-puts "flow: route_eco $held released cells held"
 
 # Repair slew and load with a margin, setup at SS and hold at FF
 # Sign-off extracts its own parasitics and read up to 4% more slew than this SPEF, so
@@ -66,10 +62,19 @@ foreach inst [$block getInsts] {
         lappend changed $inst
     }
 }
-if {![llength $changed]} {
-    foreach inst [$block getInsts] {
-        if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 }
+# Nets at the markers that the ECO's route left, to be routed again here
+set marked [dict create]
+if {[file exists $reports/eco_route_drc.rpt]} {
+    set handle [open $reports/eco_route_drc.rpt]
+    foreach {all name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set marked $name $net }
     }
+    close $handle
+}
+puts "flow: route_eco [dict size $marked] nets at the ECO route's markers"
+
+if {![llength $changed] && ![dict size $marked]} {
     puts "flow: route_eco the routed block needs no repair"
     global_route -end_incremental
     write_db $build/route_eco_unchecked.odb
@@ -91,9 +96,16 @@ foreach inst [$block getInsts] {
     }
 }
 puts "flow: route_eco [llength $changed] cells new or resized"
+set moved {}
 foreach inst [$block getInsts] {
-    if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 }
+    set name [$inst getName]
+    if {[dict exists $released $name] && [dict get $places $name] ne [$inst getLocation]} { lappend moved $name }
 }
+set sized 0
+foreach inst $changed {
+    if {[dict exists $released [$inst getName]]} { incr sized }
+}
+puts "flow: route_eco $sized released cells sized, [llength $moved] released cells moved [lrange $moved 0 9]"
 
 # Drop the wires of every net on a changed cell, then route them again
 set touched [dict create]
@@ -142,6 +154,9 @@ foreach inst [dict values $neighbours] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
     }
+}
+dict for {name net} $marked {
+    dict set touched $name $net
 }
 foreach net [dict values $touched] {
     set wire [$net getWire]

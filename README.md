@@ -21,28 +21,42 @@ with one later fix of the Viterbi detector's slot arithmetic (`runs/rtl_check.rs
 
 ## Status
 
-The block is **not signed off**. Release 1.0 is the routed block of the fifth full
-pass, with the misses listed under "Open". The fifth pass took the third pass's
-placed block through a changed clock tree stage, routing and the whole sign-off
-with `make -o build/flow/place.odb signoff SIGNOFF_FLAGS=--record NUM_CORES=8` in a
-clean clone of commit `a0b89cb` (`runs/route_fifth.rst`). Its verdict is SIGNOFF
-OPEN: 28 checks pass, and the one open check, `rtl`, fails under its 'tool:' row
-of `signoff/pending`. The passing checks include slack, clocks, electrical rules,
-static IR drop, routing, LVS, the sampled DRC windows, gate simulation,
-equivalence, crossings, mutants, coverage and the hand-off views held to the build.
-`rtl` fails on the register clones in a way that the check itself gets wrong
-(below). The own checks of utilization and register skew now pass, and the deck's
-`M4.W.5` stands at the RRO pin vias. `signoff run --release` on the same build
-ends SIGNOFF FAIL on `rtl` alone, since the release bars take no pending row.
-`runs/signoff.csv` holds the sign-off run's figures.
+The block is **not signed off**. There are two releases, neither signed off:
 
-Figures below are the fifth pass's at commit `a0b89cb`. Synthesis, floorplan and
-placement are the third pass's (commit `2e5c30f`), taken with `make -o`: since
-then their inputs changed only in `flow/lib/scan_stitch.tcl`, in a procedure that
-runs at the tree stage. The tree and routing stages ran at `e74b5b0`, whose inputs
-to them are those of `a0b89cb`. The last `.ci/run` on a clean clone, of `2388b5d`,
-passed 15 of 15 checks in about 12 minutes; the commits after it change documents
-only.
+- Release 1.0 is the routed block of the fifth full pass, built at commit `a0b89cb`
+  (`runs/route_fifth.rst`), with the misses listed under "Open". Its sign-off
+  verdict is SIGNOFF OPEN: 28 checks pass, and the one open check, `rtl`, fails
+  under its 'tool:' row of `signoff/pending` in a way that the check itself gets
+  wrong (below). `signoff run --release` on the same build ends SIGNOFF FAIL on
+  `rtl` alone, since the release bars take no pending row.
+- Release 1.1 is a functional ECO on the 1.0 database that lets a lane run a whole
+  revolution on one head and zone with the LMS and the tap store on and no reload
+  (`runs/eco_1_1.rst`, `doc/release_notes.rst`). It is built up to its routed
+  database (run 23): the new cones are in, no released cell moved, and the router
+  left no marker, but setup misses by 276.4 ps and hold by 27.7 ps before its routed
+  repair stage, whose first two runs stopped with RSZ-3006 on released cells held
+  as dont_touch. The finishing stage, the 1.1
+  views and the 1.1 sign-off have not run, so release 1.1 is not yet a block.
+
+Release 1.0 is reproduced from a clean checkout by `make signoff` alone. A `make
+signoff` of `eaf07ce` on a clean checkout on another machine, without the third
+pass's placed database, rebuilt the block from synthesis in about 4.5 hours and
+matched the figures below: SIGNOFF OPEN with 28 checks passing, `record` 17 of 17,
+`rebuilt` 5 of 5, setup +16.1 ps, hold +4.2 ps, 51.1 mW, the own checks, the scan
+shift of all 16 chains and `rtl` on the floorplan database passing, and `rtl` open
+with 4,218 of 5,247 registers and the same 2 outputs. The rebuild that started
+release 1.1 ran the same stages on this project's build machine: its cell counts
+at each stage equal the fifth pass's, its abstract and four Liberty models equal
+the committed ones byte for byte, and its sign-off run gave SIGNOFF OPEN with 29
+checks passing (`rebuilt` and `record` among them) and `rtl` open with 4,235 of
+5,261 registers and the same 2 outputs.
+
+Figures of release 1.0 below are the fifth pass's at commit `a0b89cb`, which
+the two rebuilds repeated. Figures of release 1.1 are those of its routed ECO
+database before repair, from commit `b87300c` with the edit stage's marker check
+as it now stands (run 23), and of its model and bench on the patched copy. The last
+`.ci/run` on a clean clone, of `b87300c`, passed 15 of 15 checks in about 9
+minutes; the commits after it change the ECO's scripts, documents and records.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
@@ -66,6 +80,23 @@ only.
 | DRC | no marker beyond the deck's stock rules | default draw clean; `M4.W.5` at the RRO pin vias (open) | sign-off `drc`, `runs/drc_seeds.rst` |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 in control | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.5% of lines, 97.7% of branches | sign-off `coverage` |
+
+Release 1.1, against the same targets where they were measured (run 23, the ECO's
+routed database before its repair stage):
+
+| Target | Specification | Measured | Where |
+|---|---|---|---|
+| Stored taps over a revolution | no reload on one head and zone | 512 wedges lose 2, 1 and 0 at 1.000, 1.002 and 1.004 samples per symbol (0, 2 and 1 with a reload at every wedge), class sums kept, largest tap move 31 LSB | `make eco-model-run`, `runs/eco_1_1.rst` |
+| Core clock setup, SS | slack at least 0 | -276.4 ps in the flow, on the new cones (miss, repair not done) | `build/eco/reports/eco_route.timing.txt` |
+| Hold, FF | slack at least 0 | -27.7 ps in the flow (miss, repair not done) | same |
+| Timing-loop latency | 12 cycles | 12 in model, RTL and bench of the patched copy | bench run `latency` |
+| Sustained samples per cycle | 2.0 | 2.0 | bench run `workload` |
+| Cells | about 50,000 | 52,425 at synthesis of the patched RTL, 56,650 routed | `runs/eco_1_1.rst` |
+| Utilization | 52% | 52.3% | flow report |
+| SLVT share | at most 32% | 11.2% | flow report |
+| Released cells moved | none | none | ECO edit stage |
+| Router markers | none | none | ECO route |
+| Register sinks, skew, IR drop, slew, scan shift, DRC, sign-off | as for 1.0 | not run | |
 
 ## Closed and open
 
@@ -117,6 +148,17 @@ Closed:
   report and the DRC window coverage have no self-test; the coverage check is seen
   failing on the draws of the third pass.
 - CI stops the flow at global placement and takes about 15 minutes.
+- Stored-tap drift (release 1.1): the odd taps step in pairs and the even taps are
+  loaded one LSB nearer zero, so 512 stored wedges in a row on one head and zone
+  lose 2, 1 and 0 wedges at 1.000, 1.002 and 1.004 samples per symbol in the model,
+  against 195, 453 and 445 in 1.0 and 0, 2 and 1 with a reload at every wedge
+  (`runs/eco_1_1.rst`). The change was reviewed once, and its eight findings are in
+  `doc/design_review.rst`.
+- Supply hookup: `make supply-hookup` reads the abstract's M9 supply pins of two
+  abutted lanes against an SoC grid and finds all 76 joined, with no short and no
+  SoC metal on the obstruction off the pins. The planned hookup on M9 alone fails
+  on the obstruction, so the grid reaches the pins from Pad through V9
+  (`runs/supply_hookup.rst`, `doc/integration.rst`).
 
 Open (the sign-off misses stand in `signoff/pending` with their figures):
 
@@ -151,11 +193,20 @@ Open (the sign-off misses stand in `signoff/pending` with their figures):
   (`runs/route_fifth.rst`, `doc/release_notes.rst`).
 - The `crossings` check searched the functional mode only; it reports that shift
   mode only shifts scan chains and was not searched.
-- The M9 strap hookup of two lanes has not been tried with the views
-  (`doc/integration.rst`, section "Power").
-- Sign-sign LMS still drifts stored taps over long runs of wedges on one head and
-  zone; firmware should reload a known tap word every 16 wedges
-  (`doc/units/defaults.rst`).
+- Release 1.0 still needs a tap word reload every 16 wedges on one head and zone
+  (`doc/units/defaults.rst`). Release 1.1 lifts that rule at `lms_shift` 0 only: at
+  1 the even taps still walk at 1.000 samples per symbol (356 of 512 lost, against
+  28 with a reload), and a main tap at an odd index drifts as in 1.0.
+- `make eco-model-run` asks every one of the 512 wedges to keep its sync mark and
+  track ID, and fails on the single wedges that the model loses to track ID errors
+  even with a reload at every wedge. It stays as a listed miss.
+- The order for loading a new tap word into the head and zone in use while wedges
+  run (`doc/interface.rst`, section "Stored taps") follows from the documented
+  outcomes and was not simulated.
+- Release 1.1 is built only to its routed database: setup -276.4 ps and hold
+  -27.7 ps before repair, the repair stage's first two runs stopped with RSZ-3006, and
+  the finishing stage, the 1.1 views in `views/1.1/` (which its configuration holds
+  to the build) and the 1.1 sign-off have not run (`runs/eco_1_1.rst`).
 - Two control mutants survive that no port can show (`tb/README.rst`).
 
 ## Running it
