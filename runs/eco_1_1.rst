@@ -198,9 +198,12 @@ Not checked
 
 - The 1.1 sign-off configuration has not run on an ECO database, so nothing of
   ``frozen``, ``equiv``, ``rtl``, timing, DRC or the goals is known for it. Its
-  bench, mutants and coverage ran on the patched copy before the tests were added:
-  the bench passed 15 of 15 items, mutants 30 of 30 and 19 of 20 in control, and
-  coverage 99.1% of lines and 97.7% of branches.
+  groups that need only the patched copy passed (``signoff run
+  signoff/sdm_lane_1_1.toml --only lock,design,bench,mutants,coverage``): the
+  bench 15 of 15 items with ``tap_store`` played after ``latency`` in one run,
+  mutants 30 of 30 and 18 of 20 in control, and coverage 99.1% of lines and 97.7%
+  of branches. With ``tap_store`` as a thirteenth run, ``design`` failed, because
+  sign-off takes twelve runs at most.
 - The edit stage's script was changed while its third try ran, so that a marker
   left at its end would go to the repair stage instead of stopping the stage. The
   running session read the changed file at its last line and stopped after it had
