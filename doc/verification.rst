@@ -186,7 +186,9 @@ every cycle instead of at the gate rise, and a reset value of 127 for tap 0.
 Testbench run
 ~~~~~~~~~~~~~
 
-``test=tap_store`` plays the ``tap_store`` vectors, 32 wedges at 1.002 samples per
+``test=tap_store`` plays the ``tap_store`` vectors (sign-off takes twelve runs at
+most, so its bench plays them after ``latency`` in one run, with
+``+test=latency +then=tap_store``), 32 wedges at 1.002 samples per
 symbol on ``HEAD_ZONE`` 0 with ``CONTROL`` at 0x1F and the tap word (unity at
 tap 2) written once. The results must equal the vectors. Every result must have
 its sync mark and a valid track ID, counting up from the first, and the tap word
