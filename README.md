@@ -55,8 +55,9 @@ Figures of release 1.0 below are the fifth pass's at commit `a0b89cb`, which
 the two rebuilds repeated. Figures of release 1.1 are those of its routed ECO
 database before repair, from commit `b87300c` with the edit stage's marker check
 as it now stands (run 23), and of its model and bench on the patched copy. The last
-`.ci/run` on a clean clone, of `b87300c`, passed 15 of 15 checks in about 9
-minutes; the commits after it change the ECO's scripts, documents and records.
+`.ci/run` on a clean clone, of `cf33a90`, passed 15 of 15 checks in about 9
+minutes; the commits after it change the release 1.1 patch, documents and
+records.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
