@@ -35,8 +35,8 @@ The block is **not signed off**. There are two releases, neither signed off:
   database (run 23): the new cones are in, no released cell moved, and the router
   left no marker, but setup misses by 276.4 ps and hold by 27.7 ps before its routed
   repair stage, whose first two runs stopped with RSZ-3006 on released cells held
-  as dont_touch. The finishing stage, the 1.1
-  views and the 1.1 sign-off have not run, so release 1.1 is not yet a block.
+  as dont_touch. The finishing stage, the 1.1 views and the 1.1 sign-off have not
+  run, so release 1.1 is not yet a block.
 
 Release 1.0 is reproduced from a clean checkout by `make signoff` alone. A `make
 signoff` of `eaf07ce` on a clean checkout on another machine, without the third
@@ -53,8 +53,8 @@ checks passing (`rebuilt` and `record` among them) and `rtl` open with 4,235 of
 
 Figures of release 1.0 below are the fifth pass's at commit `a0b89cb`, which
 the two rebuilds repeated. Figures of release 1.1 are those of its routed ECO
-database before repair, from commit `b87300c` with the edit stage's marker check
-as it now stands (run 23), and of its model and bench on the patched copy. The last
+database before repair, whose edit and route stage ran the scripts of commit
+`b87300c` (run 23), and of its model and bench on the patched copy. The last
 `.ci/run` on a clean clone, of `cf33a90`, passed 15 of 15 checks in about 9
 minutes; the commits after it change the release 1.1 patch, documents and
 records.
