@@ -187,11 +187,23 @@ A second run left the tap registers and their clones free and stopped the same w
 on a net of the repair's own (``net5034``). The stage now holds no released cell
 as dont_touch: the repair may size released cells, the legalization keeps every
 released cell that it did not size where it stands, and the stage reports the
-released cells that it sized and moved. Its third run was started on the same
-database. Its result, the finishing stage, the views and the sign-off run of
-release 1.1 are not in this record, and none of them had finished when it was
-written. A moved released cell would break the goal of the 1.1 configuration
-(``cells_moved`` at most 0).
+released cells that it sized and moved. Its third run repaired on the routed
+database's SPEF and was rerouting when this record was written:
+
+.. code-block:: text
+
+   repair_timing -setup: final WNS +15.1 ps, 98 instances resized (19 up, 79 Vt)
+   repair_timing -hold: 272 hold buffers, final WNS +10.0 ps
+   flow: route_eco 370 cells new or resized
+   flow: route_eco 17 released cells sized, 2 released cells moved {u_equalizer.lms_shift\[0\]$_SDFFE_PN0P_} {u_equalizer.lms_shift\[1\]$_SDFFE_PN0P_}
+   flow: route_eco 7678 nets rerouted, 4793 cells beside the changed ones
+
+Those slacks are the repair's estimates before the new wires. The two
+``lms_shift`` registers, which now drive the new cones, were sized up and moved,
+which breaks the goal of the 1.1 configuration (``cells_moved`` at most 0) and its
+frozen placement. The route of that run, its extracted timing, the finishing
+stage, the views and the sign-off run of release 1.1 are not in this record, and
+none of them had finished when it was written.
 
 Not checked
 -----------

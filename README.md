@@ -205,7 +205,9 @@ Open (the sign-off misses stand in `signoff/pending` with their figures):
   run (`doc/interface.rst`, section "Stored taps") follows from the documented
   outcomes and was not simulated.
 - Release 1.1 is built only to its routed database: setup -276.4 ps and hold
-  -27.7 ps before repair, the repair stage's first two runs stopped with RSZ-3006, and
+  -27.7 ps before repair, the repair stage's first two runs stopped with RSZ-3006,
+  its third run sized up and moved the two `lms_shift` registers (against the goal
+  of no released cell moved) and had not finished routing, and
   the finishing stage, the 1.1 views in `views/1.1/` (which its configuration holds
   to the build) and the 1.1 sign-off have not run (`runs/eco_1_1.rst`).
 - Two control mutants survive that no port can show (`tb/README.rst`).
