@@ -44,9 +44,10 @@ xprop:
 
 # Control-port hold at FF on the routed block, one corner loaded
 PORT_HOLD_REPORT ?= $(CHECKS_BUILD)/port_hold_ff.txt
+PORT_HOLD_SPEF ?= $(FLOW_BUILD)/final.spef
 port-hold:
 	@mkdir -p $(dir $(PORT_HOLD_REPORT))
-	PORT_HOLD_ODB=$(LAYOUT_ODB) PORT_HOLD_SPEF=$(FLOW_BUILD)/final.spef PORT_HOLD_REPORT=$(PORT_HOLD_REPORT) \
+	PORT_HOLD_ODB=$(LAYOUT_ODB) PORT_HOLD_SPEF=$(PORT_HOLD_SPEF) PORT_HOLD_REPORT=$(PORT_HOLD_REPORT) \
 	    openroad -exit -no_init -no_splash scripts/report_port_hold.tcl
 
 # Self-tests

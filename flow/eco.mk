@@ -20,7 +20,7 @@ ECO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
     $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 ECO_SIGNOFF_DIR = build/signoff/eco
 
-.PHONY: eco-src eco-cases eco-synth eco eco-views eco-model-run eco-signoff eco-checks
+.PHONY: eco-src eco-cases eco-synth eco eco-views eco-image eco-model-run eco-signoff eco-checks eco-frozen eco-handoff
 
 # Copy the project and apply the patch, again whenever a tracked file or the patch changes
 eco-src:
@@ -90,16 +90,56 @@ $(ECO_FINAL) $(ECO_BUILD)/final.gds &: $(ECO_BUILD)/route_eco.odb $(ECO_BUILD)/f
 eco: $(ECO_FINAL) eco-cases
 
 # Views of release 1.1, by the 1.0 view scripts on the ECO's database
-# With FLOW_BUILD pointing at the ECO's folder, the 1.0 stage rules also name its
-# files, so every database that the finishing stage writes is taken as it stands.
-# Known fault: in run 28, after the ECO's fix round had run again in the same make,
-# this sub-make still went from views.inputs to the 1.0 rules for build/eco and began
-# the 1.0 chain from synthesis there, with or without final.def and route_eco.odb
-# among these; it was stopped each time, and the views of that run stand from the
-# make before.
-ECO_VIEWS_KEEP = -o $(ECO_FINAL) -o $(ECO_BUILD)/final.gds -o $(ECO_BUILD)/final.def -o $(ECO_BUILD)/route_eco.odb
-eco-views: $(ECO_FINAL)
-	$(MAKE) --no-print-directory $(ECO_VIEWS_KEEP) views FLOW_BUILD=$(ECO_BUILD)
+# These rules name the ECO's files themselves. A sub-make with FLOW_BUILD set to the
+# ECO's folder takes the 1.0 stage rules for that folder too: there the edit's start
+# database is the ECO's own final database, the ECO's .inputs rule hashes nothing for
+# the 1.0 stages, and make went on to build the 1.0 chain from synthesis in
+# build/eco, with or without -o on the ECO's databases (run 28, make --trace).
+ECO_VIEWS = $(ECO_BUILD)/views
+ECO_VIEWS_INPUTS = $(ECO_FINAL) $(FLOW_DIR)/lib/views.tcl $(FLOW_DIR)/lib/common.tcl \
+    $(FLOW_DIR)/$(DESIGN)/setup.tcl $(FLOW_DIR)/$(DESIGN)/route.tcl $(SDC_FUNC) $(SDC_VIEWS)
+ECO_VIEWS_RUN = FLOW_BUILD=$(ECO_BUILD) $(OPENROAD)
+ECO_VIEWS_PHYSICAL = $(addprefix $(ECO_VIEWS)/$(DESIGN),.lef .v .sdc)
+ECO_VIEWS_SPEF = $(foreach corner,$(VIEWS_CORNERS),$(ECO_VIEWS)/$(DESIGN).$(corner).spef)
+ECO_VIEWS_LIB_FUNC = $(foreach corner,$(VIEWS_CORNERS),$(ECO_VIEWS)/$(DESIGN).$(corner).lib)
+ECO_VIEWS_LIB_SHIFT = $(foreach corner,$(VIEWS_CORNERS),$(ECO_VIEWS)/$(DESIGN).shift.$(corner).lib)
+ECO_VIEWS_LIB = $(ECO_VIEWS_LIB_FUNC) $(ECO_VIEWS_LIB_SHIFT)
+ECO_VIEWS_SCAN = $(ECO_VIEWS)/$(DESIGN).scan_chains.txt
+ECO_VIEWS_ALL = $(ECO_VIEWS)/$(DESIGN).gds $(ECO_VIEWS_PHYSICAL) $(ECO_VIEWS_SPEF) $(ECO_VIEWS_LIB) $(ECO_VIEWS_SCAN)
+
+eco-views: $(ECO_VIEWS_ALL)
+	@ls -l $^
+
+$(ECO_BUILD)/views.inputs: | $(ECO_FINAL)
+
+$(ECO_VIEWS)/$(DESIGN).gds: $(ECO_BUILD)/final.gds
+	@mkdir -p $(ECO_VIEWS)
+	cp $< $@
+
+$(ECO_VIEWS_PHYSICAL) &: $(ECO_BUILD)/views.inputs
+	VIEWS_STEP=physical $(ECO_VIEWS_RUN) -log $(ECO_BUILD)/views_physical.log $(FLOW_DIR)/lib/views.tcl
+
+$(ECO_VIEWS_SPEF) &: $(ECO_BUILD)/views.inputs
+	VIEWS_STEP=extract $(ECO_VIEWS_RUN) -log $(ECO_BUILD)/views_extract.log $(FLOW_DIR)/lib/views.tcl
+
+# One session for each mode and corner, each on the extracted wires of its corner
+$(ECO_VIEWS_LIB_FUNC): $(ECO_VIEWS)/$(DESIGN).%.lib: $(ECO_BUILD)/views.inputs $(ECO_VIEWS)/$(DESIGN).%.spef
+	VIEWS_STEP=timing VIEWS_MODE=func VIEWS_CORNER=$* $(ECO_VIEWS_RUN) -log $(ECO_BUILD)/views_$*.log \
+	    $(FLOW_DIR)/lib/views.tcl
+
+$(ECO_VIEWS_LIB_SHIFT): $(ECO_VIEWS)/$(DESIGN).shift.%.lib: $(ECO_BUILD)/views.inputs $(ECO_VIEWS)/$(DESIGN).%.spef
+	VIEWS_STEP=timing VIEWS_MODE=shift VIEWS_CORNER=$* $(ECO_VIEWS_RUN) -log $(ECO_BUILD)/views_shift_$*.log \
+	    $(FLOW_DIR)/lib/views.tcl
+
+$(ECO_VIEWS_SCAN): $(ECO_FINAL) scripts/write_scan_chains.py
+	@mkdir -p $(ECO_VIEWS)
+	python3 scripts/write_scan_chains.py $(ECO_FINAL) --out $@ --work $(ECO_BUILD)/scan_chains
+
+# Picture of the ECO's routed block
+eco-image: $(ECO_FINAL)
+	IMAGE_ODB=$(ECO_FINAL) IMAGE_SHAPES=$(ECO_BUILD)/final.shapes FLOW_BUILD=$(ECO_BUILD) $(OPENROAD) \
+	    $(FLOW_DIR)/lib/image.tcl > $(ECO_BUILD)/route_image.log
+	python3 $(FLOW_DIR)/lib/image.py $(ECO_BUILD)/final.shapes $(ECO_BUILD)/final.png
 
 # 512 wedges on one head and zone at each rate on the 1.1 model, and the control that
 # reloads the firmware's word every wedge. The control is printed for comparison and
@@ -115,22 +155,26 @@ eco-frozen: $(ECO_FINAL)
 	python3 scripts/eco_frozen.py $(ECO_BUILD)/reports/eco_cells.txt --out signoff/sdm_lane_1_1.frozen.toml
 
 # Release 1.1 views kept in the repository
-eco-handoff: eco-views
+eco-handoff: $(ECO_VIEWS)/$(DESIGN).lef $(ECO_VIEWS_LIB)
 	@mkdir -p views/1.1
-	cp $(ECO_BUILD)/views/$(DESIGN).lef $(ECO_BUILD)/views/*.lib views/1.1/
+	cp $^ views/1.1/
 	@ls -l views/1.1
 
 # Own checks on release 1.1, as on 1.0: the databases, the scan shift of every chain,
 # the views, their read-back and the supply hookup of two lanes, the model's run of a
 # whole revolution, and the rtl stand-in on the floorplan database of the patched copy
-ECO_SUBMAKE = $(MAKE) --no-print-directory $(ECO_VIEWS_KEEP)
+ECO_SUBMAKE = $(MAKE) --no-print-directory
 eco-checks:
 	status=0; \
 	$(ECO_SUBMAKE) own-checks LAYOUT_ODB=$(ECO_FINAL) CLOCKS_ODB=$(ECO_FINAL) \
 	    CLOCKS_SPEF=$(ECO_BUILD)/final.spef XPROP_NETLIST=$(ECO_SYNTH) CHECKS_BUILD=$(ECO_BUILD)/checks || status=1; \
 	python3 scripts/scan_shift.py $(ECO_FINAL) --work $(ECO_BUILD)/scan_shift_final || status=1; \
-	$(ECO_SUBMAKE) check-views port-hold readback FLOW_BUILD=$(ECO_BUILD) CHECKS_BUILD=$(ECO_BUILD)/checks || status=1; \
-	$(ECO_SUBMAKE) supply-hookup HOOKUP_LEF=$(ECO_BUILD)/views/$(DESIGN).lef HOOKUP_BUILD=$(ECO_BUILD)/hookup || status=1; \
+	python3 scripts/check_view_arcs.py --lef $(ECO_VIEWS)/$(DESIGN).lef --clock $(VIEWS_CLOCK) \
+	    --allow $(VIEWS_ALLOW) $(ECO_VIEWS_LIB) || status=1; \
+	$(ECO_SUBMAKE) port-hold readback LAYOUT_ODB=$(ECO_FINAL) PORT_HOLD_SPEF=$(ECO_BUILD)/final.spef \
+	    PORT_HOLD_REPORT=$(ECO_BUILD)/checks/port_hold_ff.txt READBACK_VIEWS=$(ECO_VIEWS) \
+	    READBACK_BUILD=$(ECO_BUILD)/readback || status=1; \
+	$(ECO_SUBMAKE) supply-hookup HOOKUP_LEF=$(ECO_VIEWS)/$(DESIGN).lef HOOKUP_BUILD=$(ECO_BUILD)/hookup || status=1; \
 	$(ECO_SUBMAKE) eco-model-run || status=1; \
 	$(MAKE) --no-print-directory -C $(ECO_SRC) rtl-floorplan || status=1; \
 	exit $$status
