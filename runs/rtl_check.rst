@@ -256,3 +256,14 @@ with 4,235 of 5,261 registers and the same 2 outputs, so the 'tool:' row stands
 for that version too. On the diagnostic database of release 1.1 (run 26 of
 ``runs/README.rst``) it failed the same way against the patched RTL, with 4,246 of
 5,280 registers and the same two outputs, in 1,299 s.
+
+Retry of 2026-12-22
+-------------------
+
+The 'tool:' rows were tried once more with the same command, version 1.6d, as
+``signoff run signoff/sdm_lane.toml --only rtl`` with its own output folder, on
+the final database of release 1.0 rebuilt in the clean clone (the rebuild of
+run 22). It gave the same verdict and figures as that rebuild's whole run: OPEN,
+4 of 6 items passed in 1,138 s, 4,235 of 5,261 registers and the two outputs
+``s_axi_bresp[1]`` and ``s_axi_rresp[1]`` differing, 270 RTL registers and 420
+final-netlist registers without partner. Both 'tool:' rows stand.
