@@ -92,6 +92,36 @@ if {[info exists ::env(FIX_MODE)] && $::env(FIX_MODE) eq "vt"} {
         puts [format "flow: eco_fix pass %d: %d cells to SLVT, setup %.1f ps" $pass [dict size $candidates] \
             [expr {[sta::worst_slack_cmd max] * 1e12}]]
     }
+    # Then the driver of every net with a slew miss, in the same way
+    # In run 29 the first round routed eco11__25129_ again with 24.8 fF of wire, over
+    # 20 um between its pins, and its AND3x1 in RVT gave 427 ps of slew at SS against
+    # the limit of 320 ps; the same cell in SLVT gave no slew miss and the same setup.
+    for {set pass 1} {$pass <= 5} {incr pass} {
+        with_output_to_variable report { report_check_types -max_slew -violators -digits 1 }
+        set drivers [dict create]
+        foreach line [split $report "\n"] {
+            if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+            set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+            if {$net eq ""} {
+                error "flow: eco_fix slew miss at $pin_name, whose net is not found"
+            }
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+                set cell [get_cells -of_objects $driver]
+                set inst [sta::sta_to_db_inst $cell]
+                set master [[$inst getMaster] getName]
+                if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base]} continue
+                if {[$db findMaster ${base}_ASAP7_75t_SL] eq "NULL"} continue
+                dict set drivers [$inst getName] [list $cell ${base}_ASAP7_75t_SL]
+            }
+        }
+        if {![dict size $drivers]} break
+        dict for {name entry} $drivers {
+            replace_cell [lindex $entry 0] [lindex [get_lib_cells */[lindex $entry 1]] 0]
+        }
+        incr swapped [dict size $drivers]
+        puts [format "flow: eco_fix slew pass %d: %d drivers to SLVT, %d slew misses left, setup %.1f ps" $pass \
+            [dict size $drivers] [sta::max_slew_violation_count] [expr {[sta::worst_slack_cmd max] * 1e12}]]
+    }
     set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
     set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
     puts [format "flow: eco_fix %d cells to SLVT in place, every wire kept: setup %.1f ps, hold %.1f ps" $swapped $setup $hold]
