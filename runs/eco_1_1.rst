@@ -637,6 +637,129 @@ flow's own checks read timing only and did not see it. The repair and fix stages
 now route again the clock net of a flop that changes size (``fda11aa``), and the
 next build runs from the repair stage. The misses stand in ``signoff/pending``.
 
+Run 29: the clock net of a resized flop routed again
+----------------------------------------------------
+
+Run 29 ran the 1.1 stages again from the repair stage, with the scripts of
+``e9f2154``, on run 28's clone: run 28's 1.0 database and edit database stood, and
+the repair, both fix rounds and the finishing stage ran again. What changed against run 28:
+
+- ``fda11aa``: the repair and fix stages route again the clock net of every flop
+  that they size, so that its wire reaches the new clock pin.
+- ``e9f2154``: the threshold-voltage round ends with up to five slew passes. Each
+  reads the slew violators from the timer and takes the driver of each failing
+  net to its SLVT flavour in place; wires are kept.
+- ``4a9e790``: the 1.1 views, the picture and the 1.1 own checks have rules of
+  their own in ``flow/eco.mk``. The fault of run 28, where ``make eco-views``
+  began the 1.0 chain in ``build/eco``, came from running the view rules as a
+  sub-make with ``FLOW_BUILD=build/eco``: the edit stage's input list names
+  ``$(FINAL_ODB)``, which then became ``build/eco/final.odb``, and the input hash
+  of every 1.0 stage found nothing to hash, so make took the whole chain as out
+  of date (``make --trace`` showed it).
+
+The repair stage ran twice. GNU make 4.4 rebuilt the dependents of a database
+given with ``-o`` as out of date "for unknown reasons" after the first fix round
+was kept by hand, so the stage ran again from the same inputs with the same
+result; every ECO database to be kept is now given with ``-o`` at once.
+
+The figures, as they were read off the flow's log during the run (the log itself
+was lost with the machine, below):
+
+======================================= ===================================================
+Stage                                   Figures
+======================================= ===================================================
+repair                                  setup -79.3 ps; hold +14.1 ps at SS, +9.0 ps at FF;
+                                        244 nets routed again
+first fix round                         setup -73.3 ps; 43 cells changed, 3 released cells
+                                        sized; 54 nets routed again
+threshold-voltage round                 101 cells to SLVT; slew pass 1 took 1 driver to
+                                        SLVT, 0 slew misses after it
+route_eco check, slow                   setup +8.1 ps, hold +22.8 ps, clean
+route_eco check, fast                   hold +4.4 ps, clean
+final                                   WNS +8.1 ps, TNS 0, hold +14.2 ps at SS and +4.4 ps
+                                        at FF; 56,716 cells, SLVT share 11.6%; 1,476 hold
+                                        buffers; cell area 7,501 um2, utilization 52.4%
+======================================= ===================================================
+
+The worst path of the first round ran from ``error_sign[1]`` to a clone of
+``tap[57]`` through long rerouted nets of the new cones, among them an XOR2x2 on
+25.6 fF. One of the three released cells sized was a clone of ``lms_valid[0]``,
+which went to SDFHx2 in place with its clock net routed again. The first try of the
+threshold-voltage round, before ``e9f2154``, left two slew misses and its check
+failed: the worse was net ``eco11__25129_``, driven by an AND3x1_R of the new cone
+into 24.8 fF of wire at 427 ps against 320 ps. With the slew pass, the one driver
+swapped cleared both.
+
+Against run 28, setup fell from +14.9 ps to +8.1 ps and hold at FF from +9.4 ps
+to +4.4 ps. Both stay above 0 ps, but setup is now below release 1.0's +16.1 ps,
+which the ECO targets take as the margin to hold. The paths that lost margin are
+those of the new cones through the nets that the repair and fix stages routed
+again, and the clock wire of each flop sized in place, which the tree did not
+balance. Utilization stayed at 52.4%.
+
+Run 29's build machine was replaced while its views were being written. Its
+database, logs and reports went with it; the lines above are those read off the
+log during the run. Its views, its own checks and its sign-off were not run.
+
+Run 31: ``make signoff`` from a clean checkout
+---------------------------------------------
+
+Run 31 is ``make -j2 -k signoff SIGNOFF_FLAGS=--record`` on a clean clone of
+``e9f2154`` on a new build machine with an empty build folder: release 1.0 from
+synthesis to GDS, its views and sign-off, then the 1.1 ECO from the edit stage to
+GDS, its views, the 1.1 sign-off and ``make eco-checks``, in one make. Release 1.0
+took about 70 minutes from synthesis to its final database on this machine. Its
+figures equal the fifth pass's (setup +16.1 ps, hold +4.2 ps at FF, 55,522 cells,
+51.9%), and its sign-off gave SIGNOFF OPEN with 27 checks passing and ``rtl`` open.
+
+The ECO stages printed the same figures as run 29 (its table above): the fix
+round's lines, from the log of this run,
+
+.. code-block:: text
+
+   flow: eco_fix 43 cells new or resized, 3 released cells sized, 0 released cells moved
+   flow: eco_fix pass 4: 2 cells to SLVT, setup 8.1 ps
+   flow: eco_fix slew pass 1: 1 drivers to SLVT, 0 slew misses left, setup 8.1 ps
+   flow: eco_fix 101 cells to SLVT in place, every wire kept: setup 8.1 ps, hold 4.4 ps
+   flow: final WNS 8.1 ps, TNS 0.0 ps, hold 14.2 ps at SS and 4.4 ps at FF
+   flow: final cells 56716 (LVT 12127, RVT 37992, SLVT 6597, SLVT share 11.6%)
+   flow: final cell area 7501 um2, macros 6196 um2, utilization 52.4%
+
+The recorded 1.1 sign-off in that make (``--out build/signoff/eco``, 4 cores):
+
+.. code-block:: text
+
+   FAIL  rebuilt      1 of 5 items passed, 1 s
+   FAIL  lvs          7 of 8 items passed, 213 s
+         fail pending/opens: nothing fails under the pending row sdm_lane_1_1:lvs:opens: remove the row
+   FAIL  parasitics   3 of 4 items passed, 282 s
+         fail pending/*: nothing fails under the pending row sdm_lane_1_1:parasitics:*: remove the row
+   FAIL  routing      6 of 7 items passed, 714 s
+         fail pending/opens: nothing fails under the pending row sdm_lane_1_1:routing:opens: remove the row
+   OPEN  rtl          4 of 6 items passed, 2141 s
+   SIGNOFF FAIL sdm_lane_1_1 (not signed off): 24 passed; failed: routing, lvs, parasitics, rebuilt; open: rtl; not applicable: lock, antenna, levels, faults, record
+
+So the open clock net of run 28 is gone: ``routing``, ``lvs`` and ``parasitics``
+fail only on their pending rows, which nothing fails under any more, and those rows
+are removed. ``rebuilt`` fails because ``views/1.1/`` then held run 28's models (673
+to 721 entries differ; the abstract is unchanged). ``slack`` passes at +8.1 ps setup
+and +4.4 ps hold, ``frozen``, ``equiv``, ``drc``, ``ir``, ``bench``, ``mutants`` and
+``goals`` pass, and ``rtl`` is open under its 'tool:' row on 4,240 of 5,274
+registers and the same 2 outputs. Power is 51.2 mW.
+
+``make eco-checks`` in the same make: utilization FAIL (52.4%), SLVT 11.6%, sinks,
+clocks (``core_clk`` skew 42.2 ps at SS and 38.5 ps at FF, port registers within
+their windows), the four-state run, the scan shift of all 16 chains (344 and 345
+flops), the view arcs, the read-back of two lanes, the control-port hold at FF
+(+10.5 ps), the supply hookup of two lanes and ``rtl`` on the patched floorplan
+database (7 of 7) pass; ``make eco-model-run`` fails as listed (2, 1 and 0 of 512
+wedges lost).
+
+The views of run 31 are committed in ``views/1.1/`` (``f94e6d3``) with the three
+rows dropped. The 1.1 sign-off with ``--record`` and ``signoff run --release`` on
+the 1.1 configuration were started on the clone at that commit, each with its own
+folder; the session ended before they finished, so neither has a verdict here.
+
 Not checked
 -----------
 
@@ -644,9 +767,9 @@ Not checked
   ``make signoff`` built release 1.1 from the clean clone to its sign-off: the
   stages ran in the makes above, and the 1.1 sign-off and the parts of ``make
   eco-checks`` ran as their commands, because ``make eco-views`` in that folder
-  began the 1.0 chain from synthesis in ``build/eco`` once the ECO's stages had run
-  again in the same make, with and without more databases kept by ``-o``. The
-  cause in the make rules was not found.
+  began the 1.0 chain from synthesis in ``build/eco`` (run 28). The cause was
+  found and fixed in ``4a9e790`` (run 29 above), and run 31 built 1.1 by one
+  ``make signoff``; its ``--release`` run has not finished.
 - The threshold-voltage round's guard against a cell that changed more than its
   threshold voltage, and the stage guards against moved released cells, were not
   seen to fail.

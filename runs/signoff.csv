@@ -17,15 +17,15 @@ sdm_lane,wire_length_um,347636
 sdm_lane_1_1,bench_cycles,12069
 sdm_lane_1_1,bench_loop_latency_cycles,12
 sdm_lane_1_1,bench_samples_per_cycle,2
-sdm_lane_1_1,cell_area_um2,7435.74
+sdm_lane_1_1,cell_area_um2,7435.9
 sdm_lane_1_1,core_area_um2,26150.7
 sdm_lane_1_1,die_area_um2,26873.9
 sdm_lane_1_1,excepted_endpoints,0
 sdm_lane_1_1,exceptions,2
-sdm_lane_1_1,hold_slack_ns,0.009407
+sdm_lane_1_1,hold_slack_ns,0.004384
 sdm_lane_1_1,period_ns,1
-sdm_lane_1_1,power_mw,51.1522
-sdm_lane_1_1,setup_slack_ns,0.01491
+sdm_lane_1_1,power_mw,51.1574
+sdm_lane_1_1,setup_slack_ns,0.008116
 sdm_lane_1_1,synth_cells,52420
 sdm_lane_1_1,timed_endpoints,23675
-sdm_lane_1_1,wire_length_um,385293
+sdm_lane_1_1,wire_length_um,385246
