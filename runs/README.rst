@@ -40,6 +40,9 @@ Run Netlist (cells) Stage reached                                  WNS (ps)     
 26  52,425          diagnostic sign-off of run 25 after finishing  -7.7           -18.1           -1.5   --       0     7,541          ``eco_1_1.rst``
 27  52,425          1.1 build: edit, repair, fix; fix check fails  -64.2          -997.3          +10.0  --       0     7,499          ``eco_1_1.rst``
 28  52,425          1.1 build to GDS, views and sign-off           +14.9          0.0             +9.4   --       0     7,500          ``eco_1_1.rst``
+29  52,425          1.1 from repair to GDS; machine lost at views  +8.1           0.0             +4.4   --       0     7,501          ``eco_1_1.rst``
+30  52,425          trial: shared cone nets, lost at the edit      --             --              --     --       --    --             ``README.rst``
+31  52,425          ``make signoff`` of 1.0 and 1.1, clean clone   +8.1           0.0             +4.4   --       0     7,501          ``eco_1_1.rst``
 === =============== ============================================== ============== =============== ====== ======== ===== ============== ==========================
 
 Run 5 continued run 4's global placement in a scratch session with the clone
@@ -95,3 +98,13 @@ repair and first fix round of ``998095a`` and the threshold-voltage round of
 ``c406095``, to the final database, the views and the recorded 1.1 sign-off, which
 failed on one open clock net; its WNS and hold are sign-off's over every mode and
 corner. Its picture is ``eco_1_1.png``.
+
+Run 29 ran the 1.1 repair, fix and finishing stages again on run 28's clone with
+the clock net of each resized flop routed again; its machine was replaced while the
+views were written, and its figures are those read off its log. Run 30 was a trial
+on a branch that took nets of the new cones from released logic of the same
+function, found by random simulation and proved by a SAT miter of the cones; its
+estimate cut the added cell area from 101.6 to 70.1 um2, too little to reach 52%,
+and it was lost with the same machine during its edit stage. Its scripts are not
+in the project. Run 31 is one ``make signoff`` of release 1.0 and 1.1 on a clean
+clone of ``e9f2154`` on the new machine, with the same ECO figures as run 29.
