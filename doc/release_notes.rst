@@ -33,8 +33,9 @@ the edit, 1,139 went out, and 50 register clones keep the sinks of the registers
 that the new cones read within 32; the repair and fix stages added and sized more.
 No released cell moved. Each new clone hangs on the nearest leaf clock net of its
 register's branch and sits in a scan chain, and the chains hold 344 or 345 flops.
-The clock tree keeps its wires. The last fix round only changed threshold voltages,
-32 cells to their SLVT flavour. ``runs/eco_1_1.rst`` gives the figures.
+The clock tree keeps its wires, except the leaf net of a flop that the repair or
+fix stage sized, which is routed again. The last fix round only changed threshold
+voltages, 101 cells to their SLVT flavour, one of them for slew. ``runs/eco_1_1.rst`` gives the figures.
 
 Firmware
 ~~~~~~~~
@@ -71,14 +72,15 @@ GDS, netlist, SPEF, SDC        built by ``make eco-views`` in
 Figures
 ~~~~~~~
 
-The ECO database of run 28 has 56,713 cells, 7,500 um2 of cell area, 52.4%
-utilization and 11.5% SLVT cells, and no router marker. The flow's check reads
-setup +14.9 ps at SS and hold +9.4 ps at FF, with no slew or load miss; register
-skew of ``core_clk`` is 40.0 ps at SS and 36.7 ps at FF, and the scan shift passes
-on all 16 chains. The recorded sign-off run reads setup +14.9 ps and hold
-+9.4 ps over every mode and corner, 51.2 mW, and passes ``equiv`` against the
-patched RTL synthesized alone, the bench, ``frozen`` with no moved cell, DRC, IR
-drop and ``rebuilt`` on ``views/1.1/``. The view arcs, the read-back of two lanes,
+The ECO database of run 31, built with release 1.0 by one ``make signoff`` from a
+clean clone of ``e9f2154``, has 56,716 cells, 7,501 um2 of cell area, 52.4%
+utilization and 11.6% SLVT cells, and no router marker. The flow's check reads
+setup +8.1 ps at SS and hold +4.4 ps at FF, with no slew or load miss; register
+skew of ``core_clk`` is 42.2 ps at SS and 38.5 ps at FF, and the scan shift passes
+on all 16 chains. Its recorded sign-off run reads setup +8.1 ps and hold +4.4 ps
+over every mode and corner, 51.2 mW, and passes ``equiv`` against the patched RTL
+synthesized alone, the bench, ``frozen`` with no moved cell, DRC and IR drop.
+The view arcs, the read-back of two lanes,
 the control-port hold at FF (+10.5 ps) and the supply hookup of two abutted lanes
 pass on the 1.1 views. The model and the tests of the change are in
 ``runs/eco_1_1.rst`` and :doc:`verification`.
@@ -91,15 +93,13 @@ Miss                            Figure and cause
 =============================== ===================================================
 Utilization                     52.4%, against 52%: the new cones and their repair
                                 take the flow's cell area from 7,385 to 7,500 um2
-Open clock net                  ``clknet_leaf_10_dsp_clk`` is open at the clock pin
-                                of ``u_equalizer.lms_shift[1]`` clone 1, which the
-                                repair stage sized to SDFHx2 while keeping the
-                                net's wires; sign-off ``routing``, ``lvs`` and
-                                ``parasitics`` fail on it. The scripts now route
-                                such a net again, not yet run in a build
-``rtl`` on the final netlist    open under its 'tool:' row, 4,201 of 5,235
+Setup margin                    +8.1 ps at SS, below release 1.0's +16.1 ps
+Sign-off of the views           run 31's sign-off failed ``rebuilt`` on run 28's
+                                models and three checks on stale pending rows;
+                                both are corrected, the run again has no verdict
+``rtl`` on the final netlist    open under its 'tool:' row, 4,240 of 5,274
                                 registers and 2 outputs, as for 1.0
-``signoff run --release``       not run on the 1.1 configuration
+``signoff run --release``       started on the 1.1 configuration, no verdict
 Every wedge of 512 stored       the model loses single wedges to track ID errors,
                                 also with a reload at every wedge
                                 (``make eco-model-run``)

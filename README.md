@@ -31,20 +31,20 @@ The block is **not signed off**. There are two releases, neither signed off:
   `rtl` alone, since the release bars take no pending row.
 - Release 1.1 is a functional ECO on the 1.0 database that lets a lane run a whole
   revolution on one head and zone with the LMS and the tap store on and no reload
-  (`runs/eco_1_1.rst`, `doc/release_notes.rst`). Its database (run 28) was built by
-  `make` on a clean clone of 1.0, through the edit, repair and two fix rounds, the
-  last by threshold voltage alone, and it passes the flow's own check: setup +14.9
-  ps at SS, hold +9.4 ps at FF, no slew or load miss and no router marker. No
-  released cell moved, the clock tree kept its wires but for the leaf nets that
-  gained a clone (register skew of `core_clk` 40.0 ps at SS, against 35.5 ps in
-  1.0), and the 50 new register clones are on
-  the 16 chains, which hold 344 or 345 flops and all shift. Utilization is 52.4%,
-  over the 52% target. Its recorded sign-off run gave SIGNOFF
-  FAIL: 25 checks pass, among them `equiv` against the patched RTL synthesized,
-  `slack` (+14.9 ps setup, +9.4 ps hold), the bench, `frozen` and the goal of no
-  moved cell, DRC, IR drop and `rebuilt` on `views/1.1/`; `routing`, `lvs` and
-  `parasitics` fail on one leaf clock net left open at a resized new clone, and
-  `rtl` is open under its 'tool:' row.
+  (`runs/eco_1_1.rst`, `doc/release_notes.rst`). Run 31 built releases 1.0 and 1.1
+  by one `make -j2 -k signoff SIGNOFF_FLAGS=--record` on a clean clone of `e9f2154`
+  with an empty build folder. The ECO database has setup +8.1 ps at SS and hold
+  +4.4 ps at FF, no released cell moved, the leaf clock net of every resized flop
+  routed again, and 50 new clones on the 16 chains, which hold 344 or 345 flops and
+  all shift. Utilization is 52.4%, over the 52% target, and setup is below 1.0's
+  +16.1 ps. Its sign-off in that make gave SIGNOFF FAIL: 24 checks pass (`slack`,
+  `equiv` against the patched RTL synthesized, `frozen`, the bench, DRC, IR drop
+  and the goals among them); `routing`, `lvs` and `parasitics` failed only because
+  their pending rows for run 28's open clock net no longer matched anything, and
+  those rows are now removed; `rebuilt` failed against run 28's models, and run
+  31's views are now committed (`f94e6d3`); `rtl` is open under its 'tool:' row.
+  The sign-off again at `f94e6d3` and `signoff run --release` on the 1.1
+  configuration were started and did not finish in this session.
 
 Release 1.0 is reproduced from a clean checkout by `make signoff` alone. A `make
 signoff` of `eaf07ce` on a clean checkout on another machine, without the third
@@ -71,11 +71,9 @@ passed. `lock` did not apply in that clone, where the check found no locked limi
 to compare with.
 
 Figures of release 1.0 below are the fifth pass's at commit `a0b89cb`, which
-the rebuilds repeated. Figures of release 1.1 are run 28's, on the clean clone:
-the edit stage of `f95b400`, the repair and first fix round of `998095a`, the
-threshold-voltage round and the views of `c406095` (the views committed in
-`f55065d`), the sign-off run on the clone at `534f1cc`, and the model and bench on
-the patched copy. The last `.ci/run` on a clean clone, of `37fd4d7`, passed 15 of
+the rebuilds repeated. Figures of release 1.1 are run 31's, `make signoff` on
+a clean clone of `e9f2154` (the views committed in `f94e6d3`), and the model and
+bench on the patched copy. The last `.ci/run` on a clean clone, of `37fd4d7`, passed 15 of
 15 checks in about 10 minutes; the commits after it change documents and run
 records only.
 
@@ -102,26 +100,27 @@ records only.
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 in control | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.5% of lines, 97.7% of branches | sign-off `coverage` |
 
-Release 1.1, against the same targets (run 28: the flow's figures on the ECO
-database and the own checks on it, and the recorded sign-off run on the clean clone):
+Release 1.1, against the same targets (run 31: the flow's figures on the ECO
+database, the own checks on it and the recorded sign-off run, all in one `make
+signoff` on a clean clone of `e9f2154`):
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | Stored taps over a revolution | no reload on one head and zone | 512 wedges lose 2, 1 and 0 at 1.000, 1.002 and 1.004 samples per symbol (0, 2 and 1 with a reload at every wedge), class sums kept, largest tap move 31 LSB | `make eco-model-run`, `runs/eco_1_1.rst` |
-| Core clock setup, SS | slack at least 0 | +14.9 ps, every mode and corner | sign-off `slack` |
-| Hold, FF | slack at least 0 | +9.4 ps worst, at FF | same |
+| Core clock setup, SS | slack at least 0 | +8.1 ps, every mode and corner (run 28 +14.9; below 1.0's +16.1, open) | sign-off `slack` |
+| Hold, FF | slack at least 0 | +4.4 ps worst, at FF (1.0 +4.2) | same |
 | Timing-loop latency | 12 cycles | 12 in model, RTL and bench of the patched copy | bench run `latency` |
 | Sustained samples per cycle | 2.0 | 2.0 | bench run `workload` |
-| Cells | about 50,000 | 52,425 at synthesis of the patched RTL, 56,713 routed | `runs/eco_1_1.rst` |
+| Cells | about 50,000 | 52,425 at synthesis of the patched RTL, 56,716 routed | `runs/eco_1_1.rst` |
 | Utilization | 52% | 52.4% (miss) | own check `check-utilization` |
-| SLVT share | at most 32% | 11.5% | own check `check-slvt` |
+| SLVT share | at most 32% | 11.6% | own check `check-slvt` |
 | Register sinks | at most 32 | 32 at most, 0 over | own check `check-sinks` |
-| Register skew, `core_clk` | own window of 50 ps | 40.0 ps at SS, 36.7 ps at FF; port registers within their windows | own check `check-clocks` |
+| Register skew, `core_clk` | own window of 50 ps | 42.2 ps at SS, 38.5 ps at FF; port registers within their windows | own check `check-clocks` |
 | Clock-pin slew at TT | 60 ps | within the limit on every clock pin | sign-off `clocks` |
 | Slew at SS | 320 ps | within the limit on every pin | sign-off `electrical` |
 | Static IR drop | 1% | passes | sign-off `ir` |
 | Scan | 16 chains | 16 chains of 344 or 345 flops, all shift | `scripts/scan_shift.py` |
-| Routing and LVS | no open | `clknet_leaf_10_dsp_clk` open at the clock pin of a resized new clone (miss) | sign-off `routing`, `lvs`, `parasitics` |
+| Routing and LVS | no open | no open; the checks failed only on run 28's pending rows, now removed | sign-off `routing`, `lvs`, `parasitics` |
 | DRC | no class beyond 1.0's | default draw passes | sign-off `drc` |
 | Power | about 50 mW (estimate) | 51.2 mW in the workload, SRAMs from their stated power | sign-off `power` |
 | Released cells moved | none | none | ECO stages, sign-off `frozen` and goal `cells_moved` |
@@ -197,10 +196,10 @@ Closed:
 - Release 1.1's clock tree and scan: the ECO keeps every clock wire unless a flop
   on it changes size, hangs each new register clone on the nearest leaf clock net
   of its branch, and stitches the clones into the chains so that each holds 344 or
-  345 flops. On run 28's database `core_clk` skew is 40.0 ps at SS, the port
+  345 flops. On run 31's database `core_clk` skew is 42.2 ps at SS, the port
   registers lie within their windows and all 16 chains shift.
 - Release 1.1's views: `views/1.1/` holds the abstract and the four Liberty models
-  of run 28, held to their build by the 1.1 configuration's `[[rebuilt]]`. The view
+  of run 31, held to their build by the 1.1 configuration's `[[rebuilt]]`. The view
   arcs, the read-back of two lanes, the control-port hold at FF and the supply
   hookup of two abutted lanes under the SoC grid pass on them.
 
@@ -244,22 +243,15 @@ Open (the sign-off misses stand in `signoff/pending` with their figures):
 - `make eco-model-run` asks every one of the 512 wedges to keep its sync mark and
   track ID, and fails on the single wedges that the model loses to track ID errors
   even with a reload at every wedge. It stays as a listed miss.
-- Release 1.1 is not signed off (`runs/eco_1_1.rst`, run 28). Its recorded
-  sign-off run gave SIGNOFF FAIL with 25 checks passing, `routing`, `lvs` and `parasitics` failing and `rtl` open (4,201 of 5,235
-  registers and the same 2 outputs as 1.0, under its 'tool:' row). The
-  repair stage sized a new clone (`u_equalizer.lms_shift[1]$_SDFFE_PN0P__clone1`)
-  to SDFHx2 and kept the wires of its leaf clock net, which sign-off's `routing`,
-  `lvs` and `parasitics` find open at that clone's clock pin. The repair and fix
-  scripts now route again the clock net of any flop that changes size
-  (`fda11aa`); the next `make eco` runs them from the repair stage. Utilization is
-  52.4%, over the 52% target. The rows stand in `signoff/pending`.
-- Release 1.1 was built and signed off in steps, not by one `make signoff`: release
-  1.0's half of `make -j2 -k signoff` ran on the clean clone, the ECO stages ran in
-  that make and in later ones (the first fix round's database taken as it stood
-  with `make -o`), and the 1.1 sign-off and the parts of `make eco-checks` were run
-  as their commands, because `make eco-views` in that build folder began the 1.0
-  chain from synthesis in `build/eco` and was stopped (`flow/eco.mk`, run 28's
-  record). `signoff run --release` on the 1.1 configuration has not been run.
+- Release 1.1 is not signed off (`runs/eco_1_1.rst`, run 31). Its sign-off in
+  run 31's `make signoff` gave SIGNOFF FAIL with 24 checks passing, `routing`,
+  `lvs` and `parasitics` failing on stale pending rows (removed since), `rebuilt`
+  on the run 28 models (replaced since) and `rtl` open (4,240 of 5,274 registers
+  and the same 2 outputs as 1.0, under its 'tool:' row). The sign-off again on the
+  new views and `signoff run --release` on the 1.1 configuration have no verdict
+  yet. Utilization is 52.4%, over the 52% target, and needs area recovery on the
+  ECO's cells, which the ECO has no stage for; setup +8.1 ps is below release
+  1.0's +16.1 ps. The rows stand in `signoff/pending`.
 - Two control mutants survive that no port can show (`tb/README.rst`).
 
 ## Running it
