@@ -74,8 +74,9 @@ Figures of release 1.0 below are the fifth pass's at commit `a0b89cb`, which
 the rebuilds repeated. Figures of release 1.1 are run 31's, `make signoff` on
 a clean clone of `e9f2154` (the views committed in `f94e6d3`), and the model and
 bench on the patched copy. The last `.ci/run` on a clean clone, of `37fd4d7`, passed 15 of
-15 checks in about 10 minutes; the commits after it change documents and run
-records only.
+15 checks in about 10 minutes; the commits after it change documents, run records, views and
+the ECO's make rules and scripts, which `make ci` does not run; CI was not run on
+them here. The picture `runs/eco_1_1.png` is still run 28's.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
