@@ -61,9 +61,26 @@ close $handle
 # the round saw. Each pass takes the cells of every path within the margin that are
 # not yet in the fastest flavour, none of the clock tree, to the SLVT flavour of the
 # same cell, until no such path or cell is left.
+# The margin is release 1.0's setup slack at sign-off (+16.1 ps), which the ECO is
+# to keep. Run 31 took paths within 5 ps, stopped at +8.1 ps with 101 cells swapped
+# and the SLVT share at 11.6%, against at most 32%. A faster cell also shortens the
+# hold paths through it, so a cell with less than 25 ps of hold slack on any of its
+# pins stays as it is, and a pass that leaves the worst hold slack below the round's
+# start is undone and ends the round.
+proc hold_slack_of {cell} {
+    set worst 1e9
+    foreach pin [get_pins -quiet -of_objects $cell] {
+        set slack [get_property $pin slack_min]
+        if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
 if {[info exists ::env(FIX_MODE)] && $::env(FIX_MODE) eq "vt"} {
-    set vt_margin 5
+    set vt_margin 16.1
+    set hold_floor 25.0
+    set hold_start [expr {[sta::worst_slack_cmd min] * 1e12}]
     set swapped 0
+    set held_for_hold [dict create]
     for {set pass 1} {$pass <= 30} {incr pass} {
         set candidates [dict create]
         foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $vt_margin] {
@@ -81,17 +98,32 @@ if {[info exists ::env(FIX_MODE)] && $::env(FIX_MODE) eq "vt"} {
                 }
                 if {$clock_cell || [string match ICG* $master]} continue
                 if {[$db findMaster ${base}_ASAP7_75t_SL] eq "NULL"} continue
-                dict set candidates [$inst getName] [list $cell ${base}_ASAP7_75t_SL]
+                if {[dict exists $candidates [$inst getName]] || [dict exists $held_for_hold [$inst getName]]} continue
+                if {[hold_slack_of $cell] < $hold_floor} {
+                    dict set held_for_hold [$inst getName] 1
+                    continue
+                }
+                dict set candidates [$inst getName] [list $cell ${base}_ASAP7_75t_SL $master]
             }
         }
         if {![dict size $candidates]} break
         dict for {name entry} $candidates {
             replace_cell [lindex $entry 0] [lindex [get_lib_cells */[lindex $entry 1]] 0]
         }
+        set hold_now [expr {[sta::worst_slack_cmd min] * 1e12}]
+        if {$hold_now < $hold_start} {
+            dict for {name entry} $candidates {
+                replace_cell [lindex $entry 0] [lindex [get_lib_cells */[lindex $entry 2]] 0]
+            }
+            puts [format "flow: eco_fix pass %d: %d cells to SLVT took hold to %.1f ps, below %.1f ps at the start; undone" \
+                $pass [dict size $candidates] $hold_now $hold_start]
+            break
+        }
         incr swapped [dict size $candidates]
-        puts [format "flow: eco_fix pass %d: %d cells to SLVT, setup %.1f ps" $pass [dict size $candidates] \
-            [expr {[sta::worst_slack_cmd max] * 1e12}]]
+        puts [format "flow: eco_fix pass %d: %d cells to SLVT, setup %.1f ps, hold %.1f ps" $pass [dict size $candidates] \
+            [expr {[sta::worst_slack_cmd max] * 1e12}] $hold_now]
     }
+    puts "flow: eco_fix [dict size $held_for_hold] cells of paths within $vt_margin ps kept for hold slack under $hold_floor ps"
     # Then the driver of every net with a slew miss, in the same way
     # In run 29 the first round routed eco11__25129_ again with 24.8 fF of wire, over
     # 20 um between its pins, and its AND3x1 in RVT gave 427 ps of slew at SS against
