@@ -98,12 +98,17 @@ if {[info exists ::env(FIX_MODE)] && $::env(FIX_MODE) eq "vt"} {
                 }
                 if {$clock_cell || [string match ICG* $master]} continue
                 if {[$db findMaster ${base}_ASAP7_75t_SL] eq "NULL"} continue
-                if {[dict exists $candidates [$inst getName]] || [dict exists $held_for_hold [$inst getName]]} continue
-                if {[hold_slack_of $cell] < $hold_floor} {
-                    dict set held_for_hold [$inst getName] 1
-                    continue
-                }
+                if {[dict exists $held_for_hold [$inst getName]]} continue
                 dict set candidates [$inst getName] [list $cell ${base}_ASAP7_75t_SL $master]
+            }
+        }
+        # Hold slack only once the paths are read: a hold query updates the timing
+        # and frees the paths that find_timing_paths returned (signal 11 in
+        # PathExpanded on the next path, seen on the 1.0 final database).
+        dict for {name entry} $candidates {
+            if {[hold_slack_of [lindex $entry 0]] < $hold_floor} {
+                dict set held_for_hold $name 1
+                dict unset candidates $name
             }
         }
         if {![dict size $candidates]} break
