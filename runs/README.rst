@@ -43,6 +43,7 @@ Run Netlist (cells) Stage reached                                  WNS (ps)     
 29  52,425          1.1 from repair to GDS; machine lost at views  +8.1           0.0             +4.4   --       0     7,501          ``eco_1_1.rst``
 30  52,425          trial: shared cone nets, lost at the edit      --             --              --     --       --    --             ``README.rst``
 31  52,425          ``make signoff`` of 1.0 and 1.1, clean clone   +8.1           0.0             +4.4   --       0     7,501          ``eco_1_1.rst``
+32  52,425          ``make signoff``, 1.1 round to 1.0's margin    +16.3          0.0             +9.0   --       0     7,501          ``eco_1_1.rst``
 === =============== ============================================== ============== =============== ====== ======== ===== ============== ==========================
 
 Run 5 continued run 4's global placement in a scratch session with the clone
@@ -107,4 +108,8 @@ function, found by random simulation and proved by a SAT miter of the cones; its
 estimate cut the added cell area from 101.6 to 70.1 um2, too little to reach 52%,
 and it was lost with the same machine during its edit stage. Its scripts are not
 in the project. Run 31 is one ``make signoff`` of release 1.0 and 1.1 on a clean
-clone of ``e9f2154`` on the new machine, with the same ECO figures as run 29.
+clone of ``e9f2154`` on the new machine, with the same ECO figures as run 29. Run 32
+is the same make on a clean clone of ``c494329``, pulled to ``a3f8c4c`` during the
+ECO's edit stage, on this session's machine: its threshold-voltage round takes
+paths within release 1.0's setup margin and keeps cells with little hold slack,
+and its WNS and hold are the recorded 1.1 sign-off's over every mode and corner.

@@ -22,10 +22,10 @@ sdm_lane_1_1,core_area_um2,26150.7
 sdm_lane_1_1,die_area_um2,26873.9
 sdm_lane_1_1,excepted_endpoints,0
 sdm_lane_1_1,exceptions,2
-sdm_lane_1_1,hold_slack_ns,0.004384
+sdm_lane_1_1,hold_slack_ns,0.008975
 sdm_lane_1_1,period_ns,1
-sdm_lane_1_1,power_mw,51.1574
-sdm_lane_1_1,setup_slack_ns,0.008116
+sdm_lane_1_1,power_mw,51.157
+sdm_lane_1_1,setup_slack_ns,0.016347
 sdm_lane_1_1,synth_cells,52420
 sdm_lane_1_1,timed_endpoints,23675
 sdm_lane_1_1,wire_length_um,385246

@@ -31,20 +31,20 @@ The block is **not signed off**. There are two releases, neither signed off:
   `rtl` alone, since the release bars take no pending row.
 - Release 1.1 is a functional ECO on the 1.0 database that lets a lane run a whole
   revolution on one head and zone with the LMS and the tap store on and no reload
-  (`runs/eco_1_1.rst`, `doc/release_notes.rst`). Run 31 built releases 1.0 and 1.1
-  by one `make -j2 -k signoff SIGNOFF_FLAGS=--record` on a clean clone of `e9f2154`
-  with an empty build folder. The ECO database has setup +8.1 ps at SS and hold
-  +4.4 ps at FF, no released cell moved, the leaf clock net of every resized flop
-  routed again, and 50 new clones on the 16 chains, which hold 344 or 345 flops and
-  all shift. Utilization is 52.4%, over the 52% target, and setup is below 1.0's
-  +16.1 ps. Its sign-off in that make gave SIGNOFF FAIL: 24 checks pass (`slack`,
-  `equiv` against the patched RTL synthesized, `frozen`, the bench, DRC, IR drop
-  and the goals among them); `routing`, `lvs` and `parasitics` failed only because
-  their pending rows for run 28's open clock net no longer matched anything, and
-  those rows are now removed; `rebuilt` failed against run 28's models, and run
-  31's views are now committed (`f94e6d3`); `rtl` is open under its 'tool:' row.
-  The sign-off again at `f94e6d3` and `signoff run --release` on the 1.1
-  configuration were started and did not finish in this session.
+  (`runs/eco_1_1.rst`, `doc/release_notes.rst`). Run 32 built releases 1.0 and 1.1
+  by one `make -j2 -k signoff SIGNOFF_FLAGS=--record` on a clean clone of
+  `c494329` with an empty build folder; the clone was pulled to `a3f8c4c` while the
+  ECO's edit stage ran, before any stage that reads the one script that changed.
+  The ECO database has setup +16.3 ps at SS and hold +9.0 ps at FF in sign-off,
+  against release 1.0's +16.1 ps and +4.2 ps, no released cell moved, and 50 new
+  clones on the 16 chains, which hold 344 or 345 flops and all shift. Its sign-off
+  in that make, and again with `--record` on its views once committed (`5180acb`),
+  gave SIGNOFF OPEN: 28 checks pass (`slack`, `equiv` against the patched RTL
+  synthesized, `frozen`, `rebuilt`, the bench, DRC, LVS, IR drop and the goals
+  among them), and `rtl` is open under its 'tool:' row with 4,240 of 5,274
+  registers and the same 2 outputs as 1.0. `signoff run --release` on the same
+  build ends SIGNOFF FAIL on `rtl` alone, 29 checks passing. Utilization is 52.4%,
+  over the 52% target, and stands as a miss in `signoff/pending`.
 
 Release 1.0 is reproduced from a clean checkout by `make signoff` alone. A `make
 signoff` of `eaf07ce` on a clean checkout on another machine, without the third
@@ -70,13 +70,20 @@ lanes, the control-port hold at FF (+10.5 ps) and `rtl` on the floorplan databas
 passed. `lock` did not apply in that clone, where the check found no locked limits
 to compare with.
 
+Run 32's `make signoff` on a clean clone rebuilt release 1.0 once more with the same
+result: SIGNOFF OPEN with 27 checks passing, `rtl` open with 4,235 of 5,261
+registers and the same 2 outputs, and the own checks, the scan shift, the view
+arcs, the read-back, the control-port hold and `rtl` on the floorplan database
+passing.
+
 Figures of release 1.0 below are the fifth pass's at commit `a0b89cb`, which
-the rebuilds repeated. Figures of release 1.1 are run 31's, `make signoff` on
-a clean clone of `e9f2154` (the views committed in `f94e6d3`), and the model and
-bench on the patched copy. The last `.ci/run` on a clean clone, of `37fd4d7`, passed 15 of
-15 checks in about 10 minutes; the commits after it change documents, run records, views and
-the ECO's make rules and scripts, which `make ci` does not run; CI was not run on
-them here. The picture `runs/eco_1_1.png` is still run 28's.
+the rebuilds repeated. Figures of release 1.1 are run 32's, `make signoff` on a
+clean clone of `c494329` pulled to `a3f8c4c` (the views committed in `5180acb`),
+and the model and bench on the patched copy. The last `.ci/run` on a clean clone,
+of `c494329`, passed 15 of 15 checks in about 5 minutes; the commits after it
+change the ECO's fix script, which `make ci` does not run, views, run records and
+documents, and CI was run again on the last of them (below). The picture
+`runs/eco_1_1.png` is run 32's final ECO database.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
@@ -101,27 +108,27 @@ them here. The picture `runs/eco_1_1.png` is still run 28's.
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 in control | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.5% of lines, 97.7% of branches | sign-off `coverage` |
 
-Release 1.1, against the same targets (run 31: the flow's figures on the ECO
-database, the own checks on it and the recorded sign-off run, all in one `make
-signoff` on a clean clone of `e9f2154`):
+Release 1.1, against the same targets (run 32: the flow's figures on the ECO
+database, the own checks on it and the sign-off runs, from one `make signoff` on a
+clean clone):
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | Stored taps over a revolution | no reload on one head and zone | 512 wedges lose 2, 1 and 0 at 1.000, 1.002 and 1.004 samples per symbol (0, 2 and 1 with a reload at every wedge), class sums kept, largest tap move 31 LSB | `make eco-model-run`, `runs/eco_1_1.rst` |
-| Core clock setup, SS | slack at least 0 | +8.1 ps, every mode and corner (run 28 +14.9; below 1.0's +16.1, open) | sign-off `slack` |
-| Hold, FF | slack at least 0 | +4.4 ps worst, at FF (1.0 +4.2) | same |
+| Core clock setup, SS | slack at least 0, 1.0's +16.1 ps kept | +16.3 ps, every mode and corner (run 31 +8.1) | sign-off `slack` |
+| Hold, SS, TT and FF | slack at least 0, 1.0's +4.2 ps kept | +9.0 ps worst, at FF (run 31 +4.4) | same |
 | Timing-loop latency | 12 cycles | 12 in model, RTL and bench of the patched copy | bench run `latency` |
 | Sustained samples per cycle | 2.0 | 2.0 | bench run `workload` |
 | Cells | about 50,000 | 52,425 at synthesis of the patched RTL, 56,716 routed | `runs/eco_1_1.rst` |
 | Utilization | 52% | 52.4% (miss) | own check `check-utilization` |
-| SLVT share | at most 32% | 11.6% | own check `check-slvt` |
+| SLVT share | at most 32% | 11.7% | own check `check-slvt` |
 | Register sinks | at most 32 | 32 at most, 0 over | own check `check-sinks` |
 | Register skew, `core_clk` | own window of 50 ps | 42.2 ps at SS, 38.5 ps at FF; port registers within their windows | own check `check-clocks` |
 | Clock-pin slew at TT | 60 ps | within the limit on every clock pin | sign-off `clocks` |
 | Slew at SS | 320 ps | within the limit on every pin | sign-off `electrical` |
 | Static IR drop | 1% | passes | sign-off `ir` |
 | Scan | 16 chains | 16 chains of 344 or 345 flops, all shift | `scripts/scan_shift.py` |
-| Routing and LVS | no open | no open; the checks failed only on run 28's pending rows, now removed | sign-off `routing`, `lvs`, `parasitics` |
+| Routing and LVS | no open | no open | sign-off `routing`, `lvs`, `parasitics` |
 | DRC | no class beyond 1.0's | default draw passes | sign-off `drc` |
 | Power | about 50 mW (estimate) | 51.2 mW in the workload, SRAMs from their stated power | sign-off `power` |
 | Released cells moved | none | none | ECO stages, sign-off `frozen` and goal `cells_moved` |
@@ -197,12 +204,17 @@ Closed:
 - Release 1.1's clock tree and scan: the ECO keeps every clock wire unless a flop
   on it changes size, hangs each new register clone on the nearest leaf clock net
   of its branch, and stitches the clones into the chains so that each holds 344 or
-  345 flops. On run 31's database `core_clk` skew is 42.2 ps at SS, the port
+  345 flops. On run 32's database `core_clk` skew is 42.2 ps at SS, the port
   registers lie within their windows and all 16 chains shift.
 - Release 1.1's views: `views/1.1/` holds the abstract and the four Liberty models
-  of run 31, held to their build by the 1.1 configuration's `[[rebuilt]]`. The view
+  of run 32, held to their build by the 1.1 configuration's `[[rebuilt]]`. The view
   arcs, the read-back of two lanes, the control-port hold at FF and the supply
   hookup of two abutted lanes under the SoC grid pass on them.
+- Release 1.1's timing margins: the ECO's last round takes the cells of every path
+  within release 1.0's setup margin to their SLVT flavour in place, keeps every
+  wire and leaves alone cells with under 25 ps of hold slack. Sign-off reads setup
+  +16.3 ps and hold +9.0 ps on run 32's database, against 1.0's +16.1 and +4.2 ps
+  (run 31: +8.1 and +4.4 ps).
 
 Open (the sign-off misses stand in `signoff/pending` with their figures):
 
@@ -244,15 +256,12 @@ Open (the sign-off misses stand in `signoff/pending` with their figures):
 - `make eco-model-run` asks every one of the 512 wedges to keep its sync mark and
   track ID, and fails on the single wedges that the model loses to track ID errors
   even with a reload at every wedge. It stays as a listed miss.
-- Release 1.1 is not signed off (`runs/eco_1_1.rst`, run 31). Its sign-off in
-  run 31's `make signoff` gave SIGNOFF FAIL with 24 checks passing, `routing`,
-  `lvs` and `parasitics` failing on stale pending rows (removed since), `rebuilt`
-  on the run 28 models (replaced since) and `rtl` open (4,240 of 5,274 registers
-  and the same 2 outputs as 1.0, under its 'tool:' row). The sign-off again on the
-  new views and `signoff run --release` on the 1.1 configuration have no verdict
-  yet. Utilization is 52.4%, over the 52% target, and needs area recovery on the
-  ECO's cells, which the ECO has no stage for; setup +8.1 ps is below release
-  1.0's +16.1 ps. The rows stand in `signoff/pending`.
+- Release 1.1 is not signed off (`runs/eco_1_1.rst`, run 32). Its sign-off gives
+  SIGNOFF OPEN with 28 checks passing and `rtl` open under its 'tool:' row (4,240
+  of 5,274 registers and the same 2 outputs as 1.0), and `signoff run --release`
+  fails on `rtl` alone. Utilization is 52.4%, over the 52% target on the outline
+  fixed for 1.0: the ECO's new cones add about 115 um2 of cells, and the ECO has no
+  area recovery stage (own row in `signoff/pending`).
 - Two control mutants survive that no port can show (`tb/README.rst`).
 
 ## Running it
