@@ -9,11 +9,11 @@ It changes the equalizer's tap update so that a lane runs a whole revolution of 
 wedges on one head and zone with the LMS and the tap store on, without a reload of
 the tap word. Ports, registers, memories, the loop latency of 12 cycles, the 2.0
 samples per cycle and the timing of every other unit are those of 1.0. It is not
-signed off. Its database was built by ``make`` on a clean clone of release 1.0
-(run 28 in ``runs/``) and passes the flow's own check; the misses below stand.
-Its recorded sign-off run gave SIGNOFF FAIL: 25 checks pass, and ``routing``,
-``lvs`` and ``parasitics`` fail on one leaf clock net that the repair stage left
-open at a resized new clone; ``rtl`` is open under the same 'tool:' row as 1.0.
+signed off. Its database was built with release 1.0 by one ``make signoff`` on a
+clean clone (run 32 in ``runs/``). Its recorded sign-off run gave SIGNOFF OPEN: 28
+checks pass, and ``rtl`` is open under the same 'tool:' row as 1.0. ``signoff run
+--release`` on the same build gave SIGNOFF FAIL on ``rtl`` alone. The misses below
+stand.
 
 What changed
 ~~~~~~~~~~~~
@@ -35,7 +35,9 @@ No released cell moved. Each new clone hangs on the nearest leaf clock net of it
 register's branch and sits in a scan chain, and the chains hold 344 or 345 flops.
 The clock tree keeps its wires, except the leaf net of a flop that the repair or
 fix stage sized, which is routed again. The last fix round only changed threshold
-voltages, 101 cells to their SLVT flavour, one of them for slew. ``runs/eco_1_1.rst`` gives the figures.
+voltages: 140 cells went to their SLVT flavour, one of them for slew, until no
+path lay within release 1.0's setup margin, and cells with under 25 ps of hold
+slack kept theirs. ``runs/eco_1_1.rst`` gives the figures.
 
 Firmware
 ~~~~~~~~
@@ -72,18 +74,18 @@ GDS, netlist, SPEF, SDC        built by ``make eco-views`` in
 Figures
 ~~~~~~~
 
-The ECO database of run 31, built with release 1.0 by one ``make signoff`` from a
-clean clone of ``e9f2154``, has 56,716 cells, 7,501 um2 of cell area, 52.4%
-utilization and 11.6% SLVT cells, and no router marker. The flow's check reads
-setup +8.1 ps at SS and hold +4.4 ps at FF, with no slew or load miss; register
-skew of ``core_clk`` is 42.2 ps at SS and 38.5 ps at FF, and the scan shift passes
-on all 16 chains. Its recorded sign-off run reads setup +8.1 ps and hold +4.4 ps
-over every mode and corner, 51.2 mW, and passes ``equiv`` against the patched RTL
-synthesized alone, the bench, ``frozen`` with no moved cell, DRC and IR drop.
-The view arcs, the read-back of two lanes,
-the control-port hold at FF (+10.5 ps) and the supply hookup of two abutted lanes
-pass on the 1.1 views. The model and the tests of the change are in
-``runs/eco_1_1.rst`` and :doc:`verification`.
+The ECO database of run 32, built with release 1.0 by one ``make signoff`` from a
+clean clone of ``c494329`` pulled to ``a3f8c4c``, has 56,716 cells, 7,501 um2 of
+cell area, 52.4% utilization and 11.7% SLVT cells, and no router marker. Its
+recorded sign-off run reads setup +16.3 ps and hold +9.0 ps over every mode and
+corner, against release 1.0's +16.1 and +4.2 ps, 51.2 mW, and passes ``equiv``
+against the patched RTL synthesized alone, the bench, ``frozen`` with no moved
+cell, ``rebuilt`` on the committed views, DRC, LVS and IR drop. Register skew of
+``core_clk`` is 42.2 ps at SS and 38.5 ps at FF, and the scan shift passes on all
+16 chains. The view arcs, the read-back of two lanes, the control-port hold at FF
+(+10.5 ps) and the supply hookup of two abutted lanes pass on the 1.1 views. The
+model and the tests of the change are in ``runs/eco_1_1.rst`` and
+:doc:`verification`.
 
 Known misses
 ~~~~~~~~~~~~
@@ -93,13 +95,9 @@ Miss                            Figure and cause
 =============================== ===================================================
 Utilization                     52.4%, against 52%: the new cones and their repair
                                 take the flow's cell area from 7,385 to 7,500 um2
-Setup margin                    +8.1 ps at SS, below release 1.0's +16.1 ps
-Sign-off of the views           run 31's sign-off failed ``rebuilt`` on run 28's
-                                models and three checks on stale pending rows;
-                                both are corrected, the run again has no verdict
 ``rtl`` on the final netlist    open under its 'tool:' row, 4,240 of 5,274
                                 registers and 2 outputs, as for 1.0
-``signoff run --release``       started on the 1.1 configuration, no verdict
+``signoff run --release``       SIGNOFF FAIL on ``rtl`` alone, 29 checks passing
 Every wedge of 512 stored       the model loses single wedges to track ID errors,
                                 also with a reload at every wedge
                                 (``make eco-model-run``)
