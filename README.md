@@ -79,10 +79,9 @@ passing.
 Figures of release 1.0 below are the fifth pass's at commit `a0b89cb`, which
 the rebuilds repeated. Figures of release 1.1 are run 32's, `make signoff` on a
 clean clone of `c494329` pulled to `a3f8c4c` (the views committed in `5180acb`),
-and the model and bench on the patched copy. The last `.ci/run` on a clean clone,
-of `c494329`, passed 15 of 15 checks in about 5 minutes; the commits after it
-change the ECO's fix script, which `make ci` does not run, views, run records and
-documents, and CI was run again on the last of them (below). The picture
+and the model and bench on the patched copy. `.ci/run` on a clean clone of `90df08e`,
+with an empty home folder, passed 15 of 15 checks in about 6 minutes; the commit
+that follows it changes this paragraph alone. The picture
 `runs/eco_1_1.png` is run 32's final ECO database.
 
 | Target | Specification | Measured | Where |
