@@ -104,61 +104,93 @@ proc on_clock_net {inst} {
     return 0
 }
 
-# Candidates, the largest first
-set candidates {}
-set untimed 0
-foreach cell [get_cells *] {
-    set inst [sta::sta_to_db_inst $cell]
-    set master [$inst getMaster]
-    set name [$master getName]
-    if {![regexp {^([A-Z]+)x[0-9p]+f?_ASAP7_75t_(L|R|SL)$} $name -> family vt]} continue
-    if {![dict exists $sizes $family,$vt]} continue
-    if {[on_clock_net $inst]} continue
-    set smaller 0
-    foreach entry [dict get $sizes $family,$vt] {
-        if {[lindex $entry 0] < [$master getWidth]} { set smaller 1 }
+# Candidates, the largest first. A cell is timed if one of its pins has a setup
+# slack; the others are judged in a second pass below.
+proc candidates {timed} {
+    global sizes setup_floor
+    set found {}
+    foreach cell [get_cells *] {
+        set inst [sta::sta_to_db_inst $cell]
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {![regexp {^([A-Z]+)x[0-9p]+f?_ASAP7_75t_(L|R|SL)$} $name -> family vt]} continue
+        if {![dict exists $sizes $family,$vt]} continue
+        if {[on_clock_net $inst]} continue
+        set smaller 0
+        foreach entry [dict get $sizes $family,$vt] {
+            if {[lindex $entry 0] < [$master getWidth]} { set smaller 1 }
+        }
+        if {!$smaller} continue
+        set setup [worst_pin $cell slack_max]
+        if {$timed} {
+            if {$setup > 1e20 || $setup < $setup_floor} continue
+        } elseif {$setup <= 1e20} {
+            continue
+        }
+        lappend found [list [$master getWidth] $inst $cell $family,$vt]
     }
-    if {!$smaller} continue
-    set setup [worst_pin $cell slack_max]
-    if {$setup > 1e20 || [worst_load_slew $cell] <= 0.0} {
-        incr untimed
-        continue
-    }
-    if {$setup < $setup_floor} continue
-    lappend candidates [list [$master getWidth] $inst $cell $family,$vt]
+    return [lsort -integer -decreasing -index 0 $found]
 }
-set candidates [lsort -integer -decreasing -index 0 $candidates]
-puts "flow: eco_recover [llength $candidates] buffers and inverters with at least $setup_floor ps of setup slack, $untimed not timed and kept"
+
+# Take each candidate to the smallest size that passes the test, or leave it
+proc downsize {candidates test} {
+    global db sizes resized saved
+    foreach entry $candidates {
+        lassign $entry width inst cell key
+        set was [[$inst getMaster] getName]
+        set hold_before [worst_pin $cell slack_min]
+        set pins [pin_names [$inst getMaster]]
+        set taken ""
+        foreach size [dict get $sizes $key] {
+            lassign $size size_width size_name
+            if {$size_width >= $width} break
+            if {[pin_names [$db findMaster $size_name]] ne $pins} continue
+            replace_cell $cell [lindex [get_lib_cells */$size_name] 0]
+            if {[$test $cell $hold_before]} {
+                set taken $size_name
+                break
+            }
+        }
+        if {$taken eq ""} {
+            replace_cell $cell [lindex [get_lib_cells */$was] 0]
+            continue
+        }
+        set saved [expr {$saved + double($width - [[$db findMaster $taken] getWidth]) * [[$inst getMaster] getHeight]}]
+        lappend resized [list [$inst getName] $was $taken]
+    }
+}
+proc timed_test {cell hold_before} {
+    global setup_floor slew_ceiling hold_floor
+    expr {[worst_pin $cell slack_max] >= $setup_floor && [worst_load_slew $cell] <= $slew_ceiling \
+        && [worst_pin $cell slack_min] >= min($hold_before, $hold_floor)}
+}
+proc slew_test {cell hold_before} {
+    global slew_ceiling
+    expr {[worst_load_slew $cell] > 0.0 && [worst_load_slew $cell] <= $slew_ceiling}
+}
 
 set setup_start [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_start [expr {[sta::worst_slack_cmd min] * 1e12}]
 set resized {}
 set saved 0
-foreach entry $candidates {
-    lassign $entry width inst cell key
-    set was [[$inst getMaster] getName]
-    set hold_before [worst_pin $cell slack_min]
-    set hold_bound [expr {min($hold_before, $hold_floor)}]
-    set pins [pin_names [$inst getMaster]]
-    set taken ""
-    foreach size [dict get $sizes $key] {
-        lassign $size size_width size_name
-        if {$size_width >= $width} break
-        if {[pin_names [$db findMaster $size_name]] ne $pins} continue
-        replace_cell $cell [lindex [get_lib_cells */$size_name] 0]
-        if {[worst_pin $cell slack_max] >= $setup_floor && [worst_load_slew $cell] <= $slew_ceiling \
-                && [worst_pin $cell slack_min] >= $hold_bound} {
-            set taken $size_name
-            break
-        }
-    }
-    if {$taken eq ""} {
-        replace_cell $cell [lindex [get_lib_cells */$was] 0]
-        continue
-    }
-    set saved [expr {$saved + double($width - [[$db findMaster $taken] getWidth]) * [[$inst getMaster] getHeight]}]
-    lappend resized [list [$inst getName] $was $taken]
-}
+set timed [candidates 1]
+set untimed [candidates 0]
+puts "flow: eco_recover [llength $timed] buffers and inverters with at least $setup_floor ps of setup slack, [llength $untimed] not timed in the functional mode"
+downsize $timed timed_test
+puts [format "flow: eco_recover timed cells: %d resized, %.1f um2 saved" [llength $resized] [expr {$saved / $dbu / $dbu}]]
+
+# The cells not timed here are, but for a few, the scan enable tree, constant in the
+# functional mode and timed in scan shift at 100 MHz, where a few hundred picoseconds
+# more delay leave the shift paths far from their bounds (sign-off slack reads both
+# modes). Placement sized them for the slew of 190 ps. With the case analysis lifted,
+# the tree carries the scan enable's slews, and each of its cells takes the smallest
+# size that keeps the slew on its net within the ceiling.
+unset_case_analysis [get_ports $scan_enable_port]
+set before [llength $resized]
+downsize $untimed slew_test
+set_case_analysis 0 [get_ports $scan_enable_port]
+puts [format "flow: eco_recover cells not timed in the functional mode: %d resized, %.1f um2 saved in all" \
+    [expr {[llength $resized] - $before}] [expr {$saved / $dbu / $dbu}]]
 
 # A resized driver with a capacitance or slew miss takes its size back
 proc miss_pins {} {
@@ -171,8 +203,12 @@ proc miss_pins {} {
     }
     return $pins
 }
+# Read with the scan enable's case analysis lifted, so that its tree is judged too
 set taken_back 0
-foreach pin_name [miss_pins] {
+unset_case_analysis [get_ports $scan_enable_port]
+set misses [miss_pins]
+set_case_analysis 0 [get_ports $scan_enable_port]
+foreach pin_name $misses {
     set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
     if {$net eq ""} {
         error "flow: eco_recover miss at $pin_name, whose net is not found"
