@@ -157,6 +157,7 @@ proc downsize {candidates test} {
         }
         set saved [expr {$saved + double($width - [[$db findMaster $taken] getWidth]) * [[$inst getMaster] getHeight]}]
         lappend resized [list [$inst getName] $was $taken]
+        dict set ::cell_of [$inst getName] $cell
     }
 }
 proc timed_test {cell hold_before} {
@@ -172,6 +173,7 @@ proc slew_test {cell hold_before} {
 set setup_start [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_start [expr {[sta::worst_slack_cmd min] * 1e12}]
 set resized {}
+set cell_of [dict create]
 set saved 0
 set timed [candidates 1]
 set untimed [candidates 0]
@@ -179,7 +181,7 @@ puts "flow: eco_recover [llength $timed] buffers and inverters with at least $se
 downsize $timed timed_test
 puts [format "flow: eco_recover timed cells: %d resized, %.1f um2 saved" [llength $resized] [expr {$saved / $dbu / $dbu}]]
 
-# The cells not timed here are, but for a few, the scan enable tree, constant in the
+# The cells not timed here are the scan enable tree (all 418 in run 33), constant in the
 # functional mode and timed in scan shift at 100 MHz, where a few hundred picoseconds
 # more delay leave the shift paths far from their bounds (sign-off slack reads both
 # modes). Placement sized them for the slew of 190 ps. With the case analysis lifted,
@@ -246,42 +248,89 @@ if {![llength $resized]} {
     error "flow: eco_recover resized no cell"
 }
 
-# Route the nets of every resized cell again; a smaller size has its pins elsewhere
-set touched [dict create]
-foreach line $resized {
-    set inst [$block findInst [lindex $line 0]]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        dict set touched [$net getName] $net
+# Route the nets of the given cells again; a smaller size has its pins elsewhere
+proc reroute {names round} {
+    global block reports build platform_dir
+    set touched [dict create]
+    foreach name $names {
+        set inst [$block findInst $name]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            dict set touched [$net getName] $net
+        }
+    }
+    foreach net [dict values $touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "flow: eco_recover round $round: [dict size $touched] nets rerouted"
+    pin_access
+    global_route -congestion_iterations 50 -allow_congestion \
+        -congestion_report_file $reports/congestion_eco_recover_$round.rpt
+    detailed_route -output_drc $reports/eco_recover_drc_$round.rpt -verbose 1
+    check_placement -verbose
+    check_supplies
+    set markers 0
+    if {[file exists $reports/eco_recover_drc_$round.rpt]} {
+        set handle [open $reports/eco_recover_drc_$round.rpt]
+        set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+        close $handle
+    }
+    if {$markers} {
+        write_db $build/recovered_markers.odb
+        error "flow: eco_recover left $markers router markers in round $round, kept as recovered_markers.odb"
+    }
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build/recovered.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build/recovered.spef
     }
 }
-foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "flow: eco_recover [dict size $touched] nets rerouted"
-pin_access
-global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $reports/congestion_eco_recover.rpt
-detailed_route -output_drc $reports/eco_recover_drc.rpt -verbose 1
+reroute [lmap line $resized {lindex $line 0}] 1
 
-check_placement -verbose
-check_supplies
-set markers 0
-if {[file exists $reports/eco_recover_drc.rpt]} {
-    set handle [open $reports/eco_recover_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $handle]]
-    close $handle
+# Take back what the new wires do not bear
+# Routed again among laid wires, some nets come out longer than the wires that the
+# sizes were chosen on. After the first run of this stage (run 33) and the
+# threshold-voltage round, 11 nets had slew misses at SS, the worst 363 ps at the D
+# input of u_bus_crossing.bus_b_stage1[61], and the scan enable reached 322 ps at a
+# scan flop in shift mode. Each resized cell whose driven net now has more than
+# 280 ps of slew at SS, the scan enable's case analysis lifted, takes back the size
+# that it had before this stage, and its nets are routed again, up to two more rounds.
+set slew_back 280.0
+for {set round 2} {$round <= 3} {incr round} {
+    unset_case_analysis [get_ports $scan_enable_port]
+    set back {}
+    foreach line $resized {
+        lassign $line name was now
+        set cell [dict get $cell_of $name]
+        if {[worst_load_slew $cell] > $slew_back} {
+            replace_cell $cell [lindex [get_lib_cells */$was] 0]
+            lappend back $name
+        }
+    }
+    set_case_analysis 0 [get_ports $scan_enable_port]
+    if {![llength $back]} break
+    foreach name $back {
+        set index [lsearch -exact -index 0 $resized $name]
+        lassign [lindex $resized $index] name was now
+        set inst [$block findInst $name]
+        set saved [expr {$saved - double([[$db findMaster $was] getWidth] - [[$db findMaster $now] getWidth]) \
+            * [[$inst getMaster] getHeight]}]
+        set resized [lreplace $resized $index $index]
+    }
+    puts [format "flow: eco_recover round %d: %d cells taken back to their size for slew over %.0f ps on the routed wires, %d resized, %.1f um2 saved" \
+        $round [llength $back] $slew_back [llength $resized] [expr {$saved / $dbu / $dbu}]]
+    reroute $back $round
 }
-if {$markers} {
-    write_db $build/recovered_markers.odb
-    error "flow: eco_recover left $markers router markers, kept as recovered_markers.odb"
-}
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/recovered.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build/recovered.spef
-}
+set handle [open $reports/eco_recover_cells.txt w]
+puts $handle "# Cells resized in place by the ECO's area recovery: instance, size before, size after"
+foreach line $resized { puts $handle [join $line] }
+close $handle
+unset_case_analysis [get_ports $scan_enable_port]
+set slews [sta::max_slew_violation_count]
+set_case_analysis 0 [get_ports $scan_enable_port]
+puts "flow: eco_recover $slews slew misses at SS on the routed wires, the scan enable tree included"
 report_stage recovered
 report_check_types -max_slew -max_capacitance -violators
 save_stage recovered
