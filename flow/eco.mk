@@ -78,8 +78,11 @@ $(ECO_BUILD)/fixed.odb: $(ECO_BUILD)/repaired.odb $(ECO_BUILD)/fix.inputs
 
 # Take buffers and inverters with setup slack to smaller sizes in place and route
 # their nets again, before the threshold-voltage round reads the wires
-$(ECO_BUILD)/recovered.odb: $(ECO_BUILD)/fixed.odb $(ECO_BUILD)/recover.inputs
-	$(ECO_ROUTE) -log $(ECO_BUILD)/eco_recover.log $(FLOW_DIR)/lib/eco_recover.tcl
+$(ECO_BUILD)/recovered_resized.odb: $(ECO_BUILD)/fixed.odb $(ECO_BUILD)/recover.inputs
+	RECOVER_STEP=resize $(ECO_ROUTE) -log $(ECO_BUILD)/eco_recover.log $(FLOW_DIR)/lib/eco_recover.tcl
+
+$(ECO_BUILD)/recovered.odb: $(ECO_BUILD)/recovered_resized.odb $(ECO_BUILD)/recover.inputs
+	RECOVER_STEP=takeback $(ECO_ROUTE) -log $(ECO_BUILD)/eco_recover_takeback.log $(FLOW_DIR)/lib/eco_recover.tcl
 
 $(ECO_BUILD)/route_eco.odb: $(ECO_BUILD)/recovered.odb $(ECO_BUILD)/fix.inputs
 	FIX_FROM=recovered FIX_MODE=vt $(ECO_ROUTE) -log $(ECO_BUILD)/eco_fix2.log $(FLOW_DIR)/lib/eco_fix.tcl

@@ -14,16 +14,23 @@
 source $::env(FLOW_DIR)/lib/common.tcl
 set block_dir $::env(FLOW_DIR)/$::env(DESIGN)
 
+# Two sessions: resize cells and route their nets (RECOVER_STEP=resize, from the
+# fix stage's database to recovered_resized), then take back what the routed wires
+# do not bear (RECOVER_STEP=takeback, to recovered). A second detailed_route in the
+# session of the first stopped with signal 11 in run 34, after its passes had
+# ended clean and its connectivity check had listed nets with unvisited pins.
+set step $::env(RECOVER_STEP)
+set from [dict get {resize fixed takeback recovered_resized} $step]
 set ::clock_tree_built 1
-load_stage fixed
+load_stage $from
 apply_dont_use
 source $block_dir/clock.tcl
 source $block_dir/route.tcl
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
-    read_spef -corner $corner $build/fixed.spef
+    read_spef -corner $corner $build/$from.spef
 }
-report_stage fixed
+report_stage $from
 
 # Bounds on a resized cell, read at SS for setup and slew and at FF for hold
 # - Setup slack on each pin at least 40 ps. A net routed again among laid wires may
@@ -170,86 +177,8 @@ proc slew_test {cell hold_before} {
     expr {[worst_load_slew $cell] > 0.0 && [worst_load_slew $cell] <= $slew_ceiling}
 }
 
-set setup_start [expr {[sta::worst_slack_cmd max] * 1e12}]
-set hold_start [expr {[sta::worst_slack_cmd min] * 1e12}]
-set resized {}
-set cell_of [dict create]
-set saved 0
-set timed [candidates 1]
-set untimed [candidates 0]
-puts "flow: eco_recover [llength $timed] buffers and inverters with at least $setup_floor ps of setup slack, [llength $untimed] not timed in the functional mode"
-downsize $timed timed_test
-puts [format "flow: eco_recover timed cells: %d resized, %.1f um2 saved" [llength $resized] [expr {$saved / $dbu / $dbu}]]
-
-# The cells not timed here are the scan enable tree (all 418 in run 33), constant in the
-# functional mode and timed in scan shift at 100 MHz, where a few hundred picoseconds
-# more delay leave the shift paths far from their bounds (sign-off slack reads both
-# modes). Placement sized them for the slew of 190 ps. With the case analysis lifted,
-# the tree carries the scan enable's slews, and each of its cells takes the smallest
-# size that keeps the slew on its net within the ceiling.
-unset_case_analysis [get_ports $scan_enable_port]
-set before [llength $resized]
-downsize $untimed slew_test
-set_case_analysis 0 [get_ports $scan_enable_port]
-puts [format "flow: eco_recover cells not timed in the functional mode: %d resized, %.1f um2 saved in all" \
-    [expr {[llength $resized] - $before}] [expr {$saved / $dbu / $dbu}]]
-
-# A resized driver with a capacitance or slew miss takes its size back
-proc miss_pins {} {
-    with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators -digits 1 }
-    set pins {}
-    foreach line [split $report "\n"] {
-        if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
-            lappend pins $pin_name
-        }
-    }
-    return $pins
-}
-# Read with the scan enable's case analysis lifted, so that its tree is judged too
-set taken_back 0
-unset_case_analysis [get_ports $scan_enable_port]
-set misses [miss_pins]
-set_case_analysis 0 [get_ports $scan_enable_port]
-foreach pin_name $misses {
-    set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
-    if {$net eq ""} {
-        error "flow: eco_recover miss at $pin_name, whose net is not found"
-    }
-    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-        set name [$inst getName]
-        set index [lsearch -exact -index 0 $resized $name]
-        if {$index < 0} continue
-        set was [lindex $resized $index 1]
-        set now [[$inst getMaster] getName]
-        replace_cell [get_cells -of_objects $driver] [lindex [get_lib_cells */$was] 0]
-        set saved [expr {$saved - double([[$db findMaster $was] getWidth] - [[$db findMaster $now] getWidth]) \
-            * [[$inst getMaster] getHeight]}]
-        set resized [lreplace $resized $index $index]
-        incr taken_back
-    }
-}
-set setup_now [expr {[sta::worst_slack_cmd max] * 1e12}]
-set hold_now [expr {[sta::worst_slack_cmd min] * 1e12}]
-puts [format "flow: eco_recover %d cells resized in place, %.1f um2 saved, %d taken back for slew or load; setup %.1f ps (%.1f before), hold %.1f ps (%.1f before), on the wires before routing" \
-    [llength $resized] [expr {$saved / $dbu / $dbu}] $taken_back $setup_now $setup_start $hold_now $hold_start]
-set handle [open $reports/eco_recover_cells.txt w]
-puts $handle "# Cells resized in place by the ECO's area recovery: instance, size before, size after"
-foreach line $resized { puts $handle [join $line] }
-close $handle
-
-# No cell may move
-foreach inst [$block getInsts] {
-    if {[dict get $places [$inst getName]] ne [$inst getLocation]} {
-        error "flow: eco_recover moved [$inst getName]"
-    }
-}
-if {![llength $resized]} {
-    error "flow: eco_recover resized no cell"
-}
-
 # Route the nets of the given cells again; a smaller size has its pins elsewhere
-proc reroute {names round} {
+proc reroute {names round stage} {
     global block reports build platform_dir
     set touched [dict create]
     foreach name $names {
@@ -278,16 +207,99 @@ proc reroute {names round} {
         close $handle
     }
     if {$markers} {
-        write_db $build/recovered_markers.odb
-        error "flow: eco_recover left $markers router markers in round $round, kept as recovered_markers.odb"
+        write_db $build/${stage}_markers.odb
+        error "flow: eco_recover left $markers router markers in round $round, kept as ${stage}_markers.odb"
     }
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $build/recovered.spef
+    write_spef $build/$stage.spef
     foreach corner {slow fast} {
-        read_spef -corner $corner $build/recovered.spef
+        read_spef -corner $corner $build/$stage.spef
     }
 }
-reroute [lmap line $resized {lindex $line 0}] 1
+if {$step eq "resize"} {
+    set setup_start [expr {[sta::worst_slack_cmd max] * 1e12}]
+    set hold_start [expr {[sta::worst_slack_cmd min] * 1e12}]
+    set resized {}
+    set cell_of [dict create]
+    set saved 0
+    set timed [candidates 1]
+    set untimed [candidates 0]
+    puts "flow: eco_recover [llength $timed] buffers and inverters with at least $setup_floor ps of setup slack, [llength $untimed] not timed in the functional mode"
+    downsize $timed timed_test
+    puts [format "flow: eco_recover timed cells: %d resized, %.1f um2 saved" [llength $resized] [expr {$saved / $dbu / $dbu}]]
+
+    # The cells not timed here are the scan enable tree (all 418 in run 33), constant in the
+    # functional mode and timed in scan shift at 100 MHz, where a few hundred picoseconds
+    # more delay leave the shift paths far from their bounds (sign-off slack reads both
+    # modes). Placement sized them for the slew of 190 ps. With the case analysis lifted,
+    # the tree carries the scan enable's slews, and each of its cells takes the smallest
+    # size that keeps the slew on its net within the ceiling.
+    unset_case_analysis [get_ports $scan_enable_port]
+    set before [llength $resized]
+    downsize $untimed slew_test
+    set_case_analysis 0 [get_ports $scan_enable_port]
+    puts [format "flow: eco_recover cells not timed in the functional mode: %d resized, %.1f um2 saved in all" \
+        [expr {[llength $resized] - $before}] [expr {$saved / $dbu / $dbu}]]
+
+    # A resized driver with a capacitance or slew miss takes its size back
+    proc miss_pins {} {
+        with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators -digits 1 }
+        set pins {}
+        foreach line [split $report "\n"] {
+            if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+                lappend pins $pin_name
+            }
+        }
+        return $pins
+    }
+    # Read with the scan enable's case analysis lifted, so that its tree is judged too
+    set taken_back 0
+    unset_case_analysis [get_ports $scan_enable_port]
+    set misses [miss_pins]
+    set_case_analysis 0 [get_ports $scan_enable_port]
+    foreach pin_name $misses {
+        set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+        if {$net eq ""} {
+            error "flow: eco_recover miss at $pin_name, whose net is not found"
+        }
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+            set name [$inst getName]
+            set index [lsearch -exact -index 0 $resized $name]
+            if {$index < 0} continue
+            set was [lindex $resized $index 1]
+            set now [[$inst getMaster] getName]
+            replace_cell [get_cells -of_objects $driver] [lindex [get_lib_cells */$was] 0]
+            set saved [expr {$saved - double([[$db findMaster $was] getWidth] - [[$db findMaster $now] getWidth]) \
+                * [[$inst getMaster] getHeight]}]
+            set resized [lreplace $resized $index $index]
+            incr taken_back
+        }
+    }
+    set setup_now [expr {[sta::worst_slack_cmd max] * 1e12}]
+    set hold_now [expr {[sta::worst_slack_cmd min] * 1e12}]
+    puts [format "flow: eco_recover %d cells resized in place, %.1f um2 saved, %d taken back for slew or load; setup %.1f ps (%.1f before), hold %.1f ps (%.1f before), on the wires before routing" \
+        [llength $resized] [expr {$saved / $dbu / $dbu}] $taken_back $setup_now $setup_start $hold_now $hold_start]
+    set handle [open $reports/eco_recover_resized.txt w]
+    puts $handle "# Cells resized in place by the first session of the ECO's area recovery: instance, size before, size after"
+    foreach line $resized { puts $handle [join $line] }
+    close $handle
+
+    # No cell may move
+    foreach inst [$block getInsts] {
+        if {[dict get $places [$inst getName]] ne [$inst getLocation]} {
+            error "flow: eco_recover moved [$inst getName]"
+        }
+    }
+    if {![llength $resized]} {
+        error "flow: eco_recover resized no cell"
+    }
+
+    reroute [lmap line $resized {lindex $line 0}] 1 recovered_resized
+    report_stage recovered_resized
+    save_stage recovered_resized
+    exit
+}
 
 # Take back what the new wires do not bear
 # Routed again among laid wires, some nets come out longer than the wires that the
@@ -296,33 +308,56 @@ reroute [lmap line $resized {lindex $line 0}] 1
 # input of u_bus_crossing.bus_b_stage1[61], and the scan enable reached 322 ps at a
 # scan flop in shift mode. Each resized cell whose driven net now has more than
 # 280 ps of slew at SS, the scan enable's case analysis lifted, takes back the size
-# that it had before this stage, and its nets are routed again, up to two more rounds.
+# that it had before this stage, and its nets are routed again in this session.
 set slew_back 280.0
-for {set round 2} {$round <= 3} {incr round} {
+set resized {}
+set handle [open $reports/eco_recover_resized.txt]
+foreach line [split [string trim [read $handle]] "\n"] {
+    if {[string match "#*" $line]} continue
+    lappend resized $line
+}
+close $handle
+set cell_of [dict create]
+foreach line $resized { dict set cell_of [lindex $line 0] 1 }
+foreach cell [get_cells *] {
+    set name [[sta::sta_to_db_inst $cell] getName]
+    if {[dict exists $cell_of $name]} { dict set cell_of $name $cell }
+}
+proc slew_over {} {
+    global resized cell_of slew_back scan_enable_port
     unset_case_analysis [get_ports $scan_enable_port]
-    set back {}
+    set over {}
     foreach line $resized {
-        lassign $line name was now
-        set cell [dict get $cell_of $name]
-        if {[worst_load_slew $cell] > $slew_back} {
-            replace_cell $cell [lindex [get_lib_cells */$was] 0]
-            lappend back $name
-        }
+        set cell [dict get $cell_of [lindex $line 0]]
+        if {[worst_load_slew $cell] > $slew_back} { lappend over [lindex $line 0] }
     }
     set_case_analysis 0 [get_ports $scan_enable_port]
-    if {![llength $back]} break
-    foreach name $back {
-        set index [lsearch -exact -index 0 $resized $name]
-        lassign [lindex $resized $index] name was now
-        set inst [$block findInst $name]
-        set saved [expr {$saved - double([[$db findMaster $was] getWidth] - [[$db findMaster $now] getWidth]) \
-            * [[$inst getMaster] getHeight]}]
-        set resized [lreplace $resized $index $index]
-    }
-    puts [format "flow: eco_recover round %d: %d cells taken back to their size for slew over %.0f ps on the routed wires, %d resized, %.1f um2 saved" \
-        $round [llength $back] $slew_back [llength $resized] [expr {$saved / $dbu / $dbu}]]
-    reroute $back $round
+    return $over
 }
+set back [slew_over]
+set saved 0
+foreach line $resized {
+    lassign $line name was now
+    set height [[[$block findInst $name] getMaster] getHeight]
+    if {[lsearch -exact $back $name] >= 0} {
+        replace_cell [dict get $cell_of $name] [lindex [get_lib_cells */$was] 0]
+        continue
+    }
+    set saved [expr {$saved + double([[$db findMaster $was] getWidth] - [[$db findMaster $now] getWidth]) * $height}]
+}
+set kept {}
+foreach line $resized {
+    if {[lsearch -exact $back [lindex $line 0]] < 0} { lappend kept $line }
+}
+set resized $kept
+puts [format "flow: eco_recover %d cells taken back to their size for slew over %.0f ps on the routed wires, %d resized, %.1f um2 saved" \
+    [llength $back] $slew_back [llength $resized] [expr {$saved / $dbu / $dbu}]]
+if {[llength $back]} {
+    reroute $back 2 recovered
+} else {
+    file copy -force $build/recovered_resized.spef $build/recovered.spef
+}
+puts "flow: eco_recover [llength [slew_over]] resized cells still drive more than $slew_back ps after the second routing"
 set handle [open $reports/eco_recover_cells.txt w]
 puts $handle "# Cells resized in place by the ECO's area recovery: instance, size before, size after"
 foreach line $resized { puts $handle [join $line] }
