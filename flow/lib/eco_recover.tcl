@@ -312,9 +312,12 @@ if {$step eq "resize"} {
 set slew_back 280.0
 set resized {}
 set handle [open $reports/eco_recover_resized.txt]
+# One cell a line, its name as the database spells it: a name may hold a backslash
+# (u_equalizer.window\[77\]$_SDFFE_PN0P__clone1_inv1), so the line is split on
+# spaces, not read as a list
 foreach line [split [string trim [read $handle]] "\n"] {
     if {[string match "#*" $line]} continue
-    lappend resized $line
+    lappend resized [split $line " "]
 }
 close $handle
 set cell_of [dict create]
