@@ -44,7 +44,6 @@ $(ECO_CONES): eco-synth
 ECO_EDIT_INPUTS = $(FINAL_ODB) $(ECO_CONES) $(FLOW_DIR)/lib/eco_edit.tcl $(STAGE_INPUTS)
 ECO_REPAIR_INPUTS = $(FLOW_DIR)/lib/eco_repair.tcl $(FLOW_DIR)/lib/route_eco_check.tcl $(STAGE_INPUTS)
 ECO_FIX_INPUTS = $(FLOW_DIR)/lib/eco_fix.tcl $(FLOW_DIR)/lib/route_eco_check.tcl $(STAGE_INPUTS)
-ECO_RECOVER_INPUTS = $(FLOW_DIR)/lib/eco_recover.tcl $(STAGE_INPUTS)
 ECO_FINISH_INPUTS = $(FLOW_DIR)/lib/finish.tcl $(STAGE_INPUTS)
 
 $(ECO_BUILD)/%.inputs: FORCE
@@ -76,16 +75,8 @@ $(ECO_BUILD)/fixed.odb: $(ECO_BUILD)/repaired.odb $(ECO_BUILD)/fix.inputs
 	mv $(ECO_BUILD)/route_eco.spef $(ECO_BUILD)/fixed.spef
 	mv $(ECO_BUILD)/route_eco_unchecked.odb $@
 
-# Take buffers and inverters with setup slack to smaller sizes in place and route
-# their nets again, before the threshold-voltage round reads the wires
-$(ECO_BUILD)/recovered_resized.odb: $(ECO_BUILD)/fixed.odb $(ECO_BUILD)/recover.inputs
-	RECOVER_STEP=resize $(ECO_ROUTE) -log $(ECO_BUILD)/eco_recover.log $(FLOW_DIR)/lib/eco_recover.tcl
-
-$(ECO_BUILD)/recovered.odb: $(ECO_BUILD)/recovered_resized.odb $(ECO_BUILD)/recover.inputs
-	RECOVER_STEP=takeback $(ECO_ROUTE) -log $(ECO_BUILD)/eco_recover_takeback.log $(FLOW_DIR)/lib/eco_recover.tcl
-
-$(ECO_BUILD)/route_eco.odb: $(ECO_BUILD)/recovered.odb $(ECO_BUILD)/fix.inputs
-	FIX_FROM=recovered FIX_MODE=vt $(ECO_ROUTE) -log $(ECO_BUILD)/eco_fix2.log $(FLOW_DIR)/lib/eco_fix.tcl
+$(ECO_BUILD)/route_eco.odb: $(ECO_BUILD)/fixed.odb $(ECO_BUILD)/fix.inputs
+	FIX_FROM=fixed FIX_MODE=vt $(ECO_ROUTE) -log $(ECO_BUILD)/eco_fix2.log $(FLOW_DIR)/lib/eco_fix.tcl
 	for corner in slow fast; do \
 	    CHECK_CORNER=$$corner $(ECO_ROUTE) -log $(ECO_BUILD)/route_eco_$$corner.log \
 	        $(FLOW_DIR)/lib/route_eco_check.tcl || exit 1; \
