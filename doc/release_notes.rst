@@ -94,7 +94,10 @@ Known misses
 Miss                            Figure and cause
 =============================== ===================================================
 Utilization                     52.4%, against 52%: the new cones and their repair
-                                take the flow's cell area from 7,385 to 7,500 um2
+                                take the flow's cell area from 7,385 to 7,500 um2;
+                                an area recovery trial reached 51.9% but left slew
+                                misses that it could not route away, and is not in
+                                the ECO (runs 33 to 36)
 ``rtl`` on the final netlist    open under its 'tool:' row, 4,240 of 5,274
                                 registers and 2 outputs, as for 1.0
 ``signoff run --release``       SIGNOFF FAIL on ``rtl`` alone, 29 checks passing

@@ -44,6 +44,10 @@ Run Netlist (cells) Stage reached                                  WNS (ps)     
 30  52,425          trial: shared cone nets, lost at the edit      --             --              --     --       --    --             ``README.rst``
 31  52,425          ``make signoff`` of 1.0 and 1.1, clean clone   +8.1           0.0             +4.4   --       0     7,501          ``eco_1_1.rst``
 32  52,425          ``make signoff``, 1.1 round to 1.0's margin    +16.3          0.0             +9.0   --       0     7,501          ``eco_1_1.rst``
+33  52,425          1.1 area recovery on run 32's fix stage        +17.6          0.0             +5.5   --       0     7,371          ``eco_1_1.rst``
+34  52,425          recovery with a second route; signal 11        --             --              --     --       --    --             ``eco_1_1.rst``
+35  52,425          recovery in two sessions; take-back stopped    -74.6          -885.2          +5.5   --       0     7,371          ``eco_1_1.rst``
+36  52,425          take-back on run 35; stopped in the router     --             --              --     --       --    --             ``eco_1_1.rst``
 === =============== ============================================== ============== =============== ====== ======== ===== ============== ==========================
 
 Run 5 continued run 4's global placement in a scratch session with the clone
@@ -113,3 +117,13 @@ is the same make on a clean clone of ``c494329``, pulled to ``a3f8c4c`` during t
 ECO's edit stage, on this session's machine: its threshold-voltage round takes
 paths within release 1.0's setup margin and keeps cells with little hold slack,
 and its WNS and hold are the recorded 1.1 sign-off's over every mode and corner.
+
+Runs 33 to 36 try a 1.1 area recovery stage (``flow/lib/eco_recover.tcl`` at ``5441453``) between
+the fix stage and the threshold-voltage round, in run 32's clone and build folder,
+each run starting from the database of the stage before it. Run 33's figures are
+those of its threshold-voltage round, whose check failed on 11 slew misses; its
+area is the recovery's. Run 34 stopped with signal 11 in its second routing and
+wrote nothing. Run 35's figures are those of its resize session, whose database
+run 36 took on; its take-back session stopped on a name that it could not find.
+Run 36's take-back session stopped with signal 11 in the detailed router and wrote
+nothing. The stage is not in the release chain, and release 1.1 stays run 32's.

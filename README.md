@@ -259,8 +259,16 @@ Open (the sign-off misses stand in `signoff/pending` with their figures):
   SIGNOFF OPEN with 28 checks passing and `rtl` open under its 'tool:' row (4,240
   of 5,274 registers and the same 2 outputs as 1.0), and `signoff run --release`
   fails on `rtl` alone. Utilization is 52.4%, over the 52% target on the outline
-  fixed for 1.0: the ECO's new cones add about 115 um2 of cells, and the ECO has no
-  area recovery stage (own row in `signoff/pending`).
+  fixed for 1.0: the ECO's new cones add about 115 um2 of cells (own row in
+  `signoff/pending`). Two attempts to win it back are recorded. Run 30 took cone
+  nets from released logic and would have cut only 30 um2. Runs 33 to 36 tried an
+  area recovery stage on the routed ECO: 1,745 buffers and inverters taken in place
+  to smaller sizes, 93 of the 130 um2 in the scan enable tree, which placement had
+  built of BUFx16f and BUFx12f. It reached 51.9% with a clean route, but 11 rerouted
+  nets then broke the 320 ps slew limit at SS, and the routing of the take-back
+  stopped in the detailed router with signal 11 on a database that it could not
+  read as connected. The stage is not in the ECO (`runs/eco_1_1.rst`, "Runs 33 to
+  36").
 - Two control mutants survive that no port can show (`tb/README.rst`).
 
 ## Running it
