@@ -266,10 +266,10 @@ Open (the sign-off misses stand in `signoff/pending` with their figures):
   nets from released logic and would have cut only 30 um2. Runs 33 to 36 tried an
   area recovery stage on the routed ECO: 1,745 buffers and inverters taken in place
   to smaller sizes, 93 of the 130 um2 in the scan enable tree, which placement had
-  built of BUFx16f and BUFx12f. It reached 51.9% with a clean route, but 11 rerouted
-  nets then broke the 320 ps slew limit at SS, and the routing of the take-back
-  stopped in the detailed router with signal 11 on a database that it could not
-  read as connected. The stage is not in the ECO (`runs/eco_1_1.rst`, "Runs 33 to
+  built of BUFx16f and BUFx12f. It reached 51.9% with 0 router markers, but 11
+  rerouted nets then broke the 320 ps slew limit at SS, and a later session of the
+  detailed router read that database as open on thousands of nets and stopped with
+  signal 11. The stage is not in the ECO (`runs/eco_1_1.rst`, "Runs 33 to
   36").
 - Two control mutants survive that no port can show (`tb/README.rst`).
 
