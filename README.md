@@ -81,7 +81,7 @@ the rebuilds repeated. Figures of release 1.1 are run 32's, `make signoff` on a
 clean clone of `c494329` pulled to `a3f8c4c` (the views committed in `5180acb`),
 and the model and bench on the patched copy. `.ci/run` on a clean clone of `c1c9581`,
 with an empty home folder, passed 15 of 15 checks in about 7 minutes; the commits
-that follow it change this paragraph and run records alone. Runs 33 to 36 tried an
+that follow it change documents, run records and `signoff/pending` alone. Runs 33 to 36 tried an
 area recovery stage on run 32's databases and left release 1.1 as it was; the flow
 at `c1c9581` is run 32's for both releases. The picture
 `runs/eco_1_1.png` is run 32's final ECO database.
