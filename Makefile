@@ -13,6 +13,7 @@ include flow/checks.mk
 include flow/views.mk
 include flow/eco.mk
 include flow/hookup.mk
+include flow/release_1_2.mk
 
 .PHONY: help cases cases-check unit unit-faults bench mutants coverage sim phase-sweep early check-floorplan ci signoff
 
@@ -75,8 +76,8 @@ SIGNOFF_DIR = build/signoff/full
 SIGNOFF_FLAGS ?=
 KEEP ?=
 SUBMAKE = $(MAKE) --no-print-directory $(addprefix -o ,$(KEEP))
-.PHONY: signoff-1.0 signoff-1.1
-signoff: signoff-1.0 signoff-1.1
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2
+signoff: signoff-1.0 signoff-1.1 signoff-1.2
 
 signoff-1.0: final views
 	status=0; \
@@ -94,15 +95,26 @@ signoff-1.1: eco eco-views
 	$(SUBMAKE) eco-checks || status=1; \
 	exit $$status
 
+signoff-1.2: r12 r12-views
+	status=0; \
+	signoff run signoff/sdm_lane_1_2.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(R12_SIGNOFF_DIR) || status=1; \
+	$(SUBMAKE) r12-checks || status=1; \
+	$(SUBMAKE) rtl-floorplan RTL_FLOORPLAN_CONFIG=signoff/sdm_lane_1_2.toml RTL_FLOORPLAN_ODB=$(R12_BUILD)/floorplan.odb \
+	    RTL_FLOORPLAN_DIR=build/signoff/rtl_floorplan_r12 RTL_FLOORPLAN_COPY=build/signoff/sdm_lane_1_2_floorplan.toml || status=1; \
+	exit $$status
+
 # Stand-in for sign-off's rtl on the final netlist, which fails on the register
 # clones (runs/rtl_check.rst): the same rtl check on the floorplan database, whose
 # netlist is the synthesized one with scan flops, while sign-off's equiv proves the
 # final netlist equal to the synthesized one. The configuration is a copy whose odb
 # points at the floorplan; its own name keeps it clear of the block's pending rows.
-RTL_FLOORPLAN_DIR = build/signoff/rtl_floorplan
+RTL_FLOORPLAN_DIR ?= build/signoff/rtl_floorplan
+RTL_FLOORPLAN_CONFIG ?= signoff/sdm_lane.toml
+RTL_FLOORPLAN_ODB ?= $(FLOORPLAN_ODB)
+RTL_FLOORPLAN_COPY ?= build/signoff/sdm_lane_floorplan.toml
 .PHONY: rtl-floorplan
-rtl-floorplan: $(FLOORPLAN_ODB)
+rtl-floorplan: $(RTL_FLOORPLAN_ODB)
 	@mkdir -p build/signoff
-	sed 's#^odb = .*#odb = "$(FLOORPLAN_ODB)"#' signoff/sdm_lane.toml > build/signoff/sdm_lane_floorplan.toml
-	grep -q '^odb = "$(FLOORPLAN_ODB)"' build/signoff/sdm_lane_floorplan.toml
-	signoff run build/signoff/sdm_lane_floorplan.toml --only rtl --out $(RTL_FLOORPLAN_DIR)
+	sed 's#^odb = .*#odb = "$(RTL_FLOORPLAN_ODB)"#' $(RTL_FLOORPLAN_CONFIG) > $(RTL_FLOORPLAN_COPY)
+	grep -q '^odb = "$(RTL_FLOORPLAN_ODB)"' $(RTL_FLOORPLAN_COPY)
+	signoff run $(RTL_FLOORPLAN_COPY) --only rtl --out $(RTL_FLOORPLAN_DIR)
