@@ -62,6 +62,11 @@ check-floorplan: $(PLACED_ODB)
 ci:
 	bash .ci/checks.sh
 
+# Stage rebuild on input content, on a copy with empty stage outputs
+.PHONY: stage-rebuild-test
+stage-rebuild-test:
+	bash tests/flow/stage_rebuild.sh
+
 # Whole sign-off: release 1.0 to GDS and its views, then the release 1.1 ECO on the 1.0
 # database and its views, then the sign-off command and the own checks on each release.
 # A failure of one check does not stop the others. The two releases' sign-offs are

@@ -36,6 +36,7 @@ verification() {
     step phase-sweep make phase-sweep
     step unit make unit
     step unit-faults make unit-faults
+    step stage-rebuild make stage-rebuild-test
     step bench make bench
     step mutants make mutants
     step coverage make coverage
@@ -72,7 +73,7 @@ verification &
 layout &
 wait
 
-names=(lock cases phase-sweep unit unit-faults bench mutants coverage global-place early floorplan floorplan-selftest scan-shift
+names=(lock cases phase-sweep unit unit-faults stage-rebuild bench mutants coverage global-place early floorplan floorplan-selftest scan-shift
     scan-shift-selftest xprop)
 show "${names[@]}"
 

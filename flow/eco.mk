@@ -47,9 +47,9 @@ ECO_FIX_INPUTS = $(FLOW_DIR)/lib/eco_fix.tcl $(FLOW_DIR)/lib/route_eco_check.tcl
 ECO_FINISH_INPUTS = $(FLOW_DIR)/lib/finish.tcl $(STAGE_INPUTS)
 
 $(ECO_BUILD)/%.inputs: FORCE
-	@mkdir -p $(ECO_BUILD)
-	@sha256sum $(ECO_$(shell echo $* | tr a-z A-Z)_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco $*: inputs changed"; fi
+	+@mkdir -p $(ECO_BUILD)
+	+@sha256sum $(ECO_$(shell echo $* | tr a-z A-Z)_INPUTS) > $@.new
+	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco $*: inputs changed"; fi
 
 # Hash the start database and the cones only once they are built
 $(ECO_BUILD)/edit.inputs: | $(FINAL_ODB) $(ECO_CONES)
@@ -83,9 +83,12 @@ $(ECO_BUILD)/route_eco.odb: $(ECO_BUILD)/fixed.odb $(ECO_BUILD)/fix.inputs
 	done
 	mv $(ECO_BUILD)/route_eco_unchecked.odb $@
 
-# Fill, database, DEF and GDS of release 1.1
-$(ECO_FINAL) $(ECO_BUILD)/final.gds &: $(ECO_BUILD)/route_eco.odb $(ECO_BUILD)/finish.inputs
+# Fill, database, DEF and GDS of release 1.1, the GDS kept with the database as in route.mk
+$(ECO_FINAL): $(ECO_BUILD)/route_eco.odb $(ECO_BUILD)/finish.inputs
 	FINISH_FROM=route_eco $(ECO_ROUTE) -log $(ECO_BUILD)/final.log $(FLOW_DIR)/lib/finish.tcl
+
+$(ECO_BUILD)/final.gds: $(ECO_FINAL)
+	@test -f $@ || { echo "$@ is missing: remove $(ECO_FINAL) to finish again"; exit 1; }
 
 eco: $(ECO_FINAL) eco-cases
 

@@ -17,7 +17,11 @@ GLOBAL_PLACE_ODB = $(FLOW_BUILD)/global_place_scan.odb
 export FLOW_HOME DESIGN FLOW_DIR FLOW_BUILD NUM_CORES SDC_FUNC SDC_SHIFT
 
 .DELETE_ON_ERROR:
-.SECONDARY:
+
+# Mark no file intermediate. Under make 4.4 a .SECONDARY without prerequisites marks
+# every file so, and a database given with -o was then judged by its own inputs down
+# to FORCE, which remade the stages after it (runs/make_rebuild.rst).
+.NOTINTERMEDIATE:
 
 FLOORPLAN_TCL = $(addprefix $(FLOW_DIR)/$(DESIGN)/,setup.tcl floorplan.tcl power.tcl pins.tcl)
 PLACE_TCL = $(addprefix $(FLOW_DIR)/$(DESIGN)/,setup.tcl clock.tcl eco.tcl)
@@ -41,10 +45,11 @@ PLACE_INPUTS = $(FLOW_DIR)/lib/place.tcl $(FLOW_DIR)/lib/common.tcl $(PLACE_TCL)
 .PHONY: FORCE
 FORCE:
 
+# Hash under -n and -q too, so that a dry run lists only the stages whose inputs changed
 $(FLOW_BUILD)/%.inputs: FORCE
-	@mkdir -p $(FLOW_BUILD)
-	@sha256sum $($(shell echo $* | tr a-z A-Z)_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
+	+@mkdir -p $(FLOW_BUILD)
+	+@sha256sum $($(shell echo $* | tr a-z A-Z)_INPUTS) > $@.new
+	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
 
 $(SYNTH_NETLIST): $(FLOW_BUILD)/synth.inputs
 	@mkdir -p $(FLOW_BUILD)

@@ -63,8 +63,14 @@ $(ROUTE_ECO_ODB): $(ROUTED_ODB) $(FLOW_BUILD)/route_eco.inputs
 
 # The database, the DEF and the GDS come from one session, before extraction drops
 # the router's patches.
-$(FINAL_ODB) $(FINAL_DEF) $(FINAL_GDS) &: $(FLOW_BUILD)/$(FINISH_FROM).odb $(FLOW_BUILD)/final.inputs
+$(FINAL_ODB): $(FLOW_BUILD)/$(FINISH_FROM).odb $(FLOW_BUILD)/final.inputs
 	NUM_CORES=$(ROUTE_CORES) $(OPENROAD_ROUTE) -log $(FLOW_BUILD)/final.log $(FLOW_DIR)/lib/finish.tcl
+
+# Keep the DEF and the GDS with the database, so that make -o on the database takes all
+# three. In a grouped rule the database's -o made the group out of date, and make
+# finished the block again through the GDS (runs/make_rebuild.rst).
+$(FINAL_DEF) $(FINAL_GDS): $(FINAL_ODB)
+	@test -f $@ || { echo "$@ is missing: remove $(FINAL_ODB) to finish again"; exit 1; }
 
 route-image: $(FINAL_ODB)
 	IMAGE_ODB=$(FINAL_ODB) IMAGE_SHAPES=$(FLOW_BUILD)/final.shapes $(OPENROAD) $(FLOW_DIR)/lib/image.tcl > $(FLOW_BUILD)/route_image.log
