@@ -35,9 +35,9 @@ R12_ROUTE_ECO_INPUTS = $(R12_FLOW)/route_eco.tcl $(FLOW_DIR)/lib/route_eco_check
 R12_FINAL_INPUTS = $(FLOW_DIR)/lib/finish.tcl $(STAGE_INPUTS)
 
 $(R12_BUILD)/%.inputs: FORCE
-	@mkdir -p $(R12_BUILD)
-	@sha256sum $(R12_$(shell echo $* | tr a-z A-Z)_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "1.2 $*: inputs changed"; fi
+	+@mkdir -p $(R12_BUILD)
+	+@sha256sum $(R12_$(shell echo $* | tr a-z A-Z)_INPUTS) > $@.new
+	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "1.2 $*: inputs changed"; fi
 
 $(R12_BUILD)/floorplan.inputs: | $(R12_SYNTH)
 $(R12_BUILD)/cts.inputs: | $(R12_BUILD)/place.odb
@@ -66,8 +66,12 @@ $(R12_BUILD)/route_eco.odb: $(R12_BUILD)/route.odb $(R12_BUILD)/route_eco.inputs
 	done
 	mv $(R12_BUILD)/route_eco_unchecked.odb $@
 
-$(R12_FINAL) $(R12_BUILD)/final.def $(R12_BUILD)/final.gds &: $(R12_BUILD)/route_eco.odb $(R12_BUILD)/final.inputs
+# Fill, database, DEF and GDS, the DEF and GDS kept with the database as in route.mk
+$(R12_FINAL): $(R12_BUILD)/route_eco.odb $(R12_BUILD)/final.inputs
 	FINISH_FROM=route_eco $(R12_ROUTE_RUN) -log $(R12_BUILD)/final.log $(FLOW_DIR)/lib/finish.tcl
+
+$(R12_BUILD)/final.def $(R12_BUILD)/final.gds: $(R12_FINAL)
+	@test -f $@ || { echo "$@ is missing: remove $(R12_FINAL) to finish again"; exit 1; }
 
 r12-synth: $(R12_SYNTH)
 r12-floorplan: $(R12_BUILD)/floorplan.odb
@@ -143,7 +147,7 @@ r12-checks:
 	    PORT_HOLD_REPORT=$(R12_BUILD)/checks/port_hold_ff.txt READBACK_VIEWS=$(R12_VIEWS) \
 	    READBACK_BUILD=$(R12_BUILD)/readback || status=1; \
 	$(R12_SUBMAKE) supply-hookup HOOKUP_LEF=$(R12_VIEWS)/$(DESIGN).lef HOOKUP_BUILD=$(R12_BUILD)/hookup || status=1; \
-	python3 scripts/check_lef_pins.py $(R12_VIEWS)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).lef || status=1; \
+	python3 scripts/check_lef_pins.py $(R12_VIEWS)/$(DESIGN).lef views/$(DESIGN).lef || status=1; \
 	$(ODB_PYTHON) scripts/area_power_classes.py $(R12_FINAL) --synth $(ECO_SYNTH) \
 	    --power $(R12_SIGNOFF_DIR)/power/instances.tsv --label 1.2 || status=1; \
 	exit $$status

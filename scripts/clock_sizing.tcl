@@ -64,7 +64,7 @@ proc level_figures {level number} {
         set net [get_nets -of_objects $pin]
         lappend loads [expr {[$net capacitance [sta::cmd_scene] max] * 1e15}]
         foreach sink [get_pins -of_objects $net -filter "direction == input"] {
-            lappend slews [expr {[get_property $sink slew_max]]
+            lappend slews [get_property $sink slew_max]
         }
         dict incr masters [get_property [get_cells $name] ref_name]
     }
@@ -84,7 +84,7 @@ proc report_levels {label level} {
         set slew [get_property $pin slew_max]
         if {$slew > $worst} { set worst $slew }
     }
-    puts [format "clock_sizing %s: worst register clock-pin slew %.1f ps" $label [expr {$worst]]
+    puts [format "clock_sizing %s: worst register clock-pin slew %.1f ps" $label $worst]
     foreach clock {core_clk ctrl_clk} {
         set arrivals {}
         foreach pin [all_registers -clock $clock -clock_pins] {
