@@ -37,6 +37,7 @@ verification() {
     step unit make unit
     step unit-faults make unit-faults
     step stage-rebuild make stage-rebuild-test
+    step lef-pins-selftest python3 tests/flow/lef_pins_selftest.py views/sdm_lane.lef --work build/ci/lef_pins
     step bench make bench
     step mutants make mutants
     step coverage make coverage
@@ -73,7 +74,7 @@ verification &
 layout &
 wait
 
-names=(lock cases phase-sweep unit unit-faults stage-rebuild bench mutants coverage global-place early floorplan floorplan-selftest scan-shift
+names=(lock cases phase-sweep unit unit-faults stage-rebuild lef-pins-selftest bench mutants coverage global-place early floorplan floorplan-selftest scan-shift
     scan-shift-selftest xprop)
 show "${names[@]}"
 
