@@ -195,6 +195,27 @@ branches whose registers lie to one side otherwise feed their far leaf buffers
 through a long wire and clock them up to 45 ps late. The scripts are
 ``flow/lib/cts.tcl`` and ``flow/sdm_lane/clock.tcl``.
 
+From release 1.2 each leaf buffer, the one that drives register clock pins, is
+then taken to ``BUFx6f`` (``flow/release_1_2/cts.tcl``). A leaf drives 4 to 25 fF
+of clock pins and wire, 14 fF at the median, which a ``BUFx12f`` drives with edges
+of 36 ps at TT. Resized on release 1.0's routed wires, ``BUFx6f`` leaves keep every
+register clock edge within 47 ps at TT, against the 60 ps limit, while ``BUFx4f``
+leaves reach 61 ps. The upper levels and the SRAM clock buffers stay ``BUFx12f``,
+because a level-2 buffer drives up to 76 fF and a ``BUFx8`` there puts 105 ps edges
+on the leaf inputs at TT. These figures come from run 37 (``runs/release_1_2.rst``).
+
+=========== ============================ ============================
+Corner      Register arrival spread,     Register arrival spread,
+            ``BUFx12f`` leaves           ``BUFx6f`` leaves
+=========== ============================ ============================
+SS          35.5 ps                      31.3 ps
+TT          36.1 ps                      32.7 ps
+FF          37.7 ps                      33.9 ps
+=========== ============================ ============================
+
+The register skew is judged again on the routed block of release 1.2 itself,
+because the tree builder places its clusters and dummy loads afresh.
+
 Every register on a port path must be clocked within 5% of the period (50 ps for
 ``core_clk``) of the mean arrival at the port registers of its clock, at every
 corner, and ``make check-clocks`` holds the tree to that. The skew over all
@@ -225,6 +246,22 @@ between branches flop to flop. Once the tree is built, each segment is reordered
 by leaf clock net, so that most links join flops that the tree clocks together
 and need no hold buffer. The ASAP7 scan flip-flop has only an inverted output, so
 chains invert between cells.
+
+Scan enable
+~~~~~~~~~~~
+
+``scan_en`` enters at its south pin, passes a port buffer and fans out to the SE
+pin of every scan flop and the test-enable pin of the three clock gates. In
+``func`` the constraints hold it at 0, and in ``shift`` at 1, so no timing path
+starts from it in either mode. It changes only between shift and capture, and it
+then has the 10 ns test cycle, less the 2 ns port budget, to settle. Its
+distribution must therefore meet the slew limit (320 ps at SS) and nothing else.
+
+In releases 1.0 and 1.1 the resizer was free to choose and built the tree of 308
+``BUFx16f``, 82 ``BUFx12f`` and 28 ``BUFx6f`` (124 um2, 1.7% of the cell area).
+From release 1.2 larger sizes are kept out of its repair in placement, in global
+routing and in the routed repair, so the tree is built of ``BUFx2`` and ``BUFx3``
+(``flow/release_1_2/settings.tcl``).
 
 Hsiao code
 ----------
