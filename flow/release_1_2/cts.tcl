@@ -90,8 +90,10 @@ foreach entry $macro_clocks {
 
 # Size the leaf buffers for their loads
 # The tree is built of BUFx12f alone. A leaf drives 4 to 25 fF of register clock pins
-# and wire (14 fF median in release 1.1), for which that size is far too strong.
-# SRAM buffers drive no register and keep their size.
+# and wire (14 fF median in release 1.1), for which that size is far too strong. A
+# leaf here drives register clock pins and dummy loads only. A buffer that also feeds
+# a clock gate, a tree buffer or an SRAM keeps its size, because the branch below it
+# was balanced with that delay.
 set resized 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -99,12 +101,22 @@ foreach net [$block getNets] {
     if {$driver eq "NULL"} continue
     set buffer [$driver getInst]
     if {[[$buffer getMaster] getName] ne $tree_buffer} continue
+    set registers 0
+    set others 0
     foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "CLK" && ![[[$iterm getInst] getMaster] isBlock]} {
-            replace_cell [$buffer getName] $tree_leaf_buffer
-            incr resized
-            break
+        if {$iterm eq $driver} continue
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        if {[string match clkload* [$load getName]]} continue
+        if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF|DHL|DLL)} $master]} {
+            incr registers
+        } else {
+            incr others
         }
+    }
+    if {$registers && !$others} {
+        replace_cell [$buffer getName] $tree_leaf_buffer
+        incr resized
     }
 }
 puts "flow: $resized leaf buffers to $tree_leaf_buffer"
