@@ -50,6 +50,18 @@ port-hold:
 	PORT_HOLD_ODB=$(LAYOUT_ODB) PORT_HOLD_SPEF=$(PORT_HOLD_SPEF) PORT_HOLD_REPORT=$(PORT_HOLD_REPORT) \
 	    openroad -exit -no_init -no_splash scripts/report_port_hold.tcl
 
+# Scan-enable timing in shift, with the case analysis lifted, at SS and FF
+SCAN_ENABLE_SPEF ?= $(FLOW_BUILD)/final.spef
+.PHONY: scan-enable-timing
+scan-enable-timing:
+	@mkdir -p $(CHECKS_BUILD)
+	status=0; \
+	for corner in SS FF; do \
+	    SE_ODB=$(LAYOUT_ODB) SE_SPEF=$(SCAN_ENABLE_SPEF) SE_CORNER=$$corner SE_REPORT=$(CHECKS_BUILD)/scan_enable_$$corner.txt \
+	        openroad -exit -no_init -no_splash scripts/report_scan_enable.tcl || status=1; \
+	done; \
+	exit $$status
+
 # Self-tests
 own-checks-selftest:
 	@failed=""; \

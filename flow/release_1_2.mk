@@ -147,6 +147,8 @@ r12-checks:
 	    PORT_HOLD_REPORT=$(R12_BUILD)/checks/port_hold_ff.txt READBACK_VIEWS=$(R12_VIEWS) \
 	    READBACK_BUILD=$(R12_BUILD)/readback || status=1; \
 	$(R12_SUBMAKE) supply-hookup HOOKUP_LEF=$(R12_VIEWS)/$(DESIGN).lef HOOKUP_BUILD=$(R12_BUILD)/hookup || status=1; \
+	$(R12_SUBMAKE) scan-enable-timing LAYOUT_ODB=$(R12_FINAL) SCAN_ENABLE_SPEF=$(R12_BUILD)/final.spef \
+	    CHECKS_BUILD=$(R12_BUILD)/checks || status=1; \
 	python3 scripts/check_lef_pins.py $(R12_VIEWS)/$(DESIGN).lef views/$(DESIGN).lef || status=1; \
 	$(ODB_PYTHON) scripts/area_power_classes.py $(R12_FINAL) --synth $(ECO_SYNTH) \
 	    --power $(R12_SIGNOFF_DIR)/power/instances.tsv --label 1.2 || status=1; \
