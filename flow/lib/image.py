@@ -11,7 +11,11 @@ COLOURS = {
     "cell": (176, 196, 222), "flop": (60, 150, 90), "macro": (90, 90, 110),
     "M5": (0, 170, 200), "M6": (230, 150, 60), "M7": (150, 80, 200), "M9": (200, 60, 60),
     "pin": (220, 0, 0), "macro_pin": (255, 220, 0),
+    "clock_line": (30, 60, 200), "clock_cell": (0, 20, 120),
+    "enable_line": (230, 60, 180), "enable_cell": (150, 0, 110),
 }
+LINES = ["enable_line", "clock_line"]
+MARKS = ["enable_cell", "clock_cell"]
 ORDER = ["cell", "flop", "macro", "macro_pin", "pin"]
 GRID = ["M9", "M7", "M5", "M6"]
 
@@ -35,6 +39,8 @@ def main():
     shapes_path, png_path = sys.argv[1], sys.argv[2]
     width = int(sys.argv[3]) if len(sys.argv) > 3 else 900
     kinds = ORDER[:3] + GRID + ORDER[3:] if "grid" in sys.argv[4:] else ORDER
+    if "classes" in sys.argv[4:]:
+        kinds = ORDER[:3] + LINES + MARKS + ORDER[3:]
     shapes = {}
     with open(shapes_path) as handle:
         for line in handle:
@@ -45,12 +51,19 @@ def main():
     height = int((y1 - y0) * scale) + 1
     image = np.full((height, width, 3), 255, dtype=np.uint8)
     for kind in kinds:
+        if kind in LINES:
+            for x_start, y_start, x_end, y_end in shapes.get(kind, []):
+                steps = int(max(abs(x_end - x_start), abs(y_end - y_start)) * scale) + 1
+                xs = ((np.linspace(x_start, x_end, steps) - x0) * scale).astype(int)
+                ys = (height - 1 - (np.linspace(y_start, y_end, steps) - y0) * scale).astype(int)
+                image[np.clip(ys, 0, height - 1), np.clip(xs, 0, width - 1)] = COLOURS[kind]
+            continue
         for box in shapes.get(kind, []):
             left = int((box[0] - x0) * scale)
             right = max(left + 1, int((box[2] - x0) * scale))
             top = height - 1 - int((box[3] - y0) * scale)
             bottom = max(top + 1, height - 1 - int((box[1] - y0) * scale))
-            if kind in ("pin", "macro_pin"):
+            if kind in ("pin", "macro_pin", "clock_cell", "enable_cell"):
                 left, right, top, bottom = left - 1, right + 1, top - 1, bottom + 1
             image[max(top, 0):bottom, max(left, 0):right] = COLOURS[kind]
     image[0, :] = image[-1, :] = image[:, 0] = image[:, -1] = (0, 0, 0)

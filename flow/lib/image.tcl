@@ -40,6 +40,55 @@ foreach net [$block getNets] {
         }
     }
 }
+# Mark the clock tree and the scan-enable distribution when asked
+# Each net is drawn as lines from its driver to the buffers, clock gates and macros
+# that it feeds, and the buffers as marks. Register pins are left out.
+proc put_net_lines {out kind net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        set bterms [$net getBTerms]
+        if {![llength $bterms]} return
+        set box [[lindex [[lindex $bterms 0] getBPins] 0] getBBox]
+        set from [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    } else {
+        lassign [$driver getAvgXY] ok x y
+        set from [list $x $y]
+    }
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $driver} continue
+        set master [[$iterm getInst] getMaster]
+        if {![$master isBlock] && ![regexp {^(BUF|INV|ICG)} [$master getName]]} continue
+        lassign [$iterm getAvgXY] ok x y
+        if {$ok} { puts $out "$kind [lindex $from 0] [lindex $from 1] $x $y" }
+    }
+}
+if {[info exists ::env(IMAGE_CLASSES)]} {
+    set repeater {^(BUF|INV)}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        put_net_lines $out clock_line $net
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [regexp $repeater [[[$driver getInst] getMaster] getName]]} {
+            put_box $out clock_cell [[$driver getInst] getBBox]
+        }
+    }
+    set pending [list [[$block findBTerm $scan_enable_port] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        put_net_lines $out enable_line $net
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp $repeater [[$inst getMaster] getName]]} continue
+            put_box $out enable_cell [$inst getBBox]
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+            }
+        }
+    }
+}
+
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     foreach bpin [$bterm getBPins] {
