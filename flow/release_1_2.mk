@@ -122,11 +122,11 @@ $(R12_VIEWS_SCAN): $(R12_FINAL) scripts/write_scan_chains.py
 	@mkdir -p $(R12_VIEWS)
 	python3 scripts/write_scan_chains.py $(R12_FINAL) --out $@ --work $(R12_BUILD)/scan_chains
 
-# Picture of the routed block
+# Picture of the routed block with its clock tree and scan-enable distribution
 r12-image: $(R12_FINAL)
-	IMAGE_ODB=$(R12_FINAL) IMAGE_SHAPES=$(R12_BUILD)/final.shapes FLOW_BUILD=$(R12_BUILD) $(OPENROAD) \
-	    $(FLOW_DIR)/lib/image.tcl > $(R12_BUILD)/route_image.log
-	python3 $(FLOW_DIR)/lib/image.py $(R12_BUILD)/final.shapes $(R12_BUILD)/final.png
+	IMAGE_CLASSES=1 IMAGE_ODB=$(R12_FINAL) IMAGE_SHAPES=$(R12_BUILD)/final.shapes FLOW_BUILD=$(R12_BUILD) \
+	    $(OPENROAD) $(FLOW_DIR)/lib/image.tcl > $(R12_BUILD)/route_image.log
+	python3 $(FLOW_DIR)/lib/image.py $(R12_BUILD)/final.shapes $(R12_BUILD)/final.png 1400 classes
 
 # Release 1.2 views kept in the repository
 r12-handoff: $(R12_VIEWS)/$(DESIGN).lef $(R12_VIEWS_LIB)
