@@ -187,3 +187,50 @@ wedges without a sync mark or with a broken ID store nothing, a reset in mid-wed
 stores nothing and the next wedge starts from the stored word, and ``lms_allowed``
 clear loads and stores the word unchanged. The review also saw every wedge lost at
 ``lms_shift`` 3, in both releases.
+
+Review of release 1.2
+---------------------
+
+The change of release 1.2 to the clock-tree leaves and the scan-enable
+distribution was reviewed once, on the requirements and the plan with its 1.2
+text, by working shift entry and exit, capture, the lockup latches, a reset in
+mid-shift, the skew window and the clock-pin slew by hand from the Liberty tables
+and the constraints. No tool was run for the review itself. Its finding C2 was
+fixed before the release 1.2 tree was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - C1
+     - medium
+     - Both modes hold ``scan_en`` by case analysis, so no path from it is timed. Dropped at the shift edge, within the budget of every other shift input, it can reach the SE pins near the root of its tree before the clock reaches those flops, and the last shift loads D instead of SI.
+     - The plan gives ``scan_en`` the shift budget of every other input (0 to 2 ns from the mean register clock arrival) and lists the SRAM chip-enable gates among its loads. An own check times it in shift with the case analysis lifted.
+     - ``make scan-enable-timing`` at SS and FF, run by ``make r12-checks`` on release 1.2. On run 32's release 1.0 database it misses hold on 10 SE pins by up to 11.0 ps at FF, behind a ``BUFx16f`` next to the port, which stands for releases 1.0 and 1.1 as a listed miss (``runs/release_1_2.rst``).
+   * - C2
+     - medium
+     - The first leaf resize took every ``BUFx12f`` whose net held a pin named CLK, which the clock gates' clock inputs are too, so the driver of a gate on an upper-level net could be slowed by about 32 ps at SS.
+     - Only buffers whose loads are register clock pins and dummy loads are resized (``e840a38``).
+     - The release 1.2 tree stage resized 334 leaves; ``make check-clocks`` and sign-off ``clocks`` on the routed 1.2 block, per clock.
+   * - C3
+     - low
+     - The plan gave the clock-pin slew at TT only. A ``BUFx6f`` leaf at 25 fF reaches about 63 ps at SS.
+     - The plan says that the 60 ps limit is read at TT, as sign-off ``clocks`` reads it, and gives the SS figure (62.6 ps in run 37).
+     - Sign-off ``clocks`` on release 1.2.
+   * - C4
+     - low
+     - The insertion and skew table still described the fifth pass with ``BUFx12f`` leaves, and run 37's figures did not say which registers they cover.
+     - The table gives release 1.2's figures from the routed block, and run 37's figures are marked as estimates on release 1.0's wires over all register clock pins of each clock.
+     - ``make check-clocks`` on the routed 1.2 block.
+
+The other cases held: ``scan_en`` settles in at most about 1.2 ns at SS against
+the 8 ns that a shift cycle leaves, the clock gates' test enable changes while
+their latches are closed, the lockup latches keep about 5 ns of hold margin, a
+reset in mid-shift leaves the chains' contents alone because SE selects SI ahead
+of the synchronous reset, and the slower leaf edges add hold margin between flops
+of one leaf.

@@ -199,10 +199,13 @@ From release 1.2 each leaf buffer, the one that drives register clock pins, is
 then taken to ``BUFx6f`` (``flow/release_1_2/cts.tcl``). A leaf drives 4 to 25 fF
 of clock pins and wire, 14 fF at the median, which a ``BUFx12f`` drives with edges
 of 36 ps at TT. Resized on release 1.0's routed wires, ``BUFx6f`` leaves keep every
-register clock edge within 47 ps at TT, against the 60 ps limit, while ``BUFx4f``
-leaves reach 61 ps. The upper levels and the SRAM clock buffers stay ``BUFx12f``,
+register clock edge within 47 ps at TT, against the 60 ps limit, which is read at
+TT, while ``BUFx4f`` leaves reach 61 ps. At SS the ``BUFx6f`` edges reach 62.6 ps,
+where the limit is the 320 ps of every pin. The upper levels and the SRAM clock buffers stay ``BUFx12f``,
 because a level-2 buffer drives up to 76 fF and a ``BUFx8`` there puts 105 ps edges
-on the leaf inputs at TT. These figures come from run 37 (``runs/release_1_2.rst``).
+on the leaf inputs at TT. These figures come from run 37 (``runs/release_1_2.rst``), which reads every
+register clock pin of each clock, one corner at a time, on release 1.0's wires, so
+they are estimates for the 1.2 tree.
 
 =========== ============================ ============================
 Corner      Register arrival spread,     Register arrival spread,
@@ -251,11 +254,14 @@ Scan enable
 ~~~~~~~~~~~
 
 ``scan_en`` enters at its south pin, passes a port buffer and fans out to the SE
-pin of every scan flop and the test-enable pin of the three clock gates. In
-``func`` the constraints hold it at 0, and in ``shift`` at 1, so no timing path
-starts from it in either mode. It changes only between shift and capture, and it
-then has the 10 ns test cycle, less the 2 ns port budget, to settle. Its
-distribution must therefore meet the slew limit (320 ps at SS) and nothing else.
+pin of every scan flop, the test-enable pin of the three clock gates and the gates
+that hold the SRAM chip enables low. In ``func`` the constraints hold it at 0, and
+in ``shift`` at 1, so sign-off times no path from it. The tester changes it only
+between shift and capture, within the budget of every other shift input, 0 to 2 ns
+after the mean register clock arrival. It then has the rest of the 10 ns cycle to
+settle, and it must not reach a flop before that flop's clock edge has passed.
+``make scan-enable-timing`` times both with the case analysis lifted, at SS and FF.
+Beyond that the distribution must meet the slew limit (320 ps at SS).
 
 In releases 1.0 and 1.1 the resizer was free to choose and built the tree of 308
 ``BUFx16f``, 82 ``BUFx12f`` and 28 ``BUFx6f`` (124 um2, 1.7% of the cell area).
