@@ -13,6 +13,7 @@ ECO_CONES = $(ECO_BUILD)/cones.json
 ECO_REGISTERS = u_equalizer.tap[[]*
 ECO_FINAL = $(ECO_BUILD)/final.odb
 ECO_ROUTE = FLOW_BUILD=$(ECO_BUILD) NUM_CORES=$(ROUTE_CORES) $(OPENROAD_ROUTE)
+ECO_DETAIL_ROUTE = FLOW_BUILD=$(ECO_BUILD) NUM_CORES=$(ROUTE_CORES) $(DETAIL_ROUTE) $(OPENROAD_ROUTE)
 ECO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
     $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
     $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -56,12 +57,12 @@ $(ECO_BUILD)/edit.inputs: | $(FINAL_ODB) $(ECO_CONES)
 
 # Replace the cones, place the new cells, route what changed
 $(ECO_BUILD)/route.odb: $(ECO_BUILD)/edit.inputs
-	ECO_START=$(FINAL_ODB) ECO_CONES=$(ECO_CONES) $(ECO_ROUTE) -log $(ECO_BUILD)/eco_edit.log \
+	ECO_START=$(FINAL_ODB) ECO_CONES=$(ECO_CONES) $(ECO_DETAIL_ROUTE) -log $(ECO_BUILD)/eco_edit.log \
 	    $(FLOW_DIR)/lib/eco_edit.tcl
 
 # Repair timing on the routed ECO with the released cells held
 $(ECO_BUILD)/repaired.odb: $(ECO_BUILD)/route.odb $(ECO_BUILD)/repair.inputs
-	$(ECO_ROUTE) -log $(ECO_BUILD)/repair.log $(FLOW_DIR)/lib/eco_repair.tcl
+	$(ECO_DETAIL_ROUTE) -log $(ECO_BUILD)/repair.log $(FLOW_DIR)/lib/eco_repair.tcl
 	mv $(ECO_BUILD)/route_eco.spef $(ECO_BUILD)/repaired.spef
 	mv $(ECO_BUILD)/route_eco_unchecked.odb $@
 
@@ -71,7 +72,7 @@ $(ECO_BUILD)/repaired.odb: $(ECO_BUILD)/route.odb $(ECO_BUILD)/repair.inputs
 # in run 28 it estimated +15.5 ps and read -10.1 ps at SS after extraction, on 3
 # endpoints. The second round only changes threshold voltages, which keeps every wire.
 $(ECO_BUILD)/fixed.odb: $(ECO_BUILD)/repaired.odb $(ECO_BUILD)/fix.inputs
-	$(ECO_ROUTE) -log $(ECO_BUILD)/eco_fix.log $(FLOW_DIR)/lib/eco_fix.tcl
+	$(ECO_DETAIL_ROUTE) -log $(ECO_BUILD)/eco_fix.log $(FLOW_DIR)/lib/eco_fix.tcl
 	mv $(ECO_BUILD)/route_eco.spef $(ECO_BUILD)/fixed.spef
 	mv $(ECO_BUILD)/route_eco_unchecked.odb $@
 

@@ -11,6 +11,7 @@ R12_SYNTH = $(R12_BUILD)/synth.v
 R12_FINAL = $(R12_BUILD)/final.odb
 R12_PLACE_RUN = FLOW_BUILD=$(R12_BUILD) $(OPENROAD)
 R12_ROUTE_RUN = FLOW_BUILD=$(R12_BUILD) NUM_CORES=$(ROUTE_CORES) $(OPENROAD_ROUTE)
+R12_DETAIL_ROUTE = FLOW_BUILD=$(R12_BUILD) NUM_CORES=$(ROUTE_CORES) $(DETAIL_ROUTE) $(OPENROAD_ROUTE)
 R12_SIGNOFF_DIR = build/signoff/r12
 
 .PHONY: r12-synth r12-floorplan r12-place r12-cts r12-global-route r12-route r12-route-eco r12 \
@@ -55,11 +56,11 @@ $(R12_BUILD)/global_route.odb: $(R12_BUILD)/cts.odb $(R12_BUILD)/global_route.in
 	ROUTE_STEP=global $(R12_ROUTE_RUN) -log $(R12_BUILD)/global_route.log $(R12_FLOW)/route.tcl
 
 $(R12_BUILD)/route.odb: $(R12_BUILD)/global_route.odb $(R12_BUILD)/route.inputs
-	ROUTE_STEP=detail $(R12_ROUTE_RUN) -log $(R12_BUILD)/route.log $(R12_FLOW)/route.tcl
+	ROUTE_STEP=detail $(R12_DETAIL_ROUTE) -log $(R12_BUILD)/route.log $(R12_FLOW)/route.tcl
 
 # Repair the last misses on the routed database, judged one corner at a time
 $(R12_BUILD)/route_eco.odb: $(R12_BUILD)/route.odb $(R12_BUILD)/route_eco.inputs
-	$(R12_ROUTE_RUN) -log $(R12_BUILD)/route_eco.log $(R12_FLOW)/route_eco.tcl
+	$(R12_DETAIL_ROUTE) -log $(R12_BUILD)/route_eco.log $(R12_FLOW)/route_eco.tcl
 	for corner in slow fast; do \
 	    CHECK_CORNER=$$corner $(R12_ROUTE_RUN) -log $(R12_BUILD)/route_eco_$$corner.log \
 	        $(FLOW_DIR)/lib/route_eco_check.tcl || exit 1; \

@@ -19,6 +19,11 @@ export FINISH_FROM
 ROUTE_CORES ?= 8
 OPENROAD_ROUTE = openroad -exit -no_init -threads $(ROUTE_CORES)
 
+# Detailed routing of the whole block takes about 21 GB, so that releases built side
+# by side route one at a time. Every stage that runs the detailed router takes the lock.
+ROUTE_LOCK = build/.detailed_route.lock
+DETAIL_ROUTE = flock $(ROUTE_LOCK)
+
 # Stages rebuild on content, as in flow.mk. The placed database is hashed too, so that a
 # copied start database can be taken with make -o $(PLACED_ODB).
 STAGE_INPUTS = $(FLOW_DIR)/lib/common.tcl $(FLOW_DIR)/$(DESIGN)/setup.tcl $(FLOW_DIR)/$(DESIGN)/clock.tcl \
@@ -49,12 +54,12 @@ $(GLOBAL_ROUTE_ODB): $(CTS_ODB) $(FLOW_BUILD)/global_route.inputs
 	ROUTE_STEP=global NUM_CORES=$(ROUTE_CORES) $(OPENROAD_ROUTE) -log $(FLOW_BUILD)/global_route.log $(FLOW_DIR)/lib/route.tcl
 
 $(ROUTED_ODB): $(GLOBAL_ROUTE_ODB) $(FLOW_BUILD)/route.inputs
-	ROUTE_STEP=detail NUM_CORES=$(ROUTE_CORES) $(OPENROAD_ROUTE) -log $(FLOW_BUILD)/route.log $(FLOW_DIR)/lib/route.tcl
+	ROUTE_STEP=detail NUM_CORES=$(ROUTE_CORES) $(DETAIL_ROUTE) $(OPENROAD_ROUTE) -log $(FLOW_BUILD)/route.log $(FLOW_DIR)/lib/route.tcl
 
 # Repair the last timing misses on the routed database
 # The repair is judged one corner at a time, as sign-off does, and kept only when clean.
 $(ROUTE_ECO_ODB): $(ROUTED_ODB) $(FLOW_BUILD)/route_eco.inputs
-	NUM_CORES=$(ROUTE_CORES) $(OPENROAD_ROUTE) -log $(FLOW_BUILD)/route_eco.log $(FLOW_DIR)/lib/route_eco.tcl
+	NUM_CORES=$(ROUTE_CORES) $(DETAIL_ROUTE) $(OPENROAD_ROUTE) -log $(FLOW_BUILD)/route_eco.log $(FLOW_DIR)/lib/route_eco.tcl
 	for corner in slow fast; do \
 	    CHECK_CORNER=$$corner NUM_CORES=$(ROUTE_CORES) $(OPENROAD_ROUTE) \
 	        -log $(FLOW_BUILD)/route_eco_$$corner.log $(FLOW_DIR)/lib/route_eco_check.tcl || exit 1; \
