@@ -14,7 +14,7 @@ R12_ROUTE_RUN = FLOW_BUILD=$(R12_BUILD) NUM_CORES=$(ROUTE_CORES) $(OPENROAD_ROUT
 R12_DETAIL_ROUTE = FLOW_BUILD=$(R12_BUILD) NUM_CORES=$(ROUTE_CORES) $(DETAIL_ROUTE) $(OPENROAD_ROUTE)
 R12_SIGNOFF_DIR = build/signoff/r12
 
-.PHONY: r12-synth r12-floorplan r12-place r12-cts r12-global-route r12-route r12-route-eco r12 \
+.PHONY: r12-synth r12-floorplan r12-place r12-cts r12-global-route r12-route r12-route-repair r12-route-eco r12 \
     r12-views r12-image r12-checks r12-handoff
 
 # Take the ECO copy's netlist, replacing the copy only when its content changed
@@ -33,6 +33,7 @@ R12_GLOBAL_ROUTE_INPUTS = $(R12_FLOW)/route.tcl $(FLOW_DIR)/lib/repeaters.tcl \
     $(FLOW_DIR)/$(DESIGN)/rro_pin_via.lef $(R12_STAGE_INPUTS)
 R12_ROUTE_INPUTS = $(R12_GLOBAL_ROUTE_INPUTS)
 R12_ROUTE_ECO_INPUTS = $(R12_FLOW)/route_eco.tcl $(FLOW_DIR)/lib/route_eco_check.tcl $(R12_STAGE_INPUTS)
+R12_ROUTE_HOLD_INPUTS = $(R12_FLOW)/route_hold.tcl $(FLOW_DIR)/lib/route_eco_check.tcl $(R12_STAGE_INPUTS)
 R12_FINAL_INPUTS = $(FLOW_DIR)/lib/finish.tcl $(STAGE_INPUTS)
 
 $(R12_BUILD)/%.inputs: FORCE
@@ -58,9 +59,15 @@ $(R12_BUILD)/global_route.odb: $(R12_BUILD)/cts.odb $(R12_BUILD)/global_route.in
 $(R12_BUILD)/route.odb: $(R12_BUILD)/global_route.odb $(R12_BUILD)/route.inputs
 	ROUTE_STEP=detail $(R12_DETAIL_ROUTE) -log $(R12_BUILD)/route.log $(R12_FLOW)/route.tcl
 
-# Repair the last misses on the routed database, judged one corner at a time
-$(R12_BUILD)/route_eco.odb: $(R12_BUILD)/route.odb $(R12_BUILD)/route_eco.inputs
+# Repair the last misses on the routed database, then hold at FF alone, and judge
+# the result one corner at a time
+$(R12_BUILD)/route_repair.odb: $(R12_BUILD)/route.odb $(R12_BUILD)/route_eco.inputs
 	$(R12_DETAIL_ROUTE) -log $(R12_BUILD)/route_eco.log $(R12_FLOW)/route_eco.tcl
+	mv $(R12_BUILD)/route_eco.spef $(R12_BUILD)/route_repair.spef
+	mv $(R12_BUILD)/route_eco_unchecked.odb $@
+
+$(R12_BUILD)/route_eco.odb: $(R12_BUILD)/route_repair.odb $(R12_BUILD)/route_hold.inputs
+	$(R12_DETAIL_ROUTE) -log $(R12_BUILD)/route_hold.log $(R12_FLOW)/route_hold.tcl
 	for corner in slow fast; do \
 	    CHECK_CORNER=$$corner $(R12_ROUTE_RUN) -log $(R12_BUILD)/route_eco_$$corner.log \
 	        $(FLOW_DIR)/lib/route_eco_check.tcl || exit 1; \
@@ -80,6 +87,7 @@ r12-place: $(R12_BUILD)/place.odb
 r12-cts: $(R12_BUILD)/cts.odb
 r12-global-route: $(R12_BUILD)/global_route.odb
 r12-route: $(R12_BUILD)/route.odb
+r12-route-repair: $(R12_BUILD)/route_repair.odb
 r12-route-eco: $(R12_BUILD)/route_eco.odb
 r12: $(R12_FINAL) eco-cases
 
