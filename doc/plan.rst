@@ -224,17 +224,23 @@ Every register on a port path must be clocked within 5% of the period (50 ps for
 corner, and ``make check-clocks`` holds the tree to that. The skew over all
 registers of one clock is held to the same window.
 
-=========== ======= ===================== ============ ===================
-Clock       Corner  Insertion min to max  Skew         Port registers
-=========== ======= ===================== ============ ===================
-core_clk    SS      265.3 to 300.8 ps     35.5 ps      within 20.0 ps
-core_clk    FF      146.6 to 180.4 ps     33.8 ps      within 21.0 ps
-ctrl_clk    SS      269.0 to 299.2 ps     30.2 ps      within 19.9 ps
-ctrl_clk    FF      152.1 to 184.3 ps     32.2 ps      within 21.0 ps
-=========== ======= ===================== ============ ===================
+=========== ======= ======= ===================== ============ ===================
+Release     Clock   Corner  Insertion min to max  Skew         Port registers
+=========== ======= ======= ===================== ============ ===================
+1.0         core    SS      265.3 to 300.8 ps     35.5 ps      within 20.0 ps
+1.0         core    FF      146.6 to 180.4 ps     33.8 ps      within 21.0 ps
+1.0         ctrl    SS      269.0 to 299.2 ps     30.2 ps      within 19.9 ps
+1.0         ctrl    FF      152.1 to 184.3 ps     32.2 ps      within 21.0 ps
+1.2         core    SS      257.6 to 290.5 ps     32.8 ps      within 16.8 ps
+1.2         core    FF      149.4 to 172.5 ps     23.1 ps      within 11.2 ps
+1.2         ctrl    SS      255.9 to 286.8 ps     30.9 ps      within 18.9 ps
+1.2         ctrl    FF      145.5 to 172.8 ps     27.3 ps      within 15.0 ps
+=========== ======= ======= ===================== ============ ===================
 
-These are the figures of ``make check-clocks`` on the final database of the fifth
-pass, timed with its extracted wires (``runs/route_fifth.rst``).
+These are the figures of ``make check-clocks`` on the final databases of the fifth
+pass (``runs/route_fifth.rst``) and of release 1.2 in run 40
+(``runs/release_1_2.rst``), each timed with its extracted wires. ``core`` stands
+for ``core_clk`` and ``ctrl`` for ``ctrl_clk``.
 
 Modes
 -----
@@ -266,8 +272,14 @@ Beyond that the distribution must meet the slew limit (320 ps at SS).
 In releases 1.0 and 1.1 the resizer was free to choose and built the tree of 308
 ``BUFx16f``, 82 ``BUFx12f`` and 28 ``BUFx6f`` (124 um2, 1.7% of the cell area).
 From release 1.2 larger sizes are kept out of its repair in placement, in global
-routing and in the routed repair, so the tree is built of ``BUFx2`` and ``BUFx3``
-(``flow/release_1_2/settings.tcl``).
+routing and in the routed repair (``flow/release_1_2/settings.tcl``), and the
+resizer built the tree of 390 ``BUFx3`` (34.1 um2 in run 40).
+
+No stage repairs hold on ``scan_en``, because every stage holds it by case
+analysis. In all three releases 10 SE pins reach their new value before their
+flops' clock edge at the start of the budget, and ``make scan-enable-timing``
+fails on them (release 1.2: 31.5 ps at SS, on pins that hang on the port net
+ahead of the tree). This stands as a listed miss in ``signoff/pending``.
 
 Hsiao code
 ----------

@@ -1,6 +1,94 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 of ``sdm_lane`` has the function of release 1.1, with the same RTL,
+model and testbench, built again from synthesis. It keeps release 1.0's ports,
+pins, pin order and outline, so the SoC can take it in place of 1.0 or 1.1 with no
+change to its floorplan or netlist. It is the release the SoC should take: it
+meets the utilization target that 1.1 missed, draws less power and has more setup
+margin than both earlier releases. It is not signed off. Its sign-off on run 40's
+build gives SIGNOFF OPEN with ``rtl`` open under the same 'tool:' row as 1.0 and
+1.1, and the misses below stand.
+
+What changed
+~~~~~~~~~~~~
+
+Nothing changes at the pins. The abstract's 840 pins equal release 1.0's shape for
+shape, and sign-off's ``frozen`` holds ports, pins, pin order and outline to the 1.0
+final database. Inside, three things were built differently from 1.1
+(``runs/release_1_2.rst``):
+
+- The scan-enable distribution is 390 ``BUFx3`` (34.1 um2) where 1.1 had 308
+  ``BUFx16f``, 82 ``BUFx12f`` and 28 ``BUFx6f`` (124.4 um2).
+- The 334 clock-tree leaves are ``BUFx6f`` instead of ``BUFx12f``, which saves
+  34.2 um2 and 0.79 mW and narrows the register skew.
+- The equalizer's new tap update is synthesized with the rest of the RTL instead
+  of being placed as an ECO into the 1.0 layout.
+
+The Liberty models change, because the clock tree and the logic behind the ports
+were built again: clock insertion is 8 to 10 ps shorter at SS than in 1.0
+(:doc:`plan`, section "Clock tree"), and a lane draws 50.3 mW on the sign-off
+workload against 51.2 mW for 1.1. Time the SoC's port paths again with the 1.2
+models.
+
+Firmware
+~~~~~~~~
+
+Firmware is that of release 1.1 (below), with no new register or field.
+
+Contents
+~~~~~~~~
+
+============================== ================================================
+Item                           Where
+============================== ================================================
+RTL, model, tests and vectors  those of release 1.1, by ``make eco-src``
+Flow of release 1.2            ``flow/release_1_2.mk``, ``flow/release_1_2/``,
+                               and release 1.0's synthesis, floorplan and
+                               finishing scripts
+Sign-off configuration         ``signoff/sdm_lane_1_2.toml``
+LEF abstract and Liberty       ``views/1.2/``, held to their build by the
+models                         configuration's ``[[rebuilt]]``
+GDS, netlist, SPEF, SDC,       built by ``make r12-views`` in
+scan chains                    ``build/r12/views/``, not kept in the repository
+============================== ================================================
+
+Figures
+~~~~~~~
+
+Run 40 built release 1.2 by ``make signoff`` from a clean clone (``runs/README.rst``).
+Its sign-off reads setup +20.6 ps at SS and hold +8.3 ps at FF over every mode and
+corner, 55,093 cells, 7,153.6 um2 of cell area, 51.3% utilization, 13.3% SLVT cells,
+50.28 mW, 0.64% IR drop and a clock-pin slew of 45.0 ps at TT. It passes ``equiv``
+against the patched RTL synthesized, ``frozen``, the bench, DRC, LVS, routing and
+the goals for cell area (at most 7,337.7 um2, which gives 52%) and power (below
+1.1's 51.16 mW). ``core_clk`` skew is 32.8 ps at SS and 23.1 ps at FF, all 16 scan
+chains shift, and the view arcs, the control-port hold at FF (+9.8 ps), the
+read-back of two lanes and the supply hookup of two abutted lanes pass on the 1.2
+views.
+
+Known misses
+~~~~~~~~~~~~
+
+=============================== ===================================================
+Miss                            Figure and cause
+=============================== ===================================================
+``rtl`` on the final netlist    open under its 'tool:' row, 4,253 of 5,346
+                                registers and 1 output, as for 1.0 and 1.1
+Scan-enable hold                10 SE pins on the ``scan_en`` port net miss hold
+                                by up to 31.5 ps at SS in shift when the tester
+                                changes ``scan_en`` at the start of its budget;
+                                1.0 and 1.1 miss by up to 18.1 ps
+Power against the plan          50.28 mW against about 50 mW, the SRAMs taking
+                                32.1 mW of it
+=============================== ===================================================
+
+Release 1.0's DRC misses at the RRO pin vias, the DRC coverage and the model's
+single lost wedges stand for 1.2 as for 1.1.
+
 Release 1.1
 -----------
 

@@ -287,7 +287,14 @@ Check                   What it holds                                       Targ
 ``xprop``               four-state run: no control output or unit state
                         unknown after both resets, servo gate low           none unknown
 ``scan-shift``          a shift through every chain in simulation           16 chains flush
+``scan-enable-timing``  setup and hold from ``scan_en`` in shift, its case  no miss at SS or FF
+                        analysis lifted, 0 to 2 ns from the mean arrival
+``check_lef_pins.py``   every pin of an abstract against release 1.0's      no difference
 ======================= =================================================== ==================
+
+The scan-enable check has no self-test. It was seen to fail on the final databases
+of all three releases (``runs/release_1_2.rst``). The LEF pin check fails on a moved,
+a renamed and a dropped pin (``tests/flow/lef_pins_selftest.py``, run by CI).
 
 The four-state run (``tb/xprop_tb.sv``) runs on Icarus Verilog with every register
 starting unknown. It holds both resets for 32 cycles with the servo gate low and

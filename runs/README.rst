@@ -48,6 +48,10 @@ Run Netlist (cells) Stage reached                                  WNS (ps)     
 34  52,425          recovery with a second route; signal 11        --             --              --     --       --    --             ``eco_1_1.rst``
 35  52,425          recovery in two sessions; take-back stopped    -74.6          -885.2          +5.5   --       0     7,371          ``eco_1_1.rst``
 36  52,425          take-back on run 35; stopped in the router     --             --              --     --       --    --             ``eco_1_1.rst``
+37  52,425          sessions on run 32: area, power, tree, SE      --             --              --     --       --    --             ``release_1_2.rst``
+38  52,425          router case on copies of runs 32 and 35        --             --              --     --       --    --             ``router_case.rst``
+39  52,425          1.2 to detailed route; stopped for memory      +5.2 (global)  0.0             +9.2   0        --    7,211 (global) ``release_1_2.rst``
+40  52,425          ``make signoff`` of 1.0, 1.1, 1.2, clean clone +20.6          0.0             +8.3   0        0     7,218          ``release_1_2.rst``
 === =============== ============================================== ============== =============== ====== ======== ===== ============== ==========================
 
 Run 5 continued run 4's global placement in a scratch session with the clone
@@ -127,3 +131,20 @@ wrote nothing. Run 35's figures are those of its resize session, whose database
 run 36 took on; its take-back session stopped on a name that it could not find.
 Run 36's take-back session stopped with signal 11 in the detailed router and wrote
 nothing. The stage is not in the release chain, and release 1.1 stays run 32's.
+
+Run 37 is a set of sessions on run 32's final databases that sort the cell area
+and workload power of releases 1.0 and 1.1 by class, size the clock-tree leaves in
+place at each corner and time ``scan_en`` in shift. Run 38 is the router case on
+copies of run 32's fix stage database and run 35's recovered database, which found
+that the recovery wrote its database after extraction. Run 39 took the release 1.2
+flow from the ECO copy's netlist to detailed routing in a build clone and was
+stopped there for memory; its figures are those of global routing.
+
+Run 40 is one ``make -j3 -k signoff SIGNOFF_FLAGS=--record`` of all three releases
+on a clean clone of ``119d91f``, pulled to ``353587e`` after placement and to
+``4a53d15`` when the 1.2 routed repair failed its check at FF, with a second make
+for ``signoff-1.2`` in the same clone from then on (``release_1_2.rst``). Its
+figures are release 1.2's sign-off. Release 1.0's half repeated run 32: SIGNOFF OPEN
+with 27 checks passing, ``rebuilt`` 5 of 5, ``rtl`` open with 4,235 of 5,261
+registers and the same 2 outputs, the own checks passing, and ``--record`` wrote the
+same 15 figures as ``signoff.csv`` holds.
