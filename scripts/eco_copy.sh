@@ -21,5 +21,9 @@ mkdir -p "$copy/build"
 # Apply the patch as a plain patch, whether or not the copy lies inside this work tree
 copy_path=$(realpath "$copy")
 (cd "$copy_path" && GIT_CEILING_DIRECTORIES=$(dirname "$copy_path") git apply -p1 --verbose "$patch_file")
+# Write the patched vectors again at once
+# The copy now holds the vectors of the unpatched model, and a make that copies the
+# project without asking for the vectors left them so under a running bench (run 40).
+make --no-print-directory -C "$copy_path" cases >/dev/null
 echo "$sum" > "$copy/.eco_source"
-echo "eco-src: $copy made from the tracked files and $(basename "$patch_file")"
+echo "eco-src: $copy made from the tracked files and $(basename "$patch_file"), vectors written"
