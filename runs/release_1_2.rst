@@ -194,9 +194,8 @@ Build
 Run 39 took the 1.2 flow of ``4d7d87b`` and ``e840a38`` from the ECO copy's
 netlist to detailed routing in a build clone, to judge the changes at placement
 and global routing before the release build. Its figures at each stage equal run
-40's below, and its detailed route was stopped in its second pass to free memory
-for run 40, which a router session of run 38 and this one together had taken to
-2 GB.
+40's below, and its detailed route was stopped in its first pass, when it and a router
+session of run 38 had left 2 GB of the machine's memory free.
 
 Run 40 is one ``make -j3 -k signoff SIGNOFF_FLAGS=--record`` of releases 1.0, 1.1
 and 1.2 on a clean clone of ``119d91f`` with an empty build folder. After the
@@ -264,7 +263,14 @@ Sign-off and own checks
 Release 1.2's sign-off in run 40 began three seconds before its views were pulled
 into the clone, and ``rebuilt`` found no committed abstract. It ran again on the
 same build once they were, with ``--record`` (``build/signoff/r12_record``), and
-once more with ``--release``. The first run's lines:
+once more with ``--release``. The first pair of those runs failed the bench on 6
+of 15 runs (``tap_store`` could not be read) and was stopped: ``make signoff-1.2``
+had gone on to the ``rtl`` stand-in, whose make copied the project into
+``build/eco/src`` again, since the tracked files had changed with the pull of the
+pending row, and the copy then held the unpatched model's vectors. ``eco-src`` now
+writes the patched vectors whenever it copies (``f9d8a54``), ``make eco-cases``
+wrote them again in the clone, and both runs were started again. The first run's
+lines:
 
 .. code-block:: text
 

@@ -159,8 +159,7 @@ Not checked
 - The router session on ``fixed_extracted`` was stopped at 30% of its first pass,
   at 701,667 violations against 701,590 for ``resized_routed_extracted`` at the
   same point, because it and release 1.2's detailed route together left 2 GB of the
-  machine's memory. So
-  whether a database that was only extracted gives the same unreached pins rests
+  machine's memory. So whether a database that was only extracted gives the same unreached pins rests
   on that partial count, on sign-off's checker and on ``resized_routed_extracted``,
   whose session routed two nets before extraction.
 - The fix stage's database was not read back again. The figure of 12 markers is
