@@ -62,3 +62,24 @@ clean clone of ``c1c9581`` passed 15 of 15 checks in about 7 minutes.
 
 Runs 33 to 36 tried an area recovery stage on run 32's databases and left release
 1.1 as it was (``eco_1_1.rst``).
+
+Releases 1.0, 1.1 and 1.2 in run 40
+-----------------------------------
+
+Run 40 ran ``make -j3 -k signoff SIGNOFF_FLAGS=--record`` for all three releases
+on a clean clone of ``119d91f`` with an empty build folder, pulled twice while it
+ran and helped by a second make for release 1.2 (``release_1_2.rst``). The stages
+that run the detailed router took turns, so that two builds never routed at once.
+
+Release 1.0's half repeated run 32 stage for stage: SIGNOFF OPEN with 27 checks
+passing, ``rebuilt`` 5 of 5 on the committed views, ``rtl`` open with 4,235 of
+5,261 registers and the same 2 outputs, and ``--record`` wrote the same 15 figures
+as ``runs/signoff.csv`` holds. Its own checks, scan shift, view arcs, read-back,
+control-port hold and ``rtl`` on the floorplan database passed.
+
+Release 1.2 was built from synthesis there for the first time. Its views were
+committed from that build (``00a35e2``), and its sign-off with ``--record`` and
+``--release`` ran on the same build once they were in the clone.
+
+Release 1.1's half started its ECO stages once release 1.0's final database was
+written, and had not finished when this record was committed.

@@ -69,8 +69,10 @@ Closed:
 - Model, RTL, unit tests and a testbench of twelve runs written from the
   specification; bench, mutants, coverage and gate simulation pass on all three
   releases.
-- Flow from synthesis to GDS, views and own checks for each release, rebuilt by one
-  `make signoff` from a clean checkout (`runs/rebuilds.rst`).
+- Flow from synthesis to GDS, views and own checks for each release, rebuilt by
+  `make signoff` from a clean checkout: 1.0 and 1.1 in run 32, 1.0 and 1.2 in run
+  40, with 1.0's views equal to the committed ones and its recorded figures
+  unchanged both times (`runs/rebuilds.rst`).
 - Release 1.2 meets utilization (51.3%), draws 0.88 mW less than 1.1 and keeps 1.0's
   pins and outline (`frozen`, LEF pins equal to 1.0's) (`runs/release_1_2.rst`).
 - The router fault of runs 34 and 36: the recovered database was written after
