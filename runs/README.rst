@@ -147,4 +147,6 @@ for ``signoff-1.2`` in the same clone from then on (``release_1_2.rst``). Its
 figures are release 1.2's sign-off. Release 1.0's half repeated run 32: SIGNOFF OPEN
 with 27 checks passing, ``rebuilt`` 5 of 5, ``rtl`` open with 4,235 of 5,261
 registers and the same 2 outputs, the own checks passing, and ``--record`` wrote the
-same 15 figures as ``signoff.csv`` holds.
+same 15 figures as ``signoff.csv`` holds. Release 1.1's half was stopped in its
+repair stage, whose router session the kernel killed for memory while two sign-off
+runs of release 1.2 and a CI run went on beside it (``rebuilds.rst``).

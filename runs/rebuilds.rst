@@ -81,5 +81,17 @@ Release 1.2 was built from synthesis there for the first time. Its views were
 committed from that build (``00a35e2``), and its sign-off with ``--record`` and
 ``--release`` ran on the same build once they were in the clone.
 
+Counted from the first start at 03:36, with the 18 minutes before the restart
+included, release 1.0's final database was written after 2 h 09 min (it waited for
+the router lock behind 1.2's detailed route) and its sign-off, own checks and
+``rtl`` stand-in ended after 3 h 00 min. Release 1.2's final database was written
+after 2 h 27 min, and its first sign-off, own checks and ``rtl`` stand-in ended
+after 3 h 23 min.
+
 Release 1.1's half started its ECO stages once release 1.0's final database was
-written, and had not finished when this record was committed.
+written, and its edit stage took 58 minutes. Its repair stage was killed by the kernel for memory during its detailed
+route (``Out of memory: Killed process ... (openroad.bin) ... anon-rss:22274336kB``,
+make error 137), while the two sign-off runs of release 1.2 and a CI run went on
+beside it. The router lock covers the flow's own stages, not those runs. The make
+ended there, so release 1.1 was not rebuilt in run 40, and run 32 stands as its
+last rebuild.

@@ -397,5 +397,5 @@ Not checked
   sizes; the 1.2 tree was judged on its own routed block only.
 - ``rtl`` on the final netlist fails for 1.2 as for the other releases.
 - The scan-enable hold repair was not built (above).
-- Run 40's release 1.1 half was still in its ECO stages when this record was
-  written; see ``runs/README.rst`` for how far it ran.
+- Run 40's release 1.1 half stopped in its repair stage, killed for memory
+  (``rebuilds.rst``), so run 40 holds no rebuild of release 1.1.

@@ -95,9 +95,10 @@ Open (the sign-off misses stand in `signoff/pending` with their figures):
   `lms_shift` 1 (`runs/eco_1_1.rst`).
 - Two control mutants that no port can show (`tb/README.rst`), and `crossings`
   searched in functional mode only.
-- Run 40's release 1.1 half had not finished when these figures were committed:
-  its ECO stages were still running, so its 1.1 sign-off and own checks in that
-  make are not recorded, and release 1.1's figures stay run 32's.
+- Run 40 did not rebuild release 1.1: the kernel killed its repair stage's router
+  for memory while two sign-off runs of 1.2 and a CI run went on beside it, so the
+  three-release `make signoff` has not run to its end in one piece, and release
+  1.1's figures and last rebuild stay run 32's (`runs/rebuilds.rst`).
 
 CI (`.ci/run` on a clean clone with an empty home folder) passed 17 of 17 checks on
 `be8010f`; the commits after it change documents, run records, `signoff/pending`
