@@ -44,8 +44,8 @@ SRAM (Liberty part)                                         14.098      14.098
 Cell counts are release 1.1's. Leakage is 0.095 mW of the cells' 19.06 mW, so
 threshold-voltage choices hardly move the power, and the 11.7% SLVT share costs
 none of the area. Sign-off groups the same 1.1 power as 4.12 mW of clock network,
-6.84 mW of registers, 8.10 mW of combinational logic and 32.10 mW of SRAM, 0.74 mW
-of which is leakage.
+6.84 mW of registers, 8.10 mW of combinational logic and 32.10 mW of SRAM, with
+0.74 mW of leakage in all.
 
 To meet 52% the cells (taps apart) may take 7,337.7 um2, 98.2 um2 below 1.1. The
 plan's 50 mW needs 1.16 mW less. The classes that a recovery can reduce are these:
@@ -71,9 +71,23 @@ Scan enable
 
 ``flow/lib/place.tcl`` lifts the case analysis on ``scan_en`` and runs
 ``repair_design`` once more, because the resizer leaves a constant net alone.
-Free to choose, the resizer buffered the 5,471 scan-enable loads by gain, as for a
-timed net, and took ``BUFx16f`` for most of them. The routing stage and the routed
-repair lift the case analysis in the same way and kept the sizes. In shift
+Free to choose, the resizer took ``BUFx16f`` for most of the 5,471 scan-enable
+loads and ``BUFx12f`` for most of the rest. The routing stage and the routed repair
+lift the case analysis in the same way and kept the sizes. The loads and edges
+that the repair sized the tree for, read at SS on each release's final database by
+``make scan-enable-timing``:
+
+=========== ============ ============= ============= ===================
+Release     Buffers      Load          Median load   Worst edge at loads
+=========== ============ ============= ============= ===================
+1.1         308 BUFx16f  16.1-64.2 fF  19.1 fF       241.3 ps
+1.1         82 BUFx12f   10.5-51.1 fF  15.5 fF       278.8 ps
+1.1         28 BUFx6f    10.5-59.1 fF  12.7 fF       272.0 ps
+1.2         390 BUFx3    2.0-40.5 fF   18.8 fF       231.7 ps
+=========== ============ ============= ============= ===================
+
+A ``BUFx3`` drives the same loads with the same edges, which the wires to the SE
+pins set rather than the driver, so the larger sizes bought nothing. In shift
 ``scan_en`` is 1 and in functional mode 0, so no path from it is timed in either
 mode, and a 100 MHz test needs only the 320 ps slew limit at the SE pins, with 8 ns
 of the 10 ns cycle to settle when the tester changes it.

@@ -32,6 +32,39 @@ set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max $max_ps [get_ports $scan_enable_port]
 set_input_delay {*}$outside -min $min_ps [get_ports $scan_enable_port]
 
+# Summarize the tree by buffer size: count, load and worst slew at its loads
+set block [ord::get_db_block]
+set pending [list [[$block findBTerm $scan_enable_port] getNet]]
+set sizes [dict create]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|INV)[^_]*} $master size]} continue
+        set output [get_pins [$inst getName]/Y]
+        set out_net [get_nets -of_objects $output]
+        set load [expr {[$out_net capacitance [sta::cmd_scene] max] * 1e15}]
+        set slew 0
+        foreach sink [get_pins -of_objects $out_net -filter "direction == input"] {
+            set slew [expr {max($slew, [get_property $sink slew_max])}]
+        }
+        dict lappend sizes $size [list $load $slew]
+        foreach other [$inst getITerms] {
+            if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { lappend pending [$other getNet] }
+        }
+    }
+}
+dict for {size entries} $sizes {
+    set loads [lsort -real [lmap entry $entries {lindex $entry 0}]]
+    set slews [lmap entry $entries {lindex $entry 1}]
+    puts [format "scan_enable: tree %s x %d, load %.1f to %.1f fF (median %.1f), worst slew at its loads %.1f ps" \
+        $size [llength $entries] [lindex $loads 0] [lindex $loads end] \
+        [lindex $loads [expr {[llength $loads] / 2}]] [tcl::mathfunc::max {*}$slews]]
+}
+
 # Report the worst paths each way
 set report $::env(SE_REPORT)
 file delete $report
