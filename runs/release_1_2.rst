@@ -75,7 +75,7 @@ Free to choose, the resizer took ``BUFx16f`` for most of the 5,471 scan-enable
 loads and ``BUFx12f`` for most of the rest. The routing stage and the routed repair
 lift the case analysis in the same way and kept the sizes. The loads and edges
 that the repair sized the tree for, read at SS on each release's final database by
-``make scan-enable-timing``:
+``scripts/report_scan_enable.tcl``:
 
 =========== ============ ============= ============= ===================
 Release     Buffers      Load          Median load   Worst edge at loads
