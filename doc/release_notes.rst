@@ -9,9 +9,10 @@ model and testbench, built again from synthesis. It keeps release 1.0's ports,
 pins, pin order and outline, so the SoC can take it in place of 1.0 or 1.1 with no
 change to its floorplan or netlist. It is the release the SoC should take: it
 meets the utilization target that 1.1 missed, draws less power and has more setup
-margin than both earlier releases. It is not signed off. Its sign-off on run 40's
-build gives SIGNOFF OPEN with ``rtl`` open under the same 'tool:' row as 1.0 and
-1.1, and the misses below stand.
+margin than both earlier releases. It is not signed off. Its recorded sign-off on
+run 40's build gave SIGNOFF OPEN, 28 checks passing and ``rtl`` open under the same
+'tool:' row as 1.0 and 1.1, and ``signoff run --release`` gave SIGNOFF FAIL on
+``rtl`` alone, 29 checks passing. The misses below stand.
 
 What changed
 ~~~~~~~~~~~~

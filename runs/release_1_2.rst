@@ -303,8 +303,28 @@ lines:
 
 ``rtl`` fails on 1.2's register clones as it does on 1.0's and 1.1's, and its
 'tool:' row was extended to 1.2 with these figures (``4733cf7``) before the run
-with ``--record``. The stand-in, ``rtl`` on 1.2's floorplan database, is run by
-``make signoff-1.2``.
+with ``--record``. The stand-in, ``rtl`` on 1.2's floorplan database, passed in
+``make signoff-1.2`` (7 of 7 items). The run with ``--record`` on the committed
+views gave the recorded verdict and wrote release 1.2's 15 figures into
+``signoff.csv``:
+
+.. code-block:: text
+
+   PASS  rebuilt      5 of 5 items passed, 1 s
+   PASS  bench        15 of 15 items passed, 866 s
+   OPEN  rtl          4 of 6 items passed, 2247 s
+           fail outputs: 1 of 426 outputs differ from the RTL: s_axi_bresp[1] [open: tool: ...]
+           fail registers: 4253 of 5346 registers' next states differ from the RTL: ...
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF OPEN sdm_lane_1_2 (not signed off): 28 passed; open: rtl; not applicable: lock, antenna, levels, faults, record
+
+``signoff run --release`` on the same build, where no pending row counts, failed on
+``rtl`` alone:
+
+.. code-block:: text
+
+   FAIL  rtl          4 of 6 items passed, 2623 s
+   SIGNOFF FAIL sdm_lane_1_2 (not signed off): 29 passed; failed: rtl; not applicable: lock, antenna, levels, faults
 
 The own checks on 1.2's final database and views, all from ``make signoff-1.2``:
 

@@ -29,3 +29,18 @@ sdm_lane_1_1,setup_slack_ns,0.016347
 sdm_lane_1_1,synth_cells,52420
 sdm_lane_1_1,timed_endpoints,23675
 sdm_lane_1_1,wire_length_um,385246
+sdm_lane_1_2,bench_cycles,12069
+sdm_lane_1_2,bench_loop_latency_cycles,12
+sdm_lane_1_2,bench_samples_per_cycle,2
+sdm_lane_1_2,cell_area_um2,7153.62
+sdm_lane_1_2,core_area_um2,26150.7
+sdm_lane_1_2,die_area_um2,26873.9
+sdm_lane_1_2,excepted_endpoints,0
+sdm_lane_1_2,exceptions,2
+sdm_lane_1_2,hold_slack_ns,0.008261
+sdm_lane_1_2,period_ns,1
+sdm_lane_1_2,power_mw,50.2764
+sdm_lane_1_2,setup_slack_ns,0.020624
+sdm_lane_1_2,synth_cells,52420
+sdm_lane_1_2,timed_endpoints,23553
+sdm_lane_1_2,wire_length_um,343435

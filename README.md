@@ -28,10 +28,11 @@ The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers 
 | 1.1 | functional ECO on 1.0: a tap update that runs a revolution without reload (`runs/eco_1_1.rst`) | run 32, the same make | replaced by 1.2 |
 | 1.2 | 1.1's RTL built again from synthesis, with the scan-enable tree and the clock leaves sized for their loads (`runs/release_1_2.rst`) | run 40, `make signoff` on a clean clone of `119d91f` pulled to `4a53d15` | take this one |
 
-No release is signed off. Each sign-off ends SIGNOFF OPEN, with `rtl` open under a
-'tool:' row of `signoff/pending`: the check gives opposite verdicts on netlists that
-differ only in register clones (`runs/rtl_check.rst`), and `signoff run --release`
-fails on it alone. Standing in, `rtl` on each floorplan database passes and `equiv`
+No release is signed off. Each recorded sign-off ends SIGNOFF OPEN, with `rtl` open
+under a 'tool:' row of `signoff/pending`: the check gives opposite verdicts on
+netlists that differ only in register clones (`runs/rtl_check.rst`), and `signoff
+run --release` fails on it alone (1.2: 28 checks passing and 29 with `--release`,
+run 40). Standing in, `rtl` on each floorplan database passes and `equiv`
 proves each final netlist equal to its synthesized RTL.
 
 | Target | Specification | 1.0 | 1.1 | 1.2 |
