@@ -431,5 +431,7 @@ Not checked
   sizes; the 1.2 tree was judged on its own routed block only.
 - ``rtl`` on the final netlist fails for 1.2 as for the other releases.
 - The scan-enable hold repair was not built (above).
+- ``cells_moved`` has no goal in the 1.2 configuration, because a rebuild places
+  every cell anew; ``frozen`` holds the ports, pins, pin order and outline instead.
 - Run 40's release 1.1 half stopped in its repair stage, killed for memory
   (``rebuilds.rst``), so run 40 holds no rebuild of release 1.1.
