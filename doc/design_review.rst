@@ -211,7 +211,7 @@ fixed before the release 1.2 tree was built.
      - medium
      - Both modes hold ``scan_en`` by case analysis, so no path from it is timed. Dropped at the shift edge, within the budget of every other shift input, it can reach the SE pins near the root of its tree before the clock reaches those flops, and the last shift loads D instead of SI.
      - The plan gives ``scan_en`` the shift budget of every other input (0 to 2 ns from the mean register clock arrival) and lists the SRAM chip-enable gates among its loads. An own check times it in shift with the case analysis lifted.
-     - ``make scan-enable-timing`` at SS and FF, run by ``make r12-checks`` on release 1.2. On run 32's release 1.0 database it misses hold on 10 SE pins by up to 11.0 ps at FF, behind a ``BUFx16f`` next to the port, which stands for releases 1.0 and 1.1 as a listed miss (``runs/release_1_2.rst``).
+     - ``make scan-enable-timing`` at SS and FF, run by ``make r12-checks`` on release 1.2. It fails on all three releases, on 10 SE pins each: 1.0 and 1.1 by up to 18.1 ps at SS behind a ``BUFx16f`` next to the port, 1.2 by up to 31.5 ps at SS on pins that hang on the port net itself. No stage repairs hold on ``scan_en``, and the fix (hold repair with its case analysis lifted) was not built. Open, with own rows in ``signoff/pending`` (``runs/release_1_2.rst``).
    * - C2
      - medium
      - The first leaf resize took every ``BUFx12f`` whose net held a pin named CLK, which the clock gates' clock inputs are too, so the driver of a gate on an upper-level net could be slowed by about 32 ps at SS.
