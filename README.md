@@ -102,8 +102,7 @@ Open (the sign-off misses stand in `signoff/pending` with their figures):
   1.1's figures and last rebuild stay run 32's (`runs/rebuilds.rst`).
 
 CI (`.ci/run` on a clean clone with an empty home folder) passed 17 of 17 checks on
-`be8010f`; the commits after it change documents, run records, `signoff/pending`
-and `scripts/eco_copy.sh`, which CI does not run.
+`5c5ad0a` in about 6 minutes; the commits after it change documents alone.
 
 ## Running it
 
