@@ -230,8 +230,10 @@ Read a log word as part 0 then part 1, because part 0 captures the whole word.
 Scan
 ----
 
-In shift mode ``scan_en`` is 1, ``clk`` carries the 100 MHz scan clock, every clock
-gate is open and every SRAM chip enable is low. Each lane has 16 chains of balanced
+In shift mode ``clk`` carries the 100 MHz scan clock. While ``scan_en`` is 1 every
+clock gate is open and every SRAM chip enable is low, and for a capture cycle you
+lower ``scan_en`` between two scan clock edges and raise it again after the capture
+edge. Each lane has 16 chains of balanced
 length, from ``scan_in[i]`` to ``scan_out[i]``. A chain is cut into segments by
 clock branch, and a lockup latch (``DLLx1``, named ``scan_lockup<chain>_<segment>``)
 joins each segment to the next, so that a shift from one branch of the clock tree
@@ -361,16 +363,27 @@ at no other, two core periods apart and together with the SoC control clock, and
 at every ``clk`` edge while ``scan_en`` is high. ``make unit-faults`` shows this
 check failing on a gate enabled by the unregistered ``ctrl_phase``.
 
-In shift mode every clock gate is open and ``ctrl_clk`` follows every ``clk``
-edge, so the control ports need no exception there.
+While ``scan_en`` is 1 every clock gate is open and ``ctrl_clk`` follows every
+``clk`` edge, so the control ports need no exception in shift mode. In a capture
+cycle the control-clock gate follows the registered ``ctrl_phase`` and passes the
+capture edge only if it was loaded with 1.
 
 Scan ports and the shift models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The model constraints leave ``scan_en`` free in both modes, because a port held
 constant gets no arc. Its arcs end at the scan flip-flops, the clock gates and the
-SRAM chip enables, and you use them to time the SoC's scan-enable net. Hold
-``scan_en`` at its constant with your own case analysis in each mode.
+SRAM chip enables, and you use them to time the SoC's scan-enable net.
+
+From release 1.3 the lane itself times ``scan_en`` in shift mode, with the budget
+of every other shift input: it may change from 0 to 2 ns after the lane's mean
+register clock arrival, and its hold repair rests on that minimum. Time your
+scan-enable net in shift mode against the shift models' arcs rather than holding
+it by case analysis, so that a driver next to the lane's pin that switches early
+is seen. Hold ``scan_en`` at 0 in functional mode. Releases 1.0 to 1.2 miss that
+hold by up to 31.5 ps at SS on 10 scan flops (``runs/scan_enable_cause.rst``). On
+those releases, make ``scan_en`` reach the lane pin at least that much after the
+lane's mean register clock arrival.
 
 The shift models are written with the 100 MHz scan clock. Their arcs are the
 same as those of the functional models, because an arc holds no period and the

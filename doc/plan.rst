@@ -246,8 +246,10 @@ Modes
 -----
 
 ``func`` is the normal mode. In ``shift`` the scan clock enters on ``clk`` at
-100 MHz, ``scan_en`` is 1, every clock gate is open (so ``ctrl_clk`` equals
-``core_clk``) and every SRAM chip enable is held low. There are 16 balanced chains,
+100 MHz. While ``scan_en`` is 1 the chains shift, every clock gate is open (so
+``ctrl_clk`` equals ``core_clk``) and every SRAM chip enable is held low; for a
+capture cycle the tester lowers ``scan_en`` between two scan clock edges and raises
+it again after the capture edge. There are 16 balanced chains,
 each a band of flops by location. Within a band the flops of each clock branch
 (``core_clk`` ungated, ``ctrl_clk`` and the two unit gates) form one segment, and a
 lockup latch on the launching branch joins two segments, so a chain never passes
@@ -259,27 +261,57 @@ chains invert between cells.
 Scan enable
 ~~~~~~~~~~~
 
-``scan_en`` enters at its south pin, passes a port buffer and fans out to the SE
-pin of every scan flop, the test-enable pin of the three clock gates and the gates
-that hold the SRAM chip enables low. In ``func`` the constraints hold it at 0, and
-in ``shift`` at 1, so sign-off times no path from it. The tester changes it only
+``scan_en`` enters at its south pin and fans out to the SE pin of every scan flop,
+the test-enable pin of the three clock gates and the gates that hold the SRAM chip
+enables low. In ``func`` the constraints hold it at 0. The tester changes it only
 between shift and capture, within the budget of every other shift input, 0 to 2 ns
 after the mean register clock arrival. It then has the rest of the 10 ns cycle to
-settle, and it must not reach a flop before that flop's clock edge has passed.
-``make scan-enable-timing`` times both with the case analysis lifted, at SS and FF.
-Beyond that the distribution must meet the slew limit (320 ps at SS).
+settle, and it must not reach a flop, clock gate or SRAM before that load's clock
+edge has passed. Beyond that the distribution must meet the slew limit (320 ps at
+SS). Like every other input that switches, it passes a buffer at its pin.
 
-In releases 1.0 and 1.1 the resizer was free to choose and built the tree of 308
-``BUFx16f``, 82 ``BUFx12f`` and 28 ``BUFx6f`` (124 um2, 1.7% of the cell area).
-From release 1.2 larger sizes are kept out of its repair in placement, in global
-routing and in the routed repair (``flow/release_1_2/settings.tcl``), and the
-resizer built the tree of 390 ``BUFx3`` (34.1 um2 in run 40).
+Releases 1.0 to 1.2 hold ``scan_en`` at 1 in ``shift`` as well
+(``constraints/sdm_lane.shift.sdc``), so sign-off times no path from it and no
+stage repairs its hold. ``make scan-enable-timing`` times those paths on their
+databases with the case analysis lifted, at SS and FF, and fails on all three: 10
+SE pins that hang on the port net itself, ahead of the buffer tree, miss hold by up
+to 18.1 ps (1.0), 17.3 ps (1.1) and 31.5 ps (1.2) at SS. These releases have no
+port buffer on ``scan_en`` either: the placement stage buffers the ports under the
+functional constraints, and the resizer skips an input that case analysis holds
+constant. The cause is recorded in ``runs/scan_enable_cause.rst``; each release
+keeps the miss as a listed row.
 
-No stage repairs hold on ``scan_en``, because every stage holds it by case
-analysis. In all three releases 10 SE pins reach their new value before their
-flops' clock edge at the start of the budget, and ``make scan-enable-timing``
-fails on them (release 1.2: 31.5 ps at SS, on pins that hang on the port net
-ahead of the tree). This stands as a listed miss in ``signoff/pending``.
+From release 1.3 the shift constraints (``constraints/sdm_lane_1_3.shift.sdc``)
+do not hold ``scan_en``. It is an input with the shift budget, referred to the mean
+arrival at the ``core_clk`` registers, so sign-off's ``shift`` mode times every
+load of it at SS and FF, and the stage that builds release 1.3 repairs its hold.
+What lifting the case analysis adds is the timing checks of the loads of
+``scan_en`` (the SE pins, the test-enable pins of the clock gates and the SRAM chip
+enables through their gates) and the paths from the chip-enable registers to the
+SRAMs, whose gates the constant used to close. The D, SI and clock-gate enable
+inputs were timed in ``shift`` before as well, because the scan flop and clock
+gate models keep checks on them that do not depend on SE. The cases that the
+new checks cover:
+
+- Shift exit. ``scan_en`` falls after the last shift edge. It must not reach a
+  flop before that edge has clocked it (hold), and must settle before the capture
+  edge 10 ns later (setup).
+- Shift entry. ``scan_en`` rises after the capture edge, under the same two checks
+  against the capture edge and the first shift edge after it.
+- Clock gates. A gate's latch is closed while its clock is high, so a change of
+  ``scan_en`` in the first half cycle cannot glitch the gated clock. In a capture
+  cycle each gate follows its own enable. The control-clock gate follows the
+  registered ``ctrl_phase`` and may drop the capture edge, and ``ctrl_clk`` is still
+  defined on every scan clock edge, which gives the same same-edge hold checks and
+  the shortest setup gap that any ``ctrl_phase`` pattern can give.
+- SRAM chip enables. At shift exit the enable of an SRAM whose chip-enable register
+  is set rises after the last shift edge, and at shift entry it falls after the
+  capture edge. Both are timed at the SRAM's ``ce_in`` pin against the SRAM clock.
+
+The lockup latches sit on the SI paths alone and are timed as before. A reset in
+mid-shift changes no chain bit, because every reset is synchronous and reaches a
+flop through D, which SE deselects; ``rst_n`` and ``ctrl_rst_n`` keep the shift
+budget of every other input.
 
 Hsiao code
 ----------
