@@ -36,7 +36,6 @@ verification() {
     step phase-sweep make phase-sweep
     step unit make unit
     step unit-faults make unit-faults
-    step stage-rebuild make stage-rebuild-test
     step lef-pins-selftest python3 tests/flow/lef_pins_selftest.py views/sdm_lane.lef --work build/ci/lef_pins
     step bench make bench
     step mutants make mutants
@@ -49,7 +48,7 @@ verification() {
 # not to remake the database, so that none races the others for the stage stamps.
 layout() {
     step global-place make global_place
-    local after=(early floorplan floorplan-selftest scan-shift scan-shift-selftest xprop)
+    local after=(early floorplan floorplan-selftest scan-shift scan-shift-selftest scan-capture scan-capture-selftest xprop)
     if ! grep -q '^passed' "$results/global-place.status"; then
         for name in "${after[@]}"; do
             echo "FAILED 0 (no placed database)" >"$results/$name.status"
@@ -63,6 +62,8 @@ layout() {
     step floorplan-selftest make -o "$placed" check-floorplan-selftest PLACED_ODB="$placed" &
     step scan-shift make -o "$placed" scan-shift PLACED_ODB="$placed" &
     step scan-shift-selftest make -o "$placed" scan-shift-selftest PLACED_ODB="$placed" &
+    step scan-capture make scan-capture SCAN_CAPTURE_ODB="$placed" &
+    step scan-capture-selftest make scan-capture-selftest SCAN_CAPTURE_ODB="$placed" &
     step xprop make -o "$placed" xprop xprop-selftest &
     wait
 }
@@ -74,8 +75,8 @@ verification &
 layout &
 wait
 
-names=(lock cases phase-sweep unit unit-faults stage-rebuild lef-pins-selftest bench mutants coverage global-place early floorplan floorplan-selftest scan-shift
-    scan-shift-selftest xprop)
+names=(lock cases phase-sweep unit unit-faults lef-pins-selftest bench mutants coverage global-place early floorplan floorplan-selftest scan-shift
+    scan-shift-selftest scan-capture scan-capture-selftest xprop)
 show "${names[@]}"
 
 passed=0

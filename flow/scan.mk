@@ -10,3 +10,18 @@ scan-shift: $(PLACED_ODB)
 
 scan-shift-selftest: $(PLACED_ODB)
 	python3 tests/flow/scan_shift_selftest.py $(PLACED_ODB) --work $(SCAN_SHIFT_DIR)/selftest
+
+# Scan capture check
+
+SCAN_CAPTURE_ODB ?= $(PLACED_ODB)
+SCAN_CAPTURE_DIR = $(FLOW_BUILD)/scan_capture
+
+.PHONY: scan-capture scan-capture-selftest
+
+# Take the database as it stands and fail on a missing one, so that a release database
+# named here is not rebuilt by its stage rules first.
+scan-capture:
+	python3 scripts/scan_capture.py $(SCAN_CAPTURE_ODB) --work $(SCAN_CAPTURE_DIR)
+
+scan-capture-selftest:
+	python3 tests/flow/scan_capture_selftest.py $(SCAN_CAPTURE_ODB) --work $(SCAN_CAPTURE_DIR)/selftest
