@@ -167,7 +167,7 @@ eco-handoff: $(ECO_VIEWS)/$(DESIGN).lef $(ECO_VIEWS_LIB)
 # Own checks on release 1.1, as on 1.0: the databases, the scan shift of every chain,
 # the views, their read-back and the supply hookup of two lanes, the model's run of a
 # whole revolution, and the rtl stand-in on the floorplan database of the patched copy
-ECO_SUBMAKE = $(MAKE) --no-print-directory
+ECO_SUBMAKE = $(SUBMAKE)
 eco-checks:
 	status=0; \
 	$(ECO_SUBMAKE) own-checks LAYOUT_ODB=$(ECO_FINAL) CLOCKS_ODB=$(ECO_FINAL) \

@@ -25,7 +25,9 @@ export FLOW_HOME DESIGN FLOW_DIR FLOW_BUILD NUM_CORES SDC_FUNC SDC_SHIFT
 
 FLOORPLAN_TCL = $(addprefix $(FLOW_DIR)/$(DESIGN)/,setup.tcl floorplan.tcl power.tcl pins.tcl)
 PLACE_TCL = $(addprefix $(FLOW_DIR)/$(DESIGN)/,setup.tcl clock.tcl eco.tcl)
-OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
+STAGE_TIMES ?= build/stage_times.tsv
+STAGE_TIME = /usr/bin/time -a -o $(STAGE_TIMES) -f "$@\t%e s\t%M kB"
+OPENROAD = $(STAGE_TIME) openroad -exit -no_init -threads $(NUM_CORES)
 
 .PHONY: synth floorplan global_place place image check-floorplan-selftest clean-flow
 

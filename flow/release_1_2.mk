@@ -144,7 +144,7 @@ r12-handoff: $(R12_VIEWS)/$(DESIGN).lef $(R12_VIEWS_LIB)
 	@ls -l views/1.2
 
 # Own checks on release 1.2, as on 1.1, with the area and power by class of cell
-R12_SUBMAKE = $(MAKE) --no-print-directory
+R12_SUBMAKE = $(SUBMAKE)
 r12-checks:
 	status=0; \
 	$(R12_SUBMAKE) own-checks LAYOUT_ODB=$(R12_FINAL) CLOCKS_ODB=$(R12_FINAL) \

@@ -17,12 +17,15 @@ export FINISH_FROM
 # The tree and routing stages run on their own thread count, pinned so that a run
 # repeats exactly; placement keeps NUM_CORES, as in CI.
 ROUTE_CORES ?= 8
-OPENROAD_ROUTE = openroad -exit -no_init -threads $(ROUTE_CORES)
+OPENROAD_ROUTE = $(STAGE_TIME) openroad -exit -no_init -threads $(ROUTE_CORES)
 
-# Detailed routing of the whole block takes about 21 GB, so that releases built side
-# by side route one at a time. Every stage that runs the detailed router takes the lock.
-ROUTE_LOCK = build/.detailed_route.lock
-DETAIL_ROUTE = flock $(ROUTE_LOCK)
+# Detailed routing of the whole block takes up to 24 GB, so releases built side by
+# side route one at a time. Every session takes the lock around detailed_route alone
+# (flow/lib/common.tcl), so the rest of a routing stage runs beside another's router.
+# DETAIL_ROUTE marks the stages that route.
+ROUTE_LOCK = $(abspath build/.detailed_route.lock)
+export ROUTE_LOCK
+DETAIL_ROUTE =
 
 # Stages rebuild on content, as in flow.mk. The placed database is hashed too, so that a
 # copied start database can be taken with make -o $(PLACED_ODB).

@@ -112,15 +112,17 @@ Command on a complete build folder (stand-in tools)      Stages run before the f
 Test
 ----
 
-``make stage-rebuild-test`` runs ``tests/flow/stage_rebuild.sh``, also in CI. It
-copies the tracked files into a temporary folder, builds the fake build folder
-there and asserts with ``make -q`` and ``make -n`` that a touched input, a fresh
+``make stage-rebuild-test`` ran ``tests/flow/stage_rebuild.sh``, in CI as well,
+until tests of the build scripts were put out of the project's scope and the
+target, the script and its CI step were taken out with release 1.3's flow.
+The figures below are what it showed while it ran. It copied the tracked files
+into a temporary folder, built the fake build folder there and asserted with ``make -q`` and ``make -n`` that a touched input, a fresh
 checkout and ``-o`` on the netlist, the routed database or the final database
 redo nothing, and that a changed input redoes its stage and the stages after it.
 A dry run cannot show the stages that hash the database before them (the clock
-tree and the views), so the test writes new content into the placed and final
-databases, as their stages would, and checks the rest. Failing stand-ins for the
-tools are first on the path.
+tree and the views), so the test wrote new content into the placed and final
+databases, as their stages would, and checked the rest. Failing stand-ins for the
+tools were first on the path.
 
 On a clone of ``ecfaf82``, before the fix, 16 of 20 checks failed:
 

@@ -249,3 +249,32 @@ proc report_cell_mix {stage} {
     puts [format "flow: %s cell area %.0f um2, macros %.0f um2, utilization %.1f%%" $stage $cell_area $macro_area \
         [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 }
+
+# Take the router lock for detailed routing alone
+# A detailed route of the whole block takes up to 24 GB, so releases built side by
+# side route one at a time. The lock is held by a flock child that ends when this
+# session closes its pipe or dies, and the rest of each stage runs unlocked.
+proc router_lock {} {
+    set start [clock seconds]
+    puts "flow: waiting for the router lock $::env(ROUTE_LOCK)"
+    set ::router_lock_pipe [open "|flock $::env(ROUTE_LOCK) sh -c {echo locked; exec cat}" r+]
+    if {[gets $::router_lock_pipe line] < 0 || $line ne "locked"} {
+        error "flow: router lock $::env(ROUTE_LOCK) not taken"
+    }
+    puts "flow: router lock taken after [expr {[clock seconds] - $start}] s"
+}
+
+proc router_unlock {} {
+    close $::router_lock_pipe
+    puts "flow: router lock released"
+}
+
+if {[info exists ::env(ROUTE_LOCK)] && [info commands detailed_route_unlocked] eq ""} {
+    rename detailed_route detailed_route_unlocked
+    proc detailed_route {args} {
+        router_lock
+        set code [catch {detailed_route_unlocked {*}$args} result options]
+        router_unlock
+        return -options $options $result
+    }
+}
