@@ -69,7 +69,9 @@ ci:
 # and the own checks on each. A failure of one check does not stop the others. The
 # releases' sign-offs share no output, so make -j runs them side by side once their
 # databases are built, and the stages that run the detailed router take turns
-# (flow/route.mk), because each takes up to 22 GB.
+# (flow/route.mk), because each takes up to 24 GB. The sign-off runs take turns as
+# well (up to 15 GB each at -j 4), so that a router session, one sign-off run and one
+# other stage fit in memory together: make -j3 -k signoff.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 # KEEP names stage databases to take as they stand in the recipe's own makes, as
 # make's -o does (which make does not pass down): a run that starts from a copied
@@ -81,7 +83,7 @@ SIGNOFF_DIR = build/signoff/full
 SIGNOFF_FLAGS ?=
 KEEP ?=
 SUBMAKE = $(MAKE) --no-print-directory $(addprefix -o ,$(KEEP))
-SIGNOFF_RUN = $(STAGE_TIME) signoff run
+SIGNOFF_RUN = flock $(abspath build/.signoff.lock) $(STAGE_TIME) signoff run
 .PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
 signoff: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
 

@@ -1,15 +1,88 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 of ``sdm_lane`` is release 1.2 with the hold of ``scan_en`` repaired
+in scan shift. It keeps release 1.2's ports, pins, pin order, outline, placement,
+clock tree and logic, and adds three buffers on ``scan_en``, so the SoC can take
+it in place of 1.0 or 1.2 with no change to its floorplan or netlist. It is the
+release the SoC should take. It is not signed off. SIGNOFF_VERDICT
+
+What changed
+~~~~~~~~~~~~
+
+Releases 1.0 to 1.2 held ``scan_en`` constant in both modes, so no path from it was
+timed, and 10 scan flops next to its pin could load D instead of SI at the last
+shift edge when the tester changed ``scan_en`` at the start of its budget
+(``runs/scan_enable_cause.rst``). Release 1.3's shift constraints time ``scan_en``
+with the budget of every other shift input, 0 to 2 ns after the mean register
+clock arrival, and an ECO on the routed 1.2 block added a port buffer and two hold
+buffers (``runs/release_1_3.rst``). Every load of ``scan_en`` now meets hold at
+SS, TT and FF with at least 15.0 ps to spare.
+
+The abstract is unchanged. In the Liberty models, ``scan_en`` drives 0.62 fF
+instead of 15.6 fF, and its hold time to ``clk`` in the shift models falls from
+199.9 to 127.5 ps at SS and from 120.9 to 86.8 ps at FF (the larger of rise and
+fall). Its setup time grows by up to 74 ps, to 2.37 ns at SS. Every other arc moves
+by less than 1 ps. Time your scan-enable net against the 1.3 shift models, in
+shift mode rather than by case analysis (:doc:`integration`, section "Scan ports
+and the shift models").
+
+Firmware
+~~~~~~~~
+
+Firmware is that of release 1.1, with no new register or field.
+
+Contents
+~~~~~~~~
+
+============================== ================================================
+Item                           Where
+============================== ================================================
+RTL, model, tests and vectors  those of release 1.1, by ``make eco-src``
+Flow of release 1.3            ``flow/release_1_3.mk``, ``flow/release_1_3/``,
+                               on release 1.2's final database
+Constraints                    ``constraints/sdm_lane_1_3.shift.sdc`` in shift,
+                               ``constraints/sdm_lane.func.sdc`` in func
+Sign-off configuration         ``signoff/sdm_lane_1_3.toml``
+LEF abstract and Liberty       ``views/1.3/``, held to their build by the
+models                         configuration's ``[[rebuilt]]``
+GDS, netlist, SPEF, SDC,       built by ``make r13-views`` in
+scan chains                    ``build/r13/views/``, not kept in the repository
+============================== ================================================
+
+Figures
+~~~~~~~
+
+SIGNOFF_FIGURES
+
+Known misses
+~~~~~~~~~~~~
+
+=============================== ===================================================
+Miss                            Figure and cause
+=============================== ===================================================
+RTL_MISS
+Power against the plan          50.28 mW against about 50 mW, the SRAMs taking
+                                32.1 mW of it
+=============================== ===================================================
+
+Release 1.0's DRC misses at the RRO pin vias, the DRC coverage and the model's
+single lost wedges stand for 1.3 as for 1.2. Release 1.3 has not yet been built
+by one ``make signoff`` of every release from a clean checkout: its build took
+release 1.2's final database from run 40 (``runs/rebuilds.rst``).
+
 Release 1.2
 -----------
 
 Release 1.2 of ``sdm_lane`` has the function of release 1.1, with the same RTL,
 model and testbench, built again from synthesis. It keeps release 1.0's ports,
 pins, pin order and outline, so the SoC can take it in place of 1.0 or 1.1 with no
-change to its floorplan or netlist. It is the release the SoC should take: it
-meets the utilization target that 1.1 missed, draws less power and has more setup
-margin than both earlier releases. It is not signed off. Its recorded sign-off on
+change to its floorplan or netlist. Release 1.3 replaces it: take 1.3, which
+repairs the scan-enable hold below. It meets the utilization target that 1.1
+missed, draws less power and has more setup margin than both earlier releases. It is not signed off. Its recorded sign-off on
 run 40's build gave SIGNOFF OPEN, 28 checks passing and ``rtl`` open under the same
 'tool:' row as 1.0 and 1.1, and ``signoff run --release`` gave SIGNOFF FAIL on
 ``rtl`` alone, 29 checks passing. The misses below stand.

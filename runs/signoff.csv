@@ -44,3 +44,18 @@ sdm_lane_1_2,setup_slack_ns,0.020624
 sdm_lane_1_2,synth_cells,52420
 sdm_lane_1_2,timed_endpoints,23553
 sdm_lane_1_2,wire_length_um,343435
+sdm_lane_1_3,bench_cycles,12069
+sdm_lane_1_3,bench_loop_latency_cycles,12
+sdm_lane_1_3,bench_samples_per_cycle,2
+sdm_lane_1_3,cell_area_um2,7153.84
+sdm_lane_1_3,core_area_um2,26150.7
+sdm_lane_1_3,die_area_um2,26873.9
+sdm_lane_1_3,excepted_endpoints,0
+sdm_lane_1_3,exceptions,1
+sdm_lane_1_3,hold_slack_ns,0.008261
+sdm_lane_1_3,period_ns,1
+sdm_lane_1_3,power_mw,50.2764
+sdm_lane_1_3,setup_slack_ns,0.020579
+sdm_lane_1_3,synth_cells,52420
+sdm_lane_1_3,timed_endpoints,29046
+sdm_lane_1_3,wire_length_um,343437

@@ -9,7 +9,7 @@ position bursts, corrects the PES with Hsiao-protected runout tables and sends o
 stages each. It is one flat ASAP7 block for 1.0 GHz at SS 0.63 V 100 C, with about
 55,000 cells and five SRAM macros, placed twice in the SoC.
 
-![Release 1.2 routed: SRAMs (grey), flops (green), clock tree (blue), scan-enable distribution (magenta)](runs/release_1_2.png)
+![Release 1.3 routed: SRAMs (grey), flops (green), clock tree (blue), scan-enable distribution (magenta)](runs/release_1_3.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review findings in
@@ -26,7 +26,8 @@ The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers 
 |---|---|---|---|
 | 1.0 | the fifth full pass (`runs/route_fifth.rst`) | run 32, `make signoff` on a clean clone of `c494329` pulled to `a3f8c4c`; run 40 repeated it | replaced by 1.2 |
 | 1.1 | functional ECO on 1.0: a tap update that runs a revolution without reload (`runs/eco_1_1.rst`) | run 32, the same make | replaced by 1.2 |
-| 1.2 | 1.1's RTL built again from synthesis, with the scan-enable tree and the clock leaves sized for their loads (`runs/release_1_2.rst`) | run 40, `make signoff` on a clean clone of `119d91f` pulled to `4a53d15` | take this one |
+| 1.2 | 1.1's RTL built again from synthesis, with the scan-enable tree and the clock leaves sized for their loads (`runs/release_1_2.rst`) | run 40, `make signoff` on a clean clone of `119d91f` pulled to `4a53d15` | replaced by 1.3 |
+| 1.3 | ECO on 1.2: `scan_en` timed in shift, with a port buffer and its hold repaired (`runs/release_1_3.rst`) | run 41, on run 40's 1.2 database, at `COMMIT13` | take this one |
 
 No release is signed off. Each recorded sign-off ends SIGNOFF OPEN, with `rtl` open
 under a 'tool:' row of `signoff/pending`: the check gives opposite verdicts on
