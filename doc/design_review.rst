@@ -261,22 +261,22 @@ tool was run for the review itself. It found no fault in the new constraints.
      - low
      - The plan and the new constraints' header said that lifting the case analysis is what times the scan flops' D inputs at the shift period and the clock-gate enables in shift. Both were timed in shift before, because the scan flop and clock gate models keep checks on them that do not depend on SE (run 40's shift mode lists the same D, SI and enable endpoints as func). The SRAM case named the wrong reference and left out shift exit.
      - The plan says that 1.3 adds the checks of ``scan_en``'s loads and the paths from the chip-enable registers to the SRAMs, and gives the SRAM case for entry and exit.
-     - Sign-off ``slack`` in mode ``shift`` on release 1.3 (run 41).
+     - Sign-off ``slack`` in mode ``shift`` on release 1.3 (runs 41 and 42).
    * - D10
      - medium
      - The integration notes still told the SoC to hold ``scan_en`` by case analysis in each mode. The lane's hold repair rests on ``scan_en`` arriving no earlier than the lane's mean register clock arrival, and an SoC that drives it from a flop next to the pin and never times it can load D at the last shift edge.
      - The integration notes tell the SoC to time its scan-enable net in shift against the shift models' arcs, hold it at 0 in func only, and give the 1.0 to 1.2 miss to allow for.
-     - The shift models of release 1.3 carry the repaired arcs (``views/1.3``); ``make readback`` on them (run 41).
+     - The shift models of release 1.3 carry the repaired arcs (``views/1.3``); ``make readback`` on them (runs 41 and 42).
    * - D11
      - low
      - The guard in the scan-enable repair searched for hold paths within the margin after the session's exceptions were set, so it could find only paths from ``scan_en``.
      - The repair counts the endpoints within the margin by startpoint before the exceptions and fails unless the exceptions leave exactly those of ``scan_en``.
-     - ``flow/release_1_3/scan_enable.tcl`` at SS and FF (run 41); ``check.tcl`` then judges every hold path of both modes.
+     - ``flow/release_1_3/scan_enable.tcl`` at SS and FF (run 41, and in run 42 with the count in picoseconds: 10 endpoints from ``scan_en`` and none from elsewhere at each corner); ``check.tcl`` then judges every hold path of both modes.
    * - D12
      - low
      - No simulation covers shift exit, capture and shift entry: the netlist shift simulation holds ``scan_en`` at 1, and the control unit test checks ``ctrl_clk`` in shift only while ``scan_en`` is high.
      - A capture simulation of the netlist (``scripts/scan_capture.py``) loads the chains, lowers ``scan_en`` for one edge and unloads them, twice: once with every clock gate opened by its enable register and ``ctrl_phase`` loaded 1, once with every gate closed and ``ctrl_phase`` loaded 0. It asserts that ``ctrl_clk`` and the unit clocks pulse at capture exactly when their gates were loaded open, that flops behind a closed gate keep their load, that no SRAM chip enable is high at a shift edge and that each equals its register's load at capture, and that flops whose D comes from a flop, a port or a tie through buffers capture it. Most flops' captured values are not predicted (their D passes logic), and the simulation has no delays.
-     - ``make scan-capture`` (38 checks pass on releases 1.2 and 1.3, run 41, and in CI on the placed block); ``make scan-capture-selftest`` fails it on a control-clock gate with SE tied low, a gate enable tied high and an SRAM chip-enable gate with ``scan_en`` tied low.
+     - ``make scan-capture`` (38 checks pass on releases 1.2 and 1.3 in run 41 and on 1.3 in run 42, and in CI on the placed block); ``make scan-capture-selftest`` fails it on a control-clock gate with SE tied low, a gate enable tied high and an SRAM chip-enable gate with ``scan_en`` tied low.
 
 The other cases held (D1 to D8). At shift entry and exit the 0 ns minimum gives a
 hold check at the edge and the 2 ns maximum a setup check to the next, on every SE

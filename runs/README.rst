@@ -52,6 +52,8 @@ Run Netlist (cells) Stage reached                                  WNS (ps)     
 38  52,425          router case on copies of runs 32 and 35        --             --              --     --       --    --             ``router_case.rst``
 39  52,425          1.2 to detailed route; stopped for memory      +5.2 (global)  0.0             +9.2   0        --    7,211 (global) ``release_1_2.rst``
 40  52,425          ``make signoff`` of 1.0, 1.1, 1.2, clean clone +20.6          0.0             +8.3   0        0     7,218          ``release_1_2.rst``
+41  52,425          1.3: ECO on a copy of run 40's 1.2 build       +20.6          0.0             +8.3   --       0     7,219          ``release_1_3.rst``
+42  52,425          ``make signoff`` of 1.0 to 1.3, clean clone    +20.6          0.0             +8.3   --       0     7,219          ``rebuilds.rst``
 === =============== ============================================== ============== =============== ====== ======== ===== ============== ==========================
 
 Run 5 continued run 4's global placement in a scratch session with the clone
@@ -150,3 +152,13 @@ registers and the same 2 outputs, the own checks passing, and ``--record`` wrote
 same 15 figures as ``signoff.csv`` holds. Release 1.1's half was stopped in its
 repair stage, whose router session the kernel killed for memory while two sign-off
 runs of release 1.2 and a CI run went on beside it (``rebuilds.rst``).
+
+Run 41 is the first build of release 1.3, the ``scan_en`` port buffer and hold
+repair, on a copy of run 40's build folder from release 1.2's final database, with
+its views, own checks and recorded sign-off (SIGNOFF FAIL on ``rtl`` alone, as the
+tool row for 1.3 was not yet written). Its build folder was lost with its machine.
+Run 42 is one ``make -j3 -k signoff SIGNOFF_FLAGS=--record`` of all four releases
+on a clean clone of ``2ef6995``, then two sign-off runs of release 1.3 on the same
+build at ``9242fe0``. It rebuilt release 1.3 with run 41's figures and views, and
+the other releases with the figures that ``signoff.csv`` holds. Its figures in the
+table are release 1.3's, and its picture is ``release_1_3.png``.

@@ -418,7 +418,12 @@ Clock network power  4.09 mW      4.12 mW      3.29 mW
 Clock-pin slew, TT   35.5 ps      35.8 ps      45.0 ps
 ==================== ============ ============ ============
 
-1.0 and 1.1 are run 32's sign-off figures, 1.2 run 40's. The plan's 50 mW is not
+1.0 and 1.1 are run 32's sign-off figures, 1.2 run 40's. Run 42 rebuilt all three
+with the same figures (``rebuilds.rst``), and the worst func setup path at SS
+(+20.6 ps, Viterbi path metric to decision) and hold path at FF (+8.3 ps, the RRO
+address register to the RRO SRAM) of its 1.2 sign-off are in
+``release_1_2/worst_setup_ss.txt`` and ``release_1_2/worst_hold_ff.txt``; run 40's
+reports gave the same two paths line for line. The plan's 50 mW is not
 reached, with 0.28 mW left. The SRAMs take 32.1 mW of the 50.28, and of the cells'
 18.18 mW the registers and logic from synthesis take 12.27 mW. What is left to win
 lies in the tree above the leaves and in its dummy loads (0.23 mW), whose removal
@@ -430,7 +435,8 @@ Not checked
 - The clock-sizing sessions of run 37 resize cells on wires routed for other
   sizes; the 1.2 tree was judged on its own routed block only.
 - ``rtl`` on the final netlist fails for 1.2 as for the other releases.
-- The scan-enable hold repair was not built (above).
+- The scan-enable hold repair was not built here (above); release 1.3 builds it
+  (``release_1_3.rst``).
 - ``cells_moved`` has no goal in the 1.2 configuration, because a rebuild places
   every cell anew; ``frozen`` holds the ports, pins, pin order and outline instead.
 - Run 40's release 1.1 half stopped in its repair stage, killed for memory
