@@ -8,7 +8,10 @@ Release 1.3 of ``sdm_lane`` is release 1.2 with the hold of ``scan_en`` repaired
 in scan shift. It keeps release 1.2's ports, pins, pin order, outline, placement,
 clock tree and logic, and adds three buffers on ``scan_en``, so the SoC can take
 it in place of 1.0 or 1.2 with no change to its floorplan or netlist. It is the
-release the SoC should take. It is not signed off. SIGNOFF_VERDICT
+release the SoC should take. It is not signed off: its recorded sign-off on run
+42's build gave SIGNOFF OPEN with 28 checks passing and ``rtl`` open under the same 'tool:'
+row as the earlier releases, and ``signoff run --release`` gave SIGNOFF FAIL on
+``rtl`` alone with 29 passing. The misses below stand.
 
 What changed
 ~~~~~~~~~~~~
@@ -56,7 +59,23 @@ scan chains                    ``build/r13/views/``, not kept in the repository
 Figures
 ~~~~~~~
 
-SIGNOFF_FIGURES
+All from run 42, on a clean clone (``runs/release_1_3.rst``, ``runs/rebuilds.rst``):
+
+=============================== ============================== =====================
+Figure                          Release 1.3                    Release 1.2
+=============================== ============================== =====================
+Setup at SS, func               +20.6 ps                       +20.6 ps
+Hold at FF, func                +8.3 ps                        +8.3 ps
+``scan_en`` hold in shift,      +37.2, +22.4, +15.0 ps         -31.5 ps at SS,
+SS, TT and FF                                                  -18.0 ps at FF
+Cells, standard                 55,096                         55,093
+Cell area (sign-off)            7,153.8 um2                    7,153.8 um2
+Utilization                     51.3%                          51.3%
+Power, workload at TT           50.28 mW                       50.28 mW
+Cells moved from 1.2            0                              --
+Scan                            16 chains shift, capture       16 chains shift
+                                passes 38 checks
+=============================== ============================== =====================
 
 Known misses
 ~~~~~~~~~~~~
@@ -64,15 +83,16 @@ Known misses
 =============================== ===================================================
 Miss                            Figure and cause
 =============================== ===================================================
-RTL_MISS
+``rtl`` on the final netlist   4,253 of 5,346 registers and ``s_axi_bresp[1]``
+                                differ, the check's fault on register clones
+                                (``runs/rtl_check.rst``); standing in, ``rtl`` on
+                                the floorplan database and ``equiv`` pass
 Power against the plan          50.28 mW against about 50 mW, the SRAMs taking
                                 32.1 mW of it
 =============================== ===================================================
 
 Release 1.0's DRC misses at the RRO pin vias, the DRC coverage and the model's
-single lost wedges stand for 1.3 as for 1.2. Release 1.3 has not yet been built
-by one ``make signoff`` of every release from a clean checkout: its build took
-release 1.2's final database from run 40 (``runs/rebuilds.rst``).
+single lost wedges stand for 1.3 as for 1.2.
 
 Release 1.2
 -----------

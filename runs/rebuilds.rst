@@ -95,3 +95,95 @@ make error 137), while the two sign-off runs of release 1.2 and a CI run went on
 beside it. The router lock covers the flow's own stages, not those runs. The make
 ended there, so release 1.1 was not rebuilt in run 40, and run 32 stands as its
 last rebuild.
+
+Releases 1.0 to 1.3 in run 42
+-----------------------------
+
+Run 42 ran ``make -j3 -k signoff SIGNOFF_FLAGS=--record`` for all four releases on
+a clean clone of ``2ef6995`` with an empty build folder, with no pull, ``-o`` or
+``KEEP``, and with nothing else running on the machine (15 cores, 47 GB) but the
+memory log (``scripts/memory_log.sh``, every 30 s). It started at 12:31 and ended
+at 17:21, after 4 h 50 min.
+
+Run 40's figures set ``-j`` and the order. A router session took up to 22 GB and
+a sign-off run about 15 GB of machine memory at ``-j 4``, and run 40 lost release
+1.1's repair stage to the kernel when its router ran beside two sign-off runs and
+a CI run. In run 42 the router sessions take turns only inside the flow's
+``detailed_route`` call (``flow/lib/common.tcl``), so the rest of a routing stage
+runs beside another router, and the sign-off runs take turns as well
+(``Makefile``). At most one router, one sign-off run and one other stage then run
+together, which ``-j3`` allows. Nothing else is ordered: releases 1.0 and 1.2 start
+side by side from synthesis, 1.1 follows 1.0's final database and 1.3 follows
+1.2's. The detailed routes of the ten routing stages, about 3 h in sum, set the
+length; 1.2's route took the lock first.
+
+Wall time of each stage, the part of it spent waiting for the router lock (from
+the stage's log), and the peak resident size of its largest process, from
+``build/stage_times.tsv`` (synthesis, about 2 minutes for each release, and the own
+checks are not timed there):
+
+========================================= ========== ========= ========
+Stage                                     Wall time  Lock wait Peak
+========================================= ========== ========= ========
+1.0 and 1.2 floorplan                     50, 46 s             1.6 GB
+1.0 and 1.2 placement                     409, 423 s           1.3 GB
+1.0 and 1.2 clock tree                    207, 198 s           1.6 GB
+1.0 and 1.2 global route                  390, 335 s           2.4 GB
+1.2 detailed route                        1,528 s    0 s       20.4 GB
+1.0 detailed route                        2,800 s    1,422 s   19.8 GB
+1.2 routed repair                         2,160 s    1,188 s   21.6 GB
+1.0 routed repair                         1,712 s    733 s     21.8 GB
+1.2 routed hold repair                    1,674 s    793 s     20.5 GB
+1.1 edit                                  2,522 s    449 s     23.0 GB
+1.3 SS step                               2,619 s    1,578 s   21.0 GB
+1.1 repair                                2,408 s    612 s     22.6 GB
+1.3 FF step                               2,472 s    1,312 s   21.0 GB
+1.1 fix                                   2,674 s    743 s     22.4 GB
+Checks of a routed stage, each            22 to 61 s           2.1 GB
+Finish, each release                      76 to 88 s           2.9 GB
+Views, six sessions a release             24 to 45 s each      1.9 GB
+Sign-off 1.0, 1.2, 1.3, 1.1 (in order)    1,805, 2,111,        10.0 GB
+                                          2,143, 2,217 s
+========================================= ========== ========= ========
+
+The final databases were written after 1 h 36 min (1.0), 1 h 49 min (1.2), 3 h
+19 min (1.3) and 3 h 46 min (1.1), and the sign-off runs ended after 2 h 10 min,
+2 h 54 min, 3 h 58 min and 4 h 35 min. The machine's memory in use peaked at
+40.2 GB at 15:00, with 8.1 GB still available: the 1.3 SS step's router (19.6 GB),
+release 1.1's repair stage ahead of its router (7.7 GB) and release 1.2's sign-off
+run (6.2 GB in its largest process).
+
+Results, each release's sign-off with ``--record`` and its own checks:
+
+- Release 1.0: SIGNOFF OPEN, 27 checks passing, ``rebuilt`` 5 of 5, ``rtl`` open
+  under its 'tool:' row with 4,235 of 5,261 registers and 2 outputs, as in runs 32
+  and 40. The own checks, scan shift, view arcs, read-back, control-port hold and
+  ``rtl`` on the floorplan database passed.
+- Release 1.1: SIGNOFF OPEN, 28 checks passing, ``rebuilt`` 5 of 5, ``rtl`` open
+  with 4,240 of 5,274 registers and 2 outputs, as in runs 31 and 32. Its own checks
+  failed where they did in run 32: utilization 52.4% against 52%, and the model's
+  run of ``make eco-model-run``, 2 wedges lost at rate 1.000 and 1 at 1.002 (both
+  listed misses). So ``signoff-1.1`` ended with an error.
+- Release 1.2: SIGNOFF OPEN, 28 checks passing, ``rebuilt`` 5 of 5, ``rtl`` open
+  with 4,253 of 5,346 registers and 1 output, as in run 40. Its own checks failed
+  on ``scan_en`` alone: ``make scan-enable-timing`` reads -31.5 ps at SS and -18.0 ps
+  at FF on 10 SE pins, the listed miss that release 1.3 repairs. So ``signoff-1.2``
+  ended with an error.
+- Release 1.3: SIGNOFF FAIL, 27 checks passing, ``rtl`` open with 4,253 of 5,346
+  registers and 1 output, and ``rebuilt`` failed: ``views/1.3/`` was not in
+  ``2ef6995``, because the views were to be committed from this build. Its own
+  checks, with ``make scan-capture`` and the ``scan_en`` checks, passed. So
+  ``signoff-1.3`` ended with an error.
+
+Every figure that the four sign-off runs wrote to ``runs/signoff.csv`` equals the
+committed one, so the clone's file was unchanged. 1.3's rows had been written by
+run 41's sign-off on the copied build. The views of 1.0, 1.1 and 1.2 equal the
+committed ones (``rebuilt``), and 1.3's equal run 41's byte for byte. ``rtl`` gave
+the same verdicts on all four with signoff 1.6d, so its 'tool:' rows stand.
+
+The views of 1.3 were then committed from this build (``9242fe0``), the clone was
+pulled to that commit, and sign-off ran on the same build twice, side by side once
+the make had ended: with ``--record`` and with ``--release``
+(``release_1_3.rst``).
+The first gave SIGNOFF OPEN with 28 checks passing and ``rebuilt`` 5 of 5, and the
+second SIGNOFF FAIL on ``rtl`` alone, 29 checks passing.
