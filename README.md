@@ -24,8 +24,8 @@ The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers 
 
 | Release | What it is | Figures from | SoC |
 |---|---|---|---|
-| 1.0 | the fifth full pass (`runs/route_fifth.rst`) | run 32, `make signoff` on a clean clone of `c494329` pulled to `a3f8c4c`; run 40 repeated it | replaced by 1.2 |
-| 1.1 | functional ECO on 1.0: a tap update that runs a revolution without reload (`runs/eco_1_1.rst`) | run 32, the same make | replaced by 1.2 |
+| 1.0 | the fifth full pass (`runs/route_fifth.rst`) | run 32, `make signoff` on a clean clone of `c494329` pulled to `a3f8c4c`; runs 40 and 42 repeated it | replaced by 1.2 |
+| 1.1 | functional ECO on 1.0: a tap update that runs a revolution without reload (`runs/eco_1_1.rst`) | run 32, the same make; run 42 repeated it | replaced by 1.2 |
 | 1.2 | 1.1's RTL built again from synthesis, with the scan-enable tree and the clock leaves sized for their loads (`runs/release_1_2.rst`) | run 40, `make signoff` on a clean clone of `119d91f` pulled to `4a53d15`; run 42 repeated it | replaced by 1.3 |
 | 1.3 | ECO on 1.2: `scan_en` timed in shift, with a port buffer and its hold repaired (`runs/release_1_3.rst`) | run 42, `make signoff` of all four releases on a clean clone of `2ef6995`, then sign-off at `9242fe0` on the same build | take this one |
 
