@@ -17,7 +17,9 @@ Standard-cell area at synthesis        6,192 um2    Liberty area
 Standard-cell area with scan flops     6,649 um2    cell outlines, after the swap
 Allowance for tree, repair and hold    15%          sizes the outline
 Macro area                             6,196 um2    3,387 + 4 x 702
-Core area                              26,818 um2   207.792 x 129.060 um
+Core area                              26,151 um2   205.200 x 127.440 um, 472 rows
+                                                    of 0.27 um by 3,840 sites of
+                                                    0.054 um less two 1.08 um margins
 Cells after placement                  50,803       taps, repair buffers and clones
                                                     included
 Standard-cell area after placement     6,898 um2    cell outlines
@@ -67,23 +69,27 @@ Static IR drop
 The specification allows 3% of static drop per rail, shared between the block and
 the SoC grid. The block takes 1% (7 mV at 0.70 V), measured from its M9 pins, and
 the SoC grid keeps 2%. The hand estimate below assumes 71 mA spread evenly over the
-core and sums the worst drop of each level of the grid, with the layer resistances
-of the platform's RC table.
+26,151 um2 core (J = 2.72 uA/um2) and sums the worst drop of each level of the
+grid. Each stripe carries the current of a strip as wide as its own pitch and is
+fed from both ends by the level above, so its drop is J x strip x R x span^2 / 8.
+R is the resistance per um of one stripe at its width, from the sheet resistance
+of the platform's RC table, or of the flow's own figure for M8 (0.336 ohm per
+square). The M1 and M2 rails count in parallel.
 
-============================= ========================= ============
-Level                         Span fed from both ends   Drop (mV)
-============================= ========================= ============
-M1 and M2 rails               10.8 um between M5        0.6
-M5 mesh                       10.8 um between M6        0.2
-M6 mesh                       10.8 um between M7        0.6
-M7 straps                     10.8 um between M8        0.3
-M8 straps                     21.6 um between M9        0.4
-Total                                                   about 2.1
-============================= ========================= ============
+============================= ======== ======================= =========== =========
+Level                         Strip    Span fed from both ends R (ohm/um)  Drop (mV)
+============================= ======== ======================= =========== =========
+M1 and M2 rails, 0.018 um     0.54 um  5.4 um between M5       27.9        0.15
+M5 mesh, 0.12 um              5.4 um   5.4 um between M6       3.86        0.21
+M6 mesh, 0.288 um             5.4 um   5.4 um between M7       1.32        0.07
+M7 straps, 0.544 um           5.4 um   10.8 um between M8      0.737       0.16
+M8 straps, 1.6 um             10.8 um  10.8 um between M9      0.210       0.09
+Total                                                                      about 0.7
+============================= ======== ======================= =========== =========
 
-The estimate leaves room for the vias and for local hot spots under the 7 mV
-budget. With M7 and M8 at a 21.6 um pitch the same sum came to about 6 mV, so both
-were halved. The sign-off ``ir`` check measures the drop at the workload's power.
+The estimate leaves out the vias and any uneven spread of the current. The
+sign-off ``ir`` check includes both at the workload's power and measures 0.64%
+(4.5 mV) on the routed block in runs 32, 40 and 42, within the block's 1%.
 
 Threshold voltage share
 ~~~~~~~~~~~~~~~~~~~~~~~

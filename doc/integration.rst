@@ -5,8 +5,8 @@ The SoC carries two servo lanes, one per actuator. Both are the same hardened
 ``sdm_lane`` block, placed twice from one GDS, LEF and pair of Liberty models.
 This page tells you what the SoC top must provide around each copy.
 
-Take release 1.2, whose abstract and Liberty models are in ``views/1.2/`` and whose
-GDS, netlist, SPEF and SDC ``make r12-views`` builds in ``build/r12/views/``. Its
+Take release 1.3, whose abstract and Liberty models are in ``views/1.3/`` and whose
+GDS, netlist, SPEF and SDC ``make r13-views`` builds in ``build/r13/views/``. Its
 pins, pin order and outline are release 1.0's, so everything below holds for it
 unchanged, and only the timing and power in its models differ
 (:doc:`release_notes`).

@@ -95,10 +95,20 @@ Registers
 ---------
 
 Registers are on the control clock. Addresses are byte addresses, the low two bits
-are ignored and register writes honour ``s_axi_wstrb``. Every register returns to
-its default when ``ctrl_rst_n`` is asserted and keeps its value through ``rst_n``.
+are ignored and register writes honour ``s_axi_wstrb``. A write to ``WEDGE_NEXT``
+or ``LOOP_PROBE`` sets the pending flag or arms the probe whatever its strobe.
+Bits outside the listed fields read 0, and writes to them are ignored. A write to
+``ID`` or ``STATUS`` is answered OKAY and changes nothing. Every register returns
+to its default when ``ctrl_rst_n`` is asserted and keeps its value through
+``rst_n``.
+
 Configuration that affects a wedge is latched at the gate rise, so a write never
-changes a wedge in progress.
+changes a wedge in progress. Count core edges from H, the control edge of the
+write's data handshake. The register changes at H+2, the edge that raises the
+response. A wedge whose settings are latched at core edge H+3 or later (the edge
+that ends its gate-rise cycle) takes the new setting, and at H+4 or later a new
+``WEDGE_NEXT`` number. A ``LOOP_PROBE`` write arms the probe at H+4, and a counter
+write clears the counter at H+4, winning over an increment at that edge.
 
 ======= ===================== ==== ============ ===============================================
 Address Register              Type Default      Fields
@@ -141,11 +151,14 @@ Wedge number
 ~~~~~~~~~~~~
 
 The lane cannot tell which wedge it reads, so firmware tells it. A write to
-``WEDGE_NEXT`` sets a pending flag. At the next gate rise the sequencer takes the
-written number for that wedge, clears the flag and marks the number known. At later
-gate rises without a pending write the number counts up modulo 512. ``rst_n``
-clears the known mark, so after a datapath reset no RRO correction is applied and
-no log word is written until firmware writes ``WEDGE_NEXT`` again.
+``WEDGE_NEXT`` sets a pending flag. At the next accepted gate rise the sequencer
+takes the written number for that wedge, clears the flag and marks the number
+known. At later accepted gate rises without a pending write the number counts up
+modulo 512. A gate rise that the lane ignores (``lane_enable`` clear, or the
+previous wedge not finished) does not count, so write ``WEDGE_NEXT`` again after
+wedges pass with ``lane_enable`` clear. ``rst_n`` clears the known mark, so after a
+datapath reset no RRO correction is applied and no log word is written until
+firmware writes ``WEDGE_NEXT`` again.
 
 RRO diagnostic mask
 ~~~~~~~~~~~~~~~~~~~
@@ -180,7 +193,8 @@ that macro.
   first.
 - A tap write of parts 0 to 2 goes to a 128-bit staging register. A write of
   part 3 writes the staging register, with part 3 merged in, to both tap macros as
-  one word at the addressed word.
+  one word at the addressed word. Tap-window writes honour ``s_axi_wstrb`` byte by
+  byte, in the staging register and in part 3.
 - An RRO write takes the 32 data bits, adds the Hsiao check bits and the
   diagnostic mask, and writes the 39-bit word. An RRO read returns the stored data
   bits without correction.
@@ -253,11 +267,13 @@ Reset asserted      Effect
                     Registers keep their values and AXI register accesses go on. A memory access
                     that the AXI port has already accepted completes with its own data, because
                     the core side of the memory bridge is not reset by ``rst_n``. AWREADY and
-                    ARREADY stay low for memory-window addresses from the first control edge
-                    that sees ``rst_n`` asserted until it is released. The wedge number becomes
+                    ARREADY are not raised for memory-window addresses at a control edge that
+                    follows one that sampled the registered ``rst_n`` asserted, so the refusal
+                    starts and ends one control cycle after the reset. The wedge number becomes
                     unknown.
-``ctrl_rst_n``      The AXI slave and the register file return to their defaults, and every AXI
-alone               ready and valid output is low. The core side of the bridge finishes or
+``ctrl_rst_n``      The AXI slave and the register file return to their defaults, the tap
+alone               staging register and both holding registers are cleared to 0, and every AXI
+                    ready and valid output is low. The core side of the bridge finishes or
                     drops the access in hand and clears its done level, and memory-window
                     addresses are not accepted after the release until the core side reports
                     nothing pending, so a stale response never answers a later access. The wedge
@@ -266,4 +282,5 @@ alone               ready and valid output is low. The core side of the bridge f
 either              The bus crossing keeps running.
 =================== ============================================================================
 
-An access in the first control cycle after either reset ends is served normally.
+An access in the first control cycle after either reset ends is served. After
+``rst_n``, a memory-window address can wait one more control cycle, as above.

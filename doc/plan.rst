@@ -165,14 +165,15 @@ Paths between the two clocks are ordinary synchronous paths. The gate keeps
 
 Unit clock gates sit on ``core_clk``:
 
-================ ================================================ ===========================
+================ ================================================ ===============================
 Gate             Registers                                        Enable
-================ ================================================ ===========================
-``u_dsp_gate``   interpolator, gain, equalizer, timing loop,      wedge active or reset
-                 packer, detector, field decoder, correlators
+================ ================================================ ===============================
+``u_dsp_gate``   interpolator, gain, equalizer, timing loop,      accepted gate rise, ``GATE`` or
+                 packer, detector, field decoder, correlators     ``DRAIN`` (edges G+1 to F+65),
+                                                                  or reset
 ``u_post_gate``  CORDIC, PES unit                                 post-processing or reset
 ``u_ctrl_gate``  control clock                                    registered ``ctrl_phase``
-================ ================================================ ===========================
+================ ================================================ ===============================
 
 Every gate takes ``scan_en`` on its test-enable pin, and every unit gate is forced
 open while ``rst_n`` is asserted, because every flip-flop has a synchronous reset

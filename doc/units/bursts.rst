@@ -64,8 +64,8 @@ edge S+34                 ``busy`` cleared, unless a new start came in S+33
 A start while ``busy`` is set abandons the conversion in hand. The outputs
 ``cordic_amplitude`` and ``cordic_phase`` are decoded from x and z in every cycle,
 and they are only meaningful while ``cordic_done`` is high. Against floating point,
-the amplitude is within 3 LSB and the phase within 2 LSB for vectors of magnitude
-1000 or more, because no guard bits are kept below the integer I and Q.
+the amplitude is within 3.2 LSB and the phase within 3.4 LSB for vectors of
+magnitude 1000 or more, because no guard bits are kept below the integer I and Q.
 
 PES
 ~~~
