@@ -11,15 +11,14 @@ include flow/scan.mk
 include flow/route.mk
 include flow/checks.mk
 include flow/views.mk
-include flow/eco.mk
 include flow/hookup.mk
-include flow/release_1_2.mk
-include flow/release_1_3.mk
+include flow/release_1_4.mk
 
-.PHONY: help cases cases-check unit unit-faults bench mutants coverage sim phase-sweep early check-floorplan ci signoff
+.PHONY: help cases cases-check unit unit-faults bench mutants coverage sim phase-sweep early check-floorplan ci signoff \
+    release-bench release-mutants release-coverage release-xprop
 
 help:
-	@echo "targets: cases cases-check unit unit-faults bench mutants coverage sim phase-sweep synth floorplan global_place place cts global_route route route_eco final views check-views port-hold readback early check-floorplan scan-shift own-checks eco-src eco eco-views eco-handoff eco-frozen eco-checks eco-model-run supply-hookup r12 r12-views r12-checks r13 r13-views r13-checks signoff ci"
+	@echo "targets: cases cases-check unit unit-faults bench mutants coverage sim phase-sweep synth floorplan global_place place cts global_route route route_eco final views check-views port-hold readback early check-floorplan scan-shift own-checks supply-hookup r14-src r14 r14-views r14-handoff r14-checks r14-model-run release-bench release-mutants release-coverage release-xprop signoff ci"
 
 # Model and vectors
 cases:
@@ -39,7 +38,21 @@ unit:
 unit-faults:
 	$(PYTHON) tests/unit/control/phase_fault.py
 
-# Testbench through sign-off
+# Testbench, mutants and coverage of the release that the SoC takes, on its patched
+# copy, and the four-state run on that copy's synthesis
+release-bench: r14-cases
+	signoff run $(R14_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out build/signoff/release_bench
+
+release-mutants: r14-cases
+	signoff run $(R14_CONFIG) --only mutants -j $(NUM_CORES) --out build/signoff/release_mutants
+
+release-coverage: r14-cases
+	signoff run $(R14_CONFIG) --only coverage -j $(NUM_CORES) --out build/signoff/release_coverage
+
+release-xprop: r14-synth
+	python3 scripts/xprop.py --netlist $(R14_SRC_SYNTH) --work $(R14_BUILD)/checks/xprop
+
+# Testbench of release 1.0's RTL through sign-off
 bench:
 	signoff run signoff/sdm_lane.toml --only lock,design,bench -j $(NUM_CORES) --out build/signoff/bench
 
@@ -63,60 +76,26 @@ check-floorplan: $(PLACED_ODB)
 ci:
 	bash .ci/checks.sh
 
-# Whole sign-off of every release: release 1.0 to GDS and its views, the release 1.1
-# ECO on the 1.0 database, release 1.2 from the patched RTL's synthesis, and the
-# release 1.3 ECO on the 1.2 database, each with its views, then the sign-off command
-# and the own checks on each. A failure of one check does not stop the others. The
-# releases' sign-offs share no output, so make -j runs them side by side once their
-# databases are built, and the stages that run the detailed router take turns
-# (flow/route.mk), because each takes up to 24 GB. The sign-off runs take turns as
-# well (up to 15 GB each at -j 4), so that a router session, one sign-off run and one
-# other stage fit in memory together: make -j3 -k signoff.
-# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
-# KEEP names stage databases to take as they stand in the recipe's own makes, as
-# make's -o does (which make does not pass down): a run that starts from a copied
-# database gives both, make -o build/flow/place.odb signoff KEEP=build/flow/place.odb.
-# Without it, the fourth pass's own checks began to rebuild its placement.
+# Whole sign-off of the release that the SoC takes, 1.4, from a clean checkout: the
+# patched copy from synthesis to GDS and its views, then the sign-off command and the
+# own checks. Release 1.0's floorplan is built too, since it holds the pins that 1.4
+# keeps. Releases 1.0 to 1.3 are built by this target at the commit that the README
+# names. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 # Every OpenROAD stage and sign-off run appends its wall time and the peak memory of
 # its largest process to build/stage_times.tsv.
-SIGNOFF_DIR = build/signoff/full
 SIGNOFF_FLAGS ?=
 KEEP ?=
 SUBMAKE = $(MAKE) --no-print-directory $(addprefix -o ,$(KEEP))
 SIGNOFF_RUN = flock $(abspath build/.signoff.lock) $(STAGE_TIME) signoff run
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
-signoff: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
+.PHONY: signoff-1.4
+signoff: signoff-1.4
 
-signoff-1.0: final views
+signoff-1.4: r14 r14-views $(FLOORPLAN_ODB)
 	status=0; \
-	$(SIGNOFF_RUN) signoff/sdm_lane.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
-	$(SUBMAKE) own-checks LAYOUT_ODB=$(FINAL_ODB) CLOCKS_ODB=$(FINAL_ODB) \
-	    CLOCKS_SPEF=$(FLOW_BUILD)/final.spef || status=1; \
-	$(PYTHON) scripts/scan_shift.py $(FINAL_ODB) --work $(FLOW_BUILD)/scan_shift_final || status=1; \
-	$(SUBMAKE) check-views port-hold readback || status=1; \
-	$(SUBMAKE) rtl-floorplan || status=1; \
-	exit $$status
-
-signoff-1.1: eco eco-views
-	status=0; \
-	$(SIGNOFF_RUN) signoff/sdm_lane_1_1.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR) || status=1; \
-	$(SUBMAKE) eco-checks || status=1; \
-	exit $$status
-
-signoff-1.2: r12 r12-views
-	status=0; \
-	$(SIGNOFF_RUN) signoff/sdm_lane_1_2.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(R12_SIGNOFF_DIR) || status=1; \
-	$(SUBMAKE) r12-checks || status=1; \
-	$(SUBMAKE) rtl-floorplan RTL_FLOORPLAN_CONFIG=signoff/sdm_lane_1_2.toml RTL_FLOORPLAN_ODB=$(R12_BUILD)/floorplan.odb \
-	    RTL_FLOORPLAN_DIR=build/signoff/rtl_floorplan_r12 RTL_FLOORPLAN_COPY=build/signoff/sdm_lane_1_2_floorplan.toml || status=1; \
-	exit $$status
-
-signoff-1.3: r13 r13-views
-	status=0; \
-	$(SIGNOFF_RUN) signoff/sdm_lane_1_3.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(R13_SIGNOFF_DIR) || status=1; \
-	$(SUBMAKE) r13-checks || status=1; \
-	$(SUBMAKE) rtl-floorplan RTL_FLOORPLAN_CONFIG=signoff/sdm_lane_1_3.toml RTL_FLOORPLAN_ODB=$(R12_BUILD)/floorplan.odb \
-	    RTL_FLOORPLAN_DIR=build/signoff/rtl_floorplan_r13 RTL_FLOORPLAN_COPY=build/signoff/sdm_lane_1_3_floorplan.toml || status=1; \
+	$(SIGNOFF_RUN) $(R14_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(R14_SIGNOFF_DIR) || status=1; \
+	$(SUBMAKE) r14-checks || status=1; \
+	$(SUBMAKE) rtl-floorplan RTL_FLOORPLAN_CONFIG=$(R14_CONFIG) RTL_FLOORPLAN_ODB=$(R14_BASE)/floorplan.odb \
+	    RTL_FLOORPLAN_DIR=build/signoff/rtl_floorplan_r14 RTL_FLOORPLAN_COPY=build/signoff/sdm_lane_1_4_floorplan.toml || status=1; \
 	exit $$status
 
 # Stand-in for sign-off's rtl on the final netlist, which fails on the register

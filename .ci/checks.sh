@@ -29,7 +29,7 @@ show() {
     done
 }
 
-# Check the model, the units and the testbench in one group
+# Check the model, the units and the testbench of release 1.0's RTL in one group
 verification() {
     step lock signoff lock
     step cases make cases-check
@@ -42,7 +42,28 @@ verification() {
     step coverage make coverage
 }
 
-# Synthesize and place globally in the other, then hold the placed block to its targets
+# Check the release that the SoC takes on its own copy of the project, with every
+# release patch applied: its unit tests, bench, mutants and coverage, and the
+# four-state run on its synthesis
+release() {
+    step release-src make r14-cases
+    local after=(release-unit release-bench release-mutants release-coverage release-xprop)
+    if ! grep -q '^passed' "$results/release-src.status"; then
+        for name in "${after[@]}"; do
+            echo "FAILED 0 (no release copy)" >"$results/$name.status"
+            echo "the release copy was not made" >"$results/$name.log"
+        done
+        return
+    fi
+    step release-xprop make release-xprop &
+    step release-unit make -C build/r14/src unit
+    step release-bench make release-bench
+    step release-mutants make release-mutants
+    step release-coverage make release-coverage
+    wait
+}
+
+# Synthesize release 1.0 and place it globally, then hold the placed block to its targets
 # CI stops the flow at global placement with the chains stitched there. The checks after it
 # read the same database and write apart, so they run side by side. Each of them is told
 # not to remake the database, so that none races the others for the stage stamps.
@@ -72,10 +93,12 @@ layout() {
 export NUM_CORES=4
 
 verification &
+release &
 layout &
 wait
 
-names=(lock cases phase-sweep unit unit-faults lef-pins-selftest bench mutants coverage global-place early floorplan floorplan-selftest scan-shift
+names=(lock cases phase-sweep unit unit-faults lef-pins-selftest bench mutants coverage release-src release-unit release-bench
+    release-mutants release-coverage release-xprop global-place early floorplan floorplan-selftest scan-shift
     scan-shift-selftest scan-capture scan-capture-selftest xprop)
 show "${names[@]}"
 

@@ -154,7 +154,7 @@ for them.
      - moderate
      - ``make eco-model-run`` asks every wedge to keep its sync mark and ID, and the model loses single wedges even with a reload at every wedge, so the run fails on every build.
      - The criterion stays and the run is a listed miss, with the reload run beside it for the floor (``runs/eco_1_1.rst``).
-     - ``make eco-model-run``, run by ``make signoff``.
+     - ``make eco-model-run``, run by ``make signoff`` up to release 1.3. Release 1.4's ``make r14-model-run`` holds each revolution to its own reload run on the same wedges instead, at most 4 wedges more, and passes.
    * - E4
      - minor
      - With ``CONTROL`` = 0x17 (LMS on, store off), every wedge starts from the written word with its nonzero even taps one LSB nearer zero, which 1.0 did not do.

@@ -158,7 +158,9 @@ modulo 512. A gate rise that the lane ignores (``lane_enable`` clear, or the
 previous wedge not finished) does not count, so write ``WEDGE_NEXT`` again after
 wedges pass with ``lane_enable`` clear. ``rst_n`` clears the known mark, so after a
 datapath reset no RRO correction is applied and no log word is written until
-firmware writes ``WEDGE_NEXT`` again.
+firmware writes ``WEDGE_NEXT`` again. ``rst_n`` also clears a pending write, so a
+number written before or during a datapath reset is never taken. The register keeps
+the number, so after a write of 100 and a reset ``WEDGE_NEXT`` reads 0x00000064.
 
 RRO diagnostic mask
 ~~~~~~~~~~~~~~~~~~~
@@ -207,19 +209,23 @@ Stored taps
 
 With ``CONTROL.tap_store_enable`` set, a wedge that found its sync mark and a
 valid track ID writes its adapted taps back to the word of its head and zone, and
-the next wedge there starts from them. In release 1.1 the stored words keep two
-sums of the word that the run started from: ``c1 + c5 + c9`` and ``c3 + c7 + c11``
-never change while no step of an odd tap would pass a 10-bit limit, and the LMS never corrects
-them, so write a word whose sums are right. With ``CONTROL.lms_allowed`` set, each
-nonzero even tap is loaded one LSB nearer zero at every wedge, with the tap store on
-or off, so a word read back after some wedges differs from the one written in its
-even taps as well as by the adaptation. Put the main tap at an even index and keep
-``EQ_CONFIG.lms_shift`` at 0. A lane can then run a whole revolution of 512 wedges
-on one head and zone with the LMS and the tap store on and no reload
-(:doc:`units/front_end`, section "Tap update of release 1.1"). In the model it
-still loses single wedges to track ID errors, at about the rate that it does when
-every wedge starts from the written word. Release 1.0 needed a reload at least
-every 16 wedges.
+the next wedge there starts from them. With ``CONTROL.lms_allowed`` set, every side
+tap, one below 64 in magnitude, is loaded at half its magnitude at every wedge, with
+the tap store on or off, while the main tap and any other tap of 64 or more load as
+stored. A word read back after some wedges therefore differs from the one written
+in its side taps as well as by the adaptation. The LMS never changes
+``c1 + c5 + c9`` or ``c3 + c7 + c11``, and the load only halves them, so write a
+word whose odd sums are 0 (the word 128 at tap 2 and 0 elsewhere has them). Put the
+main tap at an even index and at 64 or more, and keep ``EQ_CONFIG.lms_shift`` at 0.
+A lane can then run a whole revolution of 512 wedges on one head and zone with the
+LMS and the tap store on and no reload, with the gate anywhere in the first 40
+symbols of the preamble, at 1.000 to 1.004 samples per symbol and with changing
+track IDs. In the model's revolutions no side tap moved more than 22 LSB and the
+main tap no more than 26 LSB from the written word, and a revolution lost at most
+2 wedges more than the same wedges with a reload before each
+(:doc:`units/front_end`, section "Tap update of releases 1.1 and 1.4"). Release
+1.0 needed a reload at least every 16 wedges, and release 1.1 lost up to 32 of 512
+wedges with the gate late in the preamble.
 
 A wedge that is in progress stores its adapted taps over any word written to its
 head and zone after its tap read (see the table below), in both releases. To load
@@ -270,7 +276,7 @@ Reset asserted      Effect
                     ARREADY are not raised for memory-window addresses at a control edge that
                     follows one that sampled the registered ``rst_n`` asserted, so the refusal
                     starts and ends one control cycle after the reset. The wedge number becomes
-                    unknown.
+                    unknown, and a pending ``WEDGE_NEXT`` write is dropped.
 ``ctrl_rst_n``      The AXI slave and the register file return to their defaults, the tap
 alone               staging register and both holding registers are cleared to 0, and every AXI
                     ready and valid output is low. The core side of the bridge finishes or

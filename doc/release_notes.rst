@@ -83,7 +83,7 @@ Known misses
 =============================== ===================================================
 Miss                            Figure and cause
 =============================== ===================================================
-``rtl`` on the final netlist   4,253 of 5,346 registers and ``s_axi_bresp[1]``
+``rtl`` on the final netlist    4,253 of 5,346 registers and ``s_axi_bresp[1]``
                                 differ, the check's fault on register clones
                                 (``runs/rtl_check.rst``); standing in, ``rtl`` on
                                 the floorplan database and ``equiv`` pass

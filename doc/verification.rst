@@ -17,7 +17,9 @@ Command                        What it covers
 ============================== ==================================================
 ``make unit``                  each unit's RTL against its model, every output in
                                every cycle (front end, detector, back end,
-                               control)
+                               control), and the lane at its ports against the
+                               model for gate rises in the drain and for
+                               ``WEDGE_NEXT`` across ``rst_n``
 ``make unit-faults``           the control unit test on a control-clock gate
                                enabled by the unregistered ``ctrl_phase``, which
                                must fail on the control-clock check
@@ -43,7 +45,10 @@ head with each burst. The same seed always gives the same samples.
 Testbench runs
 --------------
 
-The testbench reads the vectors described in ``tests/cases/README.rst``.
+The testbench reads the vectors described in ``tests/cases/README.rst``. The
+runs ``gate_drain``, ``wedge_reset`` and ``tap_walk`` belong to release 1.4's
+testbench, which ``make r14-src`` writes into the release copy with the RTL that
+they check.
 
 ============= ==============================================================
 Run           What it covers
@@ -77,6 +82,16 @@ sequencer     the wedge number after ``rst_n`` and ``WEDGE_NEXT``, no RRO
               correction without a valid ID or outside the table, the tap
               store only after a good wedge, and tap and log words read again
               after a rewrite
+gate_drain    a second gate rise from F+1 to F+215 after the gate fall F
+              changes neither the wedge in hand nor the next one, and one at
+              F+216 starts a wedge
+wedge_reset   a ``WEDGE_NEXT`` write pending at ``rst_n``, with and without a
+              gate inside the reset, is never taken, and a write after the
+              reset is taken as usual
+tap_walk      256 wedges on one head and zone with the tap store on, the gate
+              40 symbols into the preamble and random track IDs: every side
+              tap read back within 24 LSB of the written word, the main tap
+              within 32 LSB, and at most 2 wedges lost
 ============= ==============================================================
 
 A result that does not match, a missing result and a read that differs from
@@ -268,7 +283,7 @@ Open points
 The predictor case's claim that a detector which flips the predictor's sign loses
 all three track IDs was not checked again, although its vectors changed with the
 tap load. The run covers 32 wedges, not a revolution. The revolution is the
-model's ``make eco-model-run`` (``runs/eco_1_1.rst``).
+model's ``make r14-model-run``, and 256 wedges of it are the bench's ``tap_walk``.
 
 Own checks
 ----------

@@ -142,8 +142,10 @@ Stage                                     Wall time  Lock wait Peak
 Checks of a routed stage, each            22 to 61 s           2.1 GB
 Finish, each release                      76 to 88 s           2.9 GB
 Views, six sessions a release             24 to 45 s each      1.9 GB
-Sign-off 1.0, 1.2, 1.3, 1.1 (in order)    1,805, 2,111,        10.0 GB
-                                          2,143, 2,217 s
+Sign-off 1.0, first of the four runs      1,805 s              10.0 GB, largest of the four
+Sign-off 1.2, after 1.0                   2,111 s
+Sign-off 1.3, after 1.2                   2,143 s
+Sign-off 1.1, after 1.3                   2,217 s
 ========================================= ========== ========= ========
 
 The final databases were written after 1 h 36 min (1.0), 1 h 49 min (1.2), 3 h

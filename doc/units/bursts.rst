@@ -10,8 +10,8 @@ n in the window and ``m = n - start``:
 - ``burst_i`` adds y when ``m mod 4 = 0`` and subtracts y when ``m mod 4 = 2``,
 - ``burst_q`` adds y when ``m mod 4 = 1`` and subtracts y when ``m mod 4 = 3``.
 
-The accumulators are 24 bits signed and cleared at the gate rise. Without a sync
-mark no window opens and both stay 0.
+The accumulators are 24 bits signed and cleared at the start of a wedge
+(``wedge_start``). Without a sync mark no window opens and both stay 0.
 
 Each symbol of a pair is tested against the window on its own, because
 ``sync_index`` can be odd and a pair can then straddle either end. A pair takes
@@ -29,7 +29,7 @@ c+2    ``term_valid``, ``term_i``,       the signed contributions of both symbol
 c+3    ``burst_i``, ``burst_q``          accumulated when ``term_valid``
 ====== ================================= ==============================================
 
-Here c is the cycle in which the packer emits the pair. The gate rise and
+Here c is the cycle in which the packer emits the pair. ``wedge_start`` and
 ``rst_sync_n`` clear every register. The accumulators wrap at 24 bits, which a
 window of 112 symbols of at most 128 never reaches.
 
@@ -123,7 +123,11 @@ Wedge sequencer
    ``rst_sync_n`` is high and the sequencer is idle. In that cycle it presents the
    tap read at ``HEAD_ZONE``, and at the next edge it latches ``CONTROL``,
    ``HEAD_ZONE``, ``TRACK_BASE`` and the wedge number. The packer, detector, field
-   decoder and correlators clear themselves at the same edge. ``tap_load`` is high
+   decoder and correlators clear themselves at the same edge, and the front end
+   loads its settings and start values. They all take this start from the
+   sequencer (``wedge_start``), and the interpolator and the timing loop run on
+   ``wedge_gate``, which is high in ``GATE`` until the gate-fall cycle. A gate that
+   the sequencer does not accept therefore reaches none of them. ``tap_load`` is high
    with the tap word in the cycle in which the read returns.
 #. ``lms_enable`` is set at the edge after the packer emits a pair whose
    ``pair_index`` is 224 or more, when ``CONTROL.lms_allowed`` was set at the gate

@@ -55,9 +55,12 @@ both sides; all are on ``core_clk`` unless noted.
 ======================== ===== ======================= ======================= =========================================
 Signal                   Width From                    To                      Meaning
 ======================== ===== ======================= ======================= =========================================
-``gate_rise``            1     ``adc_capture``         front end, sequencer,   the gate-rise cycle
-                                                       packer, detector
+``gate_rise``            1     ``adc_capture``         sequencer               the gate-rise cycle
 ``gate_fall``            1     ``adc_capture``         sequencer               gate_q 0 and gate_d 1
+``wedge_start``          1     ``wedge_sequencer``     front end, packer,      a gate rise that starts a wedge
+                                                       detector, correlators
+``wedge_gate``           1     ``wedge_sequencer``     ``interpolator``,       state ``GATE`` and no ``gate_fall``
+                                                       ``timing_loop``
 ``eq_out0/1``            8     ``equalizer``           ``timing_loop``,        equalized symbols at edge 7
                                                        ``symbol_packer``
 ``eq_valid0/1``          1     ``equalizer``           same                    their valid bits
@@ -77,7 +80,8 @@ Signal                   Width From                    To                      M
 ``track_id``             20    field decoder           sequencer               binary track ID
 ``burst_i/q``            24    correlators             sequencer               per burst
 ``cfg_wedge_next``       9     ``register_file``       ``wedge_sequencer``     number of the last ``WEDGE_NEXT`` write
-``cfg_wedge_pending``    1     ``register_file``       ``wedge_sequencer``     a written number waits for a gate
+``cfg_wedge_pending``    1     ``register_file``       ``wedge_sequencer``     a written number waits for a gate,
+                                                                               cleared by ``rst_sync_n``
 ``wedge_next_taken``     1     ``wedge_sequencer``     ``register_file``       high in the cycle after the take
 ``cfg_probe_arm``        1     ``register_file``       ``adc_capture``         one-cycle pulse per ``LOOP_PROBE`` write
 ``cfg_*_clear``          1     ``register_file``       ``wedge_sequencer``     one-cycle pulse per counter write, high

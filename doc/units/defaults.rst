@@ -65,9 +65,10 @@ their ID. With release 1.0, reload a known tap word at least every 16 wedges or
 clear ``tap_store_enable`` when you run many wedges on one head and zone with the
 LMS allowed.
 
-Release 1.1 holds the stored taps over a whole revolution at ``lms_shift`` 0
-(:doc:`front_end`, section "Tap update of release 1.1"), so that rule falls away
-there. At ``lms_shift`` 1 it still applies.
+Release 1.4 holds the stored taps over a whole revolution at ``lms_shift`` 0
+(:doc:`front_end`, section "Tap update of releases 1.1 and 1.4"), so that rule
+falls away there. Other step sizes were not run with the 1.4 load, so at
+``lms_shift`` 1 and above it still applies.
 
 A wedge without a sync mark never reaches the end of its track ID, so its LMS runs
 into the bursts and its taps wander far. They are not stored, because the tap

@@ -8,9 +8,11 @@ behind ``u_dsp_gate``: ``symbol_packer``, ``viterbi_detector`` (with eight
 in a cycle in which its stage has a valid input, so the clock gate changes no
 function.
 
-Each unit takes ``rst_sync_n`` and ``gate_rise``. ``rst_sync_n`` low acts at the
-next edge and wins over ``gate_rise``. The gate rise clears the chain at the edge
-that ends the gate-rise cycle and latches the configuration that the unit uses.
+Each unit takes ``rst_sync_n`` and ``wedge_start``, which the sequencer raises in
+a gate-rise cycle that starts a wedge. A gate rise in this section is such a
+start. ``rst_sync_n`` low acts at the next edge and wins over ``wedge_start``. The
+gate rise clears the chain at the edge that ends the gate-rise cycle and latches
+the configuration that the unit uses.
 Registers that are not listed as reset or cleared have no reset, and their value
 is never used before a valid input has loaded them.
 
@@ -229,7 +231,7 @@ Port                    Dir   Width Unit
 ======================= ===== ===== ================================================
 ``clk``                 in    1     all
 ``rst_sync_n``          in    1     all, registered synchronous reset, active low
-``gate_rise``           in    1     all
+``wedge_start``         in    1     all
 ``eq_out0/1``           in    8     ``symbol_packer``
 ``eq_valid0/1``         in    1     ``symbol_packer``
 ``pair_y0/1``           out   8     ``symbol_packer``, in to ``viterbi_detector``
