@@ -220,11 +220,11 @@ main tap at an even index and at 64 or more, and keep ``EQ_CONFIG.lms_shift`` at
 A lane can then run a whole revolution of 512 wedges on one head and zone with the
 LMS and the tap store on and no reload, with the gate anywhere in the first 40
 symbols of the preamble, at 1.000 to 1.004 samples per symbol and with changing
-track IDs. In the model's revolutions no side tap moved more than 22 LSB and the
-main tap no more than 26 LSB from the written word, and a revolution lost at most
+track IDs. In the model's revolutions no side tap moved more than 21 LSB and the
+main tap no more than 25 LSB from the written word, and a revolution lost at most
 2 wedges more than the same wedges with a reload before each
 (:doc:`units/front_end`, section "Tap update of releases 1.1 and 1.4"). Release
-1.0 needed a reload at least every 16 wedges, and release 1.1 lost up to 32 of 512
+1.0 needed a reload at least every 16 wedges, and release 1.1 lost up to 20 of 512
 wedges with the gate late in the preamble.
 
 A wedge that is in progress stores its adapted taps over any word written to its
