@@ -35,9 +35,9 @@ R14_SE_DETAIL_ROUTE = FLOW_BUILD=$(R14_BUILD) NUM_CORES=$(ROUTE_CORES) $(DETAIL_
 r14-src:
 	bash scripts/eco_copy.sh $(R14_PATCHES) $(R14_SRC)
 
-# Design description that sign-off reads, pointing into the copy
+# Design description that sign-off reads, pointing into the copy, whose vectors
+# r14-src has written
 r14-cases: r14-src
-	$(MAKE) --no-print-directory -C $(R14_SRC) cases
 	python3 scripts/eco_design.py $(R14_SRC) --out $(R14_BUILD)/design.json
 
 r14-synth: r14-src
