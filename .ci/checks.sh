@@ -55,11 +55,12 @@ release() {
         done
         return
     fi
+    # Run them side by side, since each writes its own folder
     step release-xprop make release-xprop &
-    step release-unit make -C build/r14/src unit
-    step release-bench make release-bench
-    step release-mutants make release-mutants
-    step release-coverage make release-coverage
+    step release-unit make -C build/r14/src unit &
+    step release-bench make release-bench &
+    step release-mutants make release-mutants &
+    step release-coverage make release-coverage &
     wait
 }
 
