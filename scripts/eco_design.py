@@ -35,9 +35,13 @@ def main():
     cases = "+cases=" + moved("tests/cases")
     bench["plusargs"] = [run + " " + cases for run in bench["plusargs"]]
 
-    with open(arguments.out, "w") as handle:
+    # Write beside the target and rename, so that a sign-off run that reads the file
+    # while another make writes it again sees one whole version
+    partial = arguments.out + ".partial.%d" % os.getpid()
+    with open(partial, "w") as handle:
         json.dump(design, handle, indent=2)
         handle.write("\n")
+    os.replace(partial, arguments.out)
     print("eco_design: wrote %s with %d files from %s" % (arguments.out, len(design["files"]), copy))
     return 0
 
