@@ -61,7 +61,8 @@ latency       the loop probe after a sample step, gives
               ``FIGURE loop_latency_cycles`` (12)
 phase_limit   wedges at 1.004 and 1.000 samples per symbol with the starting
               phase at which the loop starts half a sample off, then three
-              wedges with the noise predictor on (``np_coef`` 6 and -5)
+              wedges with the noise predictor on (``np_coef`` 6 and -5) and
+              two on the sync pattern 0xD728 at tolerance 0
 rro_errors    planted single errors in a data bit and a check bit, and double
               errors, then every one of the 39 single flips and six double
               flips, with the result flags, corrected values, counters and
