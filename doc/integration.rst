@@ -5,8 +5,8 @@ The SoC carries two servo lanes, one per actuator. Both are the same hardened
 ``sdm_lane`` block, placed twice from one GDS, LEF and pair of Liberty models.
 This page tells you what the SoC top must provide around each copy.
 
-Take release 1.3, whose abstract and Liberty models are in ``views/1.3/`` and whose
-GDS, netlist, SPEF and SDC ``make r13-views`` builds in ``build/r13/views/``. Its
+Take release 1.4, whose abstract and Liberty models are in ``views/1.4/`` and whose
+GDS, netlist, SPEF and SDC ``make r14-views`` builds in ``build/r14/views/``. Its
 pins, pin order and outline are release 1.0's, so everything below holds for it
 unchanged, and only the timing and power in its models differ
 (:doc:`release_notes`).
@@ -375,7 +375,7 @@ The model constraints leave ``scan_en`` free in both modes, because a port held
 constant gets no arc. Its arcs end at the scan flip-flops, the clock gates and the
 SRAM chip enables, and you use them to time the SoC's scan-enable net.
 
-From release 1.3 the lane itself times ``scan_en`` in shift mode, with the budget
+From release 1.3 on, the lane itself times ``scan_en`` in shift mode, with the budget
 of every other shift input: it may change from 0 to 2 ns after the lane's mean
 register clock arrival, and its hold repair rests on that minimum. Time your
 scan-enable net in shift mode against the shift models' arcs rather than holding

@@ -1,14 +1,126 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 of ``sdm_lane`` repairs three functional faults of releases 1.1 to
+1.3: a gate that rises while the lane drains the previous wedge, a ``WEDGE_NEXT``
+write that survives ``rst_n``, and stored taps that walk over a revolution. It is
+release 1.1's RTL with a second patch, built again from synthesis with the stages
+of releases 1.2 and 1.3, and it keeps release 1.0's ports, pins, pin order and
+outline, so the SoC can take it in place of 1.3 with no change to its floorplan.
+It is the release the SoC should take. It is not signed off: its recorded sign-off
+on run 43's build passed every check that ended, 30 of them, and had not finished
+``rtl`` when the session ended, so it gave no verdict. The misses below stand.
+
+What changed
+~~~~~~~~~~~~
+
+- A gate that rises before F+216 is ignored by every unit, not only by the
+  sequencer. The sequencer gives the DSP units its accepted start
+  (``wedge_start``) and the gate of the accepted wedge (``wedge_gate``) in place
+  of the capture's raw gate, so a rise from F+1 to F+64 no longer clears the sync
+  flag and the burst sums or loads the loop start values. In 1.3 such a rise lost
+  the wedge in hand and changed the next one.
+- ``rst_n`` clears a pending ``WEDGE_NEXT`` write. After a write of 100 and a
+  datapath reset the register reads 0x00000064, and the next wedge has no
+  number, no RRO correction and no log word until firmware writes ``WEDGE_NEXT``
+  again. In 1.3 the wedge after the reset took the written number and applied
+  that wedge's runout.
+- While ``lms_allowed`` is set, every side tap of the loaded word, one below 64
+  in magnitude, loads at half its magnitude, and taps of 64 or more load as
+  stored. Release 1.1 loaded the even taps one LSB nearer zero and the odd taps
+  as written, which let the even sum and the differences between odd taps walk.
+  :doc:`units/front_end`, section "Tap update of releases 1.1 and 1.4", gives the
+  rule and the model's revolutions.
+
+Nothing changes at the pins: sign-off's ``frozen`` holds ports, pins, pin order
+and outline to release 1.0's floorplan. Inside, the netlist is synthesized again,
+so the Liberty models change with the clock tree and the logic behind the ports.
+Time the SoC's port paths again with the 1.4 models. ``scan_en`` is timed in
+shift and repaired as in 1.3.
+
+Firmware
+~~~~~~~~
+
+There is no new register or field. Write tap words with odd sums of 0 and the
+main tap at an even index and at 64 or more, as :doc:`interface`, section
+"Stored taps", asks. After a datapath reset, write ``WEDGE_NEXT`` again before
+the wedge whose number you need, even if you wrote it just before the reset.
+
+Figures
+~~~~~~~
+
+From run 43, the build in ``runs/release_1_4.rst`` and its recorded sign-off:
+
+=============================== ============================== =====================
+Figure                          Release 1.4                    Release 1.3
+=============================== ============================== =====================
+Setup at SS, func               +22.1 ps                       +20.6 ps
+Hold at FF, func                +10.0 ps                       +8.3 ps
+``scan_en`` hold in shift,      +44.7, +25.4, +17.1 ps         +37.2, +22.4, +15.0 ps
+SS, TT and FF
+Cells, standard                 55,300                         55,096
+Cell area (flow)                7,208 um2                      7,219 um2
+Utilization                     51.3%                          51.3%
+Power, workload at TT           passed, not recorded           50.28 mW
+Register sinks                  33 on ``u_equalizer.tap[16]``  32
+Scan                            16 chains shift, capture       16 chains shift,
+                                passes 38 checks               capture passes
+Stored taps, model revolutions  within 25 LSB, at most 2       up to 47 LSB, up to
+                                wedges over the reload         19 over the reload
+=============================== ============================== =====================
+
+Known misses
+~~~~~~~~~~~~
+
+=============================== ===================================================
+Miss                            Figure and cause
+=============================== ===================================================
+``rtl`` on the final netlist    on the database before the scan-enable stage,
+                                4,161 of 5,289 registers and the outputs ``s_axi_bresp[1]``
+                                and ``s_axi_rresp[1]`` differ, the check's fault on
+                                register clones (``runs/rtl_check.rst``); ``rtl``
+                                on the floorplan database, the stand-in of earlier
+                                releases, fails as well (390 of 5,199 registers
+                                unmatched or undecided, not diagnosed); ``equiv``
+                                and the gate-level bench stand in
+Register sinks                  33 sinks on one register against 32, not traced
+Power against the plan          not recorded, since the sign-off run did not end
+=============================== ===================================================
+
+Release 1.0's DRC misses at the RRO pin vias and the DRC coverage stand for 1.4 as
+for 1.3.
+
+Contents
+~~~~~~~~
+
+============================== ================================================
+Item                           Where
+============================== ================================================
+RTL, model, tests and vectors  release 1.1's with ``eco/release_1_4.patch``
+                               applied after ``eco/tap_rule.patch``, by
+                               ``make r14-src``
+Flow of release 1.4            ``flow/release_1_4.mk``, with the stages of
+                               ``flow/release_1_2/`` and ``flow/release_1_3/``
+Constraints                    ``constraints/sdm_lane.func.sdc`` in func,
+                               ``constraints/sdm_lane_1_3.shift.sdc`` in shift
+Sign-off configuration         ``signoff/sdm_lane_1_4.toml``
+LEF abstract and Liberty       ``views/1.4/``, held to their build by the
+models                         configuration's ``[[rebuilt]]``
+GDS, netlist, SPEF, SDC,       built by ``make r14-views`` in
+scan chains                    ``build/r14/views/``, not kept in the repository
+============================== ================================================
+
 Release 1.3
 -----------
 
 Release 1.3 of ``sdm_lane`` is release 1.2 with the hold of ``scan_en`` repaired
 in scan shift. It keeps release 1.2's ports, pins, pin order, outline, placement,
 clock tree and logic, and adds three buffers on ``scan_en``, so the SoC can take
-it in place of 1.0 or 1.2 with no change to its floorplan or netlist. It is the
-release the SoC should take. It is not signed off: its recorded sign-off on run
+it in place of 1.0 or 1.2 with no change to its floorplan or netlist. Release 1.4
+replaces it. It is not signed off: its recorded sign-off on run
 42's build gave SIGNOFF OPEN with 28 checks passing and ``rtl`` open under the same 'tool:'
 row as the earlier releases, and ``signoff run --release`` gave SIGNOFF FAIL on
 ``rtl`` alone with 29 passing. The misses below stand.

@@ -54,6 +54,7 @@ Run Netlist (cells) Stage reached                                  WNS (ps)     
 40  52,425          ``make signoff`` of 1.0, 1.1, 1.2, clean clone +20.6          0.0             +8.3   0        0     7,218          ``release_1_2.rst``
 41  52,425          1.3: ECO on a copy of run 40's 1.2 build       +20.6          0.0             +8.3   --       0     7,219          ``release_1_3.rst``
 42  52,425          ``make signoff`` of 1.0 to 1.3, clean clone    +20.6          0.0             +8.3   --       0     7,219          ``rebuilds.rst``
+43  52,405          1.4 from synthesis, working checkout           +22.1          0.0             +10.0  0        0     7,208          ``release_1_4.rst``
 === =============== ============================================== ============== =============== ====== ======== ===== ============== ==========================
 
 Run 5 continued run 4's global placement in a scratch session with the clone
@@ -162,3 +163,11 @@ on a clean clone of ``2ef6995``, then two sign-off runs of release 1.3 on the sa
 build at ``9242fe0``. It rebuilt release 1.3 with run 41's figures and views, and
 the other releases with the figures that ``signoff.csv`` holds. Its figures in the
 table are release 1.3's, and its picture is ``release_1_3.png``.
+
+Run 43 is the first build of release 1.4, stage by stage in the working
+checkout's build folder: the patched copy from synthesis through the 1.2 stages,
+then the 1.3 scan-enable stage, views and own checks, and one sign-off with
+``--record`` at ``8e85dc4`` on that build (``release_1_4.rst``). It also ran
+``rtl`` alone on the database before the scan-enable stage and on the floorplan
+database. Its picture is ``release_1_4.png``. The model runs that chose the 1.4
+tap load, in a scratch copy of the model, are described in the same record.
