@@ -298,7 +298,8 @@ Check                   What it holds                                       Targ
 ======================= =================================================== ==================
 ``check-utilization``   cells, taps and macros over the core                52% or below
 ``check-slvt``          SLVT cells over all standard cells                  32% or below
-``check-sinks``         sink pins of each register, through repeaters       32 or fewer
+``check-sinks``         sink pins of each register, through repeaters,      32 or fewer
+                        scan inputs and lockup latches left out
 ``check-clocks``        insertion and skew at each corner, port registers   see the clock plan
 ``xprop``               four-state run: no control output or unit state
                         unknown after both resets, servo gate low           none unknown

@@ -5,6 +5,8 @@ import argparse
 from lane_db import CheckError, open_block, run
 
 SINK_LIMIT = 32
+# Lockup latches that scan stitching puts between clock branches of a chain
+LOCKUP_PREFIX = "scan_lockup"
 
 
 def signal_pins(master):
@@ -52,6 +54,8 @@ class Netlist:
                         count += self.sinks(out.getNet(), excluded, seen)
             elif master.getName() in self.registers and pin in ("SI", "CLK"):
                 excluded[pin] += 1
+            elif inst.getName().startswith(LOCKUP_PREFIX) and pin == "D":
+                excluded["lockup"] += 1
             else:
                 count += 1
         for bterm in net.getBTerms():
@@ -76,10 +80,11 @@ def check():
           f"inverter masters", flush=True)
 
     # Count each register's sinks through buffers and inverters
-    # Scan inputs (SI) and scan outputs are left out because the chain is a test path, and
-    # clock pins because a register output that reaches one is a clock net, not a datapath net.
+    # Scan inputs (SI), the D pins of lockup latches and scan outputs are left out because the
+    # chain is a test path, and clock pins because a register output that reaches one is a
+    # clock net, not a datapath net.
     counts = []
-    excluded = {"SI": 0, "scan_out": 0, "CLK": 0}
+    excluded = {"SI": 0, "lockup": 0, "scan_out": 0, "CLK": 0}
     for inst in block.getInsts():
         if inst.getMaster().getName() not in netlist.registers:
             continue
@@ -92,8 +97,8 @@ def check():
         raise CheckError("no registers in the block")
     counts.sort(reverse=True)
     over = [entry for entry in counts if entry[0] > SINK_LIMIT]
-    print(f"check_sinks: {len(counts)} registers, {excluded['SI']} scan inputs, {excluded['scan_out']} scan "
-          f"outputs and {excluded['CLK']} clock pins left out of the counts")
+    print(f"check_sinks: {len(counts)} registers, {excluded['SI']} scan inputs, {excluded['lockup']} lockup "
+          f"latch inputs, {excluded['scan_out']} scan outputs and {excluded['CLK']} clock pins left out of the counts")
     for total, name in over[:args.list]:
         print(f"check_sinks: {name} drives {total} sinks")
 
