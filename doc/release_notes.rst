@@ -11,8 +11,8 @@ release 1.1's RTL with a second patch, built again from synthesis with the stage
 of releases 1.2 and 1.3, and it keeps release 1.0's ports, pins, pin order and
 outline, so the SoC can take it in place of 1.3 with no change to its floorplan.
 It is the release the SoC should take. It is not signed off: its recorded sign-off
-on run 43's build passed every check that ended, 30 of them, and had not finished
-``rtl`` when the session ended, so it gave no verdict. The misses below stand.
+ends SIGNOFF OPEN with 29 checks passing and ``rtl`` open, and the release run
+fails on ``rtl`` alone. The misses below stand.
 
 What changed
 ~~~~~~~~~~~~
@@ -52,7 +52,8 @@ the wedge whose number you need, even if you wrote it just before the reset.
 Figures
 ~~~~~~~
 
-From run 43, the build in ``runs/release_1_4.rst`` and its recorded sign-off:
+From run 43, the build in ``runs/release_1_4.rst``, and run 44, its recorded
+sign-off:
 
 =============================== ============================== =====================
 Figure                          Release 1.4                    Release 1.3
@@ -64,8 +65,9 @@ SS, TT and FF
 Cells, standard                 55,300                         55,096
 Cell area (flow)                7,208 um2                      7,219 um2
 Utilization                     51.3%                          51.3%
-Power, workload at TT           passed, not recorded           50.28 mW
-Register sinks                  33 on ``u_equalizer.tap[16]``  32
+Power, workload at TT           50.17 mW                       50.28 mW
+Static IR drop                  0.64%                          0.64%
+Register sinks                  32                             32
 Scan                            16 chains shift, capture       16 chains shift,
                                 passes 38 checks               capture passes
 Stored taps, model revolutions  within 25 LSB, at most 2       up to 47 LSB, up to
@@ -78,16 +80,16 @@ Known misses
 =============================== ===================================================
 Miss                            Figure and cause
 =============================== ===================================================
-``rtl`` on the final netlist    on the database before the scan-enable stage,
-                                4,161 of 5,289 registers and the outputs ``s_axi_bresp[1]``
-                                and ``s_axi_rresp[1]`` differ, the check's fault on
+``rtl`` on the final netlist    4,161 of 5,289 registers and the outputs
+                                ``s_axi_bresp[1]`` and ``s_axi_rresp[1]`` differ,
+                                the check's fault on
                                 register clones (``runs/rtl_check.rst``); ``rtl``
                                 on the floorplan database, the stand-in of earlier
                                 releases, fails as well (390 of 5,199 registers
                                 unmatched or undecided, not diagnosed); ``equiv``
                                 and the gate-level bench stand in
-Register sinks                  33 sinks on one register against 32, not traced
-Power against the plan          not recorded, since the sign-off run did not end
+Power against the plan          50.17 mW against about 50 mW, inside the goal of
+                                51.15 mW that holds it below release 1.1
 =============================== ===================================================
 
 Release 1.0's DRC misses at the RRO pin vias and the DRC coverage stand for 1.4 as

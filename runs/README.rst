@@ -55,6 +55,7 @@ Run Netlist (cells) Stage reached                                  WNS (ps)     
 41  52,425          1.3: ECO on a copy of run 40's 1.2 build       +20.6          0.0             +8.3   --       0     7,219          ``release_1_3.rst``
 42  52,425          ``make signoff`` of 1.0 to 1.3, clean clone    +20.6          0.0             +8.3   --       0     7,219          ``rebuilds.rst``
 43  52,405          1.4 from synthesis, working checkout           +22.1          0.0             +10.0  0        0     7,208          ``release_1_4.rst``
+44  52,405          1.4 sign-off and own checks on run 43's build  +22.1          0.0             +10.0  --       0     7,208          ``release_1_4.rst``
 === =============== ============================================== ============== =============== ====== ======== ===== ============== ==========================
 
 Run 5 continued run 4's global placement in a scratch session with the clone
@@ -171,3 +172,7 @@ then the 1.3 scan-enable stage, views and own checks, and one sign-off with
 ``rtl`` alone on the database before the scan-enable stage and on the floorplan
 database. Its picture is ``release_1_4.png``. The model runs that chose the 1.4
 tap load, in a scratch copy of the model, are described in the same record.
+Run 44 is release 1.4's recorded sign-off on run 43's build, ``make signoff-1.4
+SIGNOFF_FLAGS=--record`` at ``d66fa47``, with its own checks, ``rtl`` on the
+floorplan database and a ``--release`` run beside it. Its figures are those of
+``signoff.csv`` for ``sdm_lane_1_4``.

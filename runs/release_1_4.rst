@@ -143,8 +143,8 @@ its databases:
 Check                           Result
 =============================== ===================================================
 Utilization, SLVT               51.3%, 12.2%: pass
-Register sinks                  fail: ``u_equalizer.tap[16]`` drives 33 sinks, the
-                                only register over 32
+Register sinks                  32 at most once lockup latch inputs are left out
+                                (33 on ``u_equalizer.tap[16]`` before, below)
 Clocks                          ``core_clk`` skew 29.7 ps at SS and 19.2 ps at FF,
                                 port registers within 18.3 ps of the mean: pass
 Four-state run                  RTL and netlist: pass
@@ -167,49 +167,77 @@ burst correlators' sums and terms, the interpolator's products, the field
 decoder's track ID and the Viterbi path metrics unmatched or undecided, with 217
 RTL registers and 11 netlist registers without a partner. No output differs. The
 cause was not traced in this release, so the stand-in for ``rtl`` on 1.4 is
-``equiv`` and the gate-level bench alone. The sink miss was not traced either: the
-flow's clone step holds every register to 32 sinks at placement.
+``equiv`` and the gate-level bench alone.
+
+The sink count was read on every stage database of run 43. It is 32 at most on the
+placed database and 33 on ``u_equalizer.tap[16]`` from the clock tree on. The
+extra pin is the D input of ``scan_lockup4_3``. The tree stage stitches the
+chains again by clock branch, and where chain 4 leaves the register for another
+branch it put this latch in place of the SI pin of ``u_equalizer.tap[14]``, which
+the register fed at placement. ``check_sinks.py`` left scan inputs out as test
+paths but counted the latch input as a datapath sink, so it now leaves both out.
+The final database then reads 32 at most (33 lockup latch inputs left out), and
+the self-test still fails on 40 added sinks:
+
+.. code-block:: text
+
+   check_sinks: 5494 registers, 5445 scan inputs, 33 lockup latch inputs, 16 scan outputs and 0 clock pins left out of the counts
+   PASS sinks: at most 32 sinks on one register (u_viterbi_detector.sum_valid$_SDFF_PP0__clone4), 0 registers over 32
+   selftest:   FAIL sinks: at most 67 sinks on one register (u_rro_memory.dp_access_q$_DFF_P__clone2), 1 registers over 32
 
 Sign-off
 --------
 
-``signoff run signoff/sdm_lane_1_4.toml --record`` on the final database, at
-``8e85dc4`` with the views committed from this build, passed 30 checks in the
-order below before the session ended with ``rtl`` still running after 74 minutes:
+Run 43 ended with a sign-off with ``--record`` at ``8e85dc4`` that passed 30
+checks and was still in ``rtl`` after 74 minutes when the session ended, so it
+wrote no verdict. Run 44 repeated it on the same build at ``d66fa47``, whose
+sign-off inputs are those of ``8e85dc4``, with ``make signoff-1.4
+SIGNOFF_FLAGS=--record NUM_CORES=8`` and nothing else on the machine but a
+``--release`` run started 40 minutes later. Every stage of ``make`` was found up
+to date. The record (``release_1_4/signoff_record.txt``):
 
 .. code-block:: text
 
-   PASS  lock         2 of 2 items passed, 1 s
-   PASS  rebuilt      5 of 5 items passed, 4 s
-   N/A   antenna      the kit has no antenna rules
-   PASS  frozen       4 of 4 items passed, 235 s
-   PASS  lvs          7 of 7 items passed, 498 s
-   PASS  crossings    4 of 4 items passed, 1186 s
-   PASS  slack        36 of 36 items passed, 1680 s
-   PASS  routing      6 of 6 items passed, 2019 s
-   PASS  bench        15 of 15 items passed, 2261 s
-   PASS  equiv        6 of 6 items passed, 2363 s
-   PASS  power        3 of 3 items passed, 2484 s
-   PASS  coverage     3 of 3 items passed, 2739 s
-   PASS  ir           2 of 2 items passed, 2899 s
-   PASS  gatesim      24 of 24 items passed, 3160 s
-   PASS  drc          3 of 3 items passed, 3581 s
-   PASS  mutants      2 of 2 items passed, 3730 s
+   PASS  slack        36 of 36 items passed, 213 s
+   PASS  equiv        6 of 6 items passed, 948 s
+   PASS  gatesim      24 of 24 items passed, 1168 s
+   PASS  mutants      2 of 2 items passed, 1368 s
+   OPEN  rtl          4 of 6 items passed, 2970 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF OPEN sdm_lane_1_4 (not signed off): 29 passed; open: rtl; not applicable: antenna, levels, faults, record
 
-(size, structure, design, placement, grid, parasitics, electrical, corners,
-macros, exceptions, constrained, clocks and sdc passed as well.) The worst func
-paths are in ``release_1_4/``: setup +22.1 ps at SS and hold +10.0 ps at FF, with
-the worst ``scan_en`` hold paths of the flow's check sessions, +44.7 ps at SS and
-+17.1 ps at FF. The mutant draw caught 30 of 30 and 19 of 20 control mutants. As
-the run did not end, it wrote no verdict and no figures to ``runs/signoff.csv``,
-so power, IR drop, coverage and cell area by sign-off's count are not recorded.
+``rtl`` on the final netlist took 50 minutes and found what it found on the
+database before the scan-enable stage: 4,161 of 5,289 registers and the outputs
+``s_axi_bresp[1]`` and ``s_axi_rresp[1]``, under the tool row. The run wrote 19
+figures to ``signoff.csv``. The ``--release`` run on the same build ended SIGNOFF
+FAIL on ``rtl`` alone, with 30 checks passing, ``record`` among them with 21 of 21
+figures equal to the record (``release_1_4/signoff_release.txt``).
 
+=============================== ======================== ==========================
+Figure                          Run 44                   Limit or goal
+=============================== ======================== ==========================
+Setup at SS, func               +22.1 ps                 0
+Hold, worst corner              +10.0 ps                 0
+Power, workload at TT           50.17 mW                 51.15 mW (goal)
+Static IR drop                  0.61% VDD, 0.64% VSS     1%
+Cell area (sign-off)            7,143.1 um2              7,337.7 um2 (goal)
+Coverage, lines and branches    99.1%, 97.9%             90%
+Mutants, all and control        30 of 30, 19 of 20       85%, 70%
+Clock-pin slew at TT            53.4 ps                  60 ps
+``core_clk`` port skew, SS      17.8 ps                  50 ps
+=============================== ======================== ==========================
+
+The same make then ran the own checks, all passing, with the sink count above
+(``check_sinks.py`` as committed in ``3488bdf``, uncommitted in the work tree at
+the time), and
+``rtl`` on the floorplan database, which failed as in run 43 with the same 390
+registers (``release_1_4/rtl_floorplan.txt``). The model's revolutions ran again
+in it and printed the committed table line for line.
 
 Not done
 --------
 
-- ``signoff run --release`` was not run on 1.4, and 1.4 was not rebuilt by one
-  ``make signoff`` from a clean checkout.
+- 1.4 was not rebuilt by one ``make signoff`` from a clean checkout.
 - The stored-tap bounds were run at ``lms_shift`` 0 only.
 - The check sessions of the scan-enable stage are release 1.3's script and print
   "release 1.3 clean" for 1.4's database.

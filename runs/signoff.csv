@@ -59,3 +59,22 @@ sdm_lane_1_3,setup_slack_ns,0.020579
 sdm_lane_1_3,synth_cells,52420
 sdm_lane_1_3,timed_endpoints,29046
 sdm_lane_1_3,wire_length_um,343437
+sdm_lane_1_4,bench_cycles,12069
+sdm_lane_1_4,bench_loop_latency_cycles,12
+sdm_lane_1_4,bench_samples_per_cycle,2
+sdm_lane_1_4,bench_walk_lost,0
+sdm_lane_1_4,bench_walk_main_tap_move,15
+sdm_lane_1_4,bench_walk_side_tap_move,14
+sdm_lane_1_4,bench_walk_wedges,256
+sdm_lane_1_4,cell_area_um2,7143.08
+sdm_lane_1_4,core_area_um2,26150.7
+sdm_lane_1_4,die_area_um2,26873.9
+sdm_lane_1_4,excepted_endpoints,0
+sdm_lane_1_4,exceptions,1
+sdm_lane_1_4,hold_slack_ns,0.010036
+sdm_lane_1_4,period_ns,1
+sdm_lane_1_4,power_mw,50.1667
+sdm_lane_1_4,setup_slack_ns,0.022147
+sdm_lane_1_4,synth_cells,52400
+sdm_lane_1_4,timed_endpoints,28928
+sdm_lane_1_4,wire_length_um,345303

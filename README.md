@@ -28,27 +28,23 @@ The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers 
 | 1.1 | functional ECO on 1.0: a tap update that runs a revolution without reload (`runs/eco_1_1.rst`) | run 32, the same make; run 42 repeated it | replaced by 1.2 |
 | 1.2 | 1.1's RTL built again from synthesis, with the scan-enable tree and the clock leaves sized for their loads (`runs/release_1_2.rst`) | run 40, `make signoff` on a clean clone of `119d91f` pulled to `4a53d15`; run 42 repeated it | replaced by 1.3 |
 | 1.3 | ECO on 1.2: `scan_en` timed in shift, with a port buffer and its hold repaired (`runs/release_1_3.rst`) | run 42, `make signoff` of all four releases on a clean clone of `2ef6995`, then sign-off at `9242fe0` on the same build | replaced by 1.4 |
-| 1.4 | 1.1's RTL with a second patch (an ignored gate rise in the drain, `WEDGE_NEXT` over `rst_n`, a tap load that holds a revolution), built again from synthesis with the stages of 1.2 and 1.3 (`runs/release_1_4.rst`) | run 43, stage by stage in the working checkout, then sign-off at `8e85dc4` on the same build (every check but `rtl` passed; `rtl` had not ended when the session did) | take this one |
+| 1.4 | 1.1's RTL with a second patch (an ignored gate rise in the drain, `WEDGE_NEXT` over `rst_n`, a tap load that holds a revolution), built again from synthesis with the stages of 1.2 and 1.3 (`runs/release_1_4.rst`) | run 43, stage by stage in the working checkout; its recorded sign-off is run 44's, at `d66fa47` on the same build | take this one |
 
-No release is signed off. Each recorded sign-off of 1.0 to 1.3 ends SIGNOFF OPEN, with `rtl` open
+No release is signed off. Each recorded sign-off ends SIGNOFF OPEN, with `rtl` open
 under a 'tool:' row of `signoff/pending`: the check gives opposite verdicts on
 netlists that differ only in register clones (`runs/rtl_check.rst`), and `signoff
-run --release` fails on it alone (1.3: 28 checks passing, and 29 with `--release`,
-run 42). Tried again on release 1.4's netlist before its scan-enable stage (run 43),
-it fails the same way. Standing in for 1.0 to 1.3, `rtl` on each floorplan database
-passes, and for every release `equiv` proves the final netlist equal to its
-synthesized RTL. Releases 1.0 to 1.2 also miss hold on
+run --release` fails on it alone (1.4: 29 checks passing, and 30 with `--release`,
+run 44). Standing in for 1.0 to 1.3, `rtl` on each floorplan database passes, and
+for every release `equiv` proves the final netlist equal to its synthesized RTL. Releases 1.0 to 1.2 also miss hold on
 `scan_en` in shift, which their sign-off does not time; 1.3 and 1.4 repair it.
 Releases 1.1 to 1.3 carry the three functional faults that 1.4 repairs
 (`doc/release_notes.rst`).
 
-Release 1.4's sign-off with `--record` (run 43, at `8e85dc4`) passed 30 checks,
-`rebuilt`, `frozen`, `slack`, `equiv`, `gatesim`, `bench`, `mutants`, `coverage`,
-`power`, `ir` and `drc` among them, and was still running `rtl` after 74 minutes
-when the session ended, so it wrote no verdict and no figures to
-`runs/signoff.csv`. Its power, IR drop and coverage figures are therefore not in
-the table, and `rtl` on the floorplan database, which stood in for the earlier
-releases, fails on 1.4 (below).
+Release 1.4's recorded sign-off (run 44, `make signoff-1.4 SIGNOFF_FLAGS=--record`
+at `d66fa47` on run 43's build) passed 29 checks, `rebuilt`, `frozen`, `slack`,
+`equiv`, `gatesim`, `bench`, `mutants`, `coverage`, `power`, `ir`, `drc` and
+`goals` among them, with `rtl` open. `rtl` on the floorplan database, which stood
+in for the earlier releases, fails on 1.4 (below).
 
 | Target | Specification | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 |
 |---|---|---|---|---|---|---|
@@ -60,17 +56,17 @@ releases, fails on 1.4 (below).
 | Cells | about 50,000 | 55,522 | 56,716 | 55,093 | 55,096 | 55,300 |
 | Utilization | 52% | 51.9% | 52.4% (miss) | 51.3% | 51.3% | 51.3% |
 | SLVT share | at most 32% | 10.7% | 11.7% | 13.3% | 13.3% | 12.2% |
-| Register sinks | at most 32 | 32 | 32 | 32 | 32 | 33 (miss) |
+| Register sinks | at most 32 | 32 | 32 | 32 | 32 | 32 |
 | `core_clk` skew, SS and FF | 50 ps window, port registers within theirs | 35.5, 33.8 ps | 42.2, 38.5 ps | 32.8, 23.1 ps | 32.8, 23.2 ps | 29.7, 19.2 ps |
-| Clock-pin slew at TT | 60 ps | 35.5 ps | 35.8 ps | 45.0 ps | 45.0 ps | within (sign-off `clocks`) |
+| Clock-pin slew at TT | 60 ps | 35.5 ps | 35.8 ps | 45.0 ps | 45.0 ps | 53.4 ps |
 | Slew at SS | 320 ps | within | within | within | within | within |
-| Static IR drop | 1% of the supply | 0.64% | 0.64% | 0.64% | 0.64% | passed, figure not recorded |
+| Static IR drop | 1% of the supply | 0.64% | 0.64% | 0.64% | 0.64% | 0.64% |
 | Scan | 16 chains that shift | 16, 37 latches | 16, 37 latches | 16, 32 latches | 16, 32 latches; capture passes | 16, 33 latches; capture passes |
 | DRC | no class beyond a stock block's | default draw clean; `M4.W.5` at the RRO pins (open) | as 1.0 | as 1.0 | as 1.0 | as 1.0 |
 | Routing, LVS, antennas | no open, short or marker | pass | pass | pass | pass | pass |
-| Power, workload | about 50 mW | 51.11 mW | 51.16 mW | 50.28 mW | 50.28 mW | passed, figure not recorded |
+| Power, workload | about 50 mW | 51.11 mW | 51.16 mW | 50.28 mW | 50.28 mW | 50.17 mW |
 | Mutants, all and control | 85% and 70% | 30 of 30, 18 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
-| Coverage, lines and branches | 90% | 99.5%, 97.7% | 99.1%, 97.7% | 99.1%, 97.7% | 99.1%, 97.7% | passed, figure not recorded |
+| Coverage, lines and branches | 90% | 99.5%, 97.7% | 99.1%, 97.7% | 99.1%, 97.7% | 99.1%, 97.7% | 99.1%, 97.9% |
 
 Setup, hold, slew, IR drop, power, DRC, routing, mutants and coverage are sign-off's
 figures, the rest the own checks' (`make own-checks`, `scripts/scan_shift.py`,
@@ -97,6 +93,10 @@ Closed:
   what a reload loses (`runs/release_1_4.rst`). Each repair has a unit or bench test
   that fails on 1.3's RTL, and the model's sixteen revolutions pass
   (`make r14-model-run`). A mutant that survived the first 1.4 draw is now caught.
+- Release 1.4 sign-off recorded (run 44): SIGNOFF OPEN with 29 checks passing and
+  `rtl` under its tool row, `--release` failing on `rtl` alone, 50.17 mW and IR
+  drop 0.64%. Register sinks are 32 at most once the check leaves lockup latch
+  inputs out, as it already left scan inputs out (`runs/release_1_4.rst`).
 - CI checks the release that the SoC takes: its copy's unit tests, bench, mutants,
   coverage and four-state run, beside release 1.0's.
 - Releases 1.0 to 1.3 rebuilt by one `make signoff` from a clean checkout in run 42,
@@ -112,15 +112,12 @@ Open (the sign-off misses stand in `signoff/pending` with their figures):
   release 1.4 the stand-in, `rtl` on the floorplan database, fails too (390 of
   5,199 registers unmatched or undecided, no output differing), and it is not yet
   diagnosed; `equiv` and the gate-level bench stand in.
-- Release 1.4's recorded sign-off did not finish (`rtl` still running), so its
-  verdict and figures are not recorded; a `--release` run was not made.
-- Register sinks of release 1.4: 33 on `u_equalizer.tap[16]` against 32, not
-  traced (`signoff/pending`).
 - Release 1.4 has not been rebuilt by one `make signoff` from a clean checkout:
   run 43 built it stage by stage in the working checkout.
 - DRC `M4.W.5` at the RRO pin vias and the DRC window coverage
   (`runs/rro_pin_attempts.rst`, `runs/drc_seeds.rst`).
-- Power against the plan's 50 mW: 50.28 mW in 1.3; 1.4's figure was not recorded.
+- Power against the plan's 50 mW: 50.17 mW in 1.4, 0.17 mW over, though inside
+  the sign-off goal of 51.15 mW.
 - The stored-tap bounds hold for `lms_shift` 0 only; other step sizes were not
   run with the 1.4 load.
 - Releases 1.0 to 1.2 miss `scan_en` hold in shift, 1.1 misses utilization
@@ -189,8 +186,9 @@ the thread count of synthesis and placement, and `ROUTE_CORES` (default 8) that 
 the tree, routing and finishing stages. On this machine (15 cores, 47 GB) release
 1.4 took about 4 h 35 min from synthesis to views in run 43, stage by stage beside
 two CI runs: the five stages that run the detailed router took 36 to 47 minutes
-each and up to 23 GB, even when only three nets changed, and a sign-off run over an hour, since
-`rtl` alone took 38 minutes on a database of 1.4 (`runs/release_1_4.rst`). Every
+each and up to 23 GB, even when only three nets changed. Its sign-off took 50 minutes
+in run 44, set by `rtl` on the final netlist, and the own checks and `rtl` on the
+floorplan database another hour (`runs/release_1_4.rst`). Every
 OpenROAD stage and sign-off run appends its wall time and peak memory to `build/stage_times.tsv`.
 
 ## Tools
