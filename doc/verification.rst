@@ -318,3 +318,76 @@ starting unknown. It holds both resets for 32 cycles with the servo gate low and
 checks the ports and 27 internal state signals for 64 cycles after release, on
 the RTL and on the synthesized netlist (ports only there). It releases both
 resets together, so each reset alone is left to the bench runs.
+
+RTL against the synthesized netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's ``rtl`` check matches registers by name. Flat synthesis merges equal
+registers across the four burst correlators and re-encodes two state machines to
+one-hot, so about 390 registers of release 1.4 stay unmatched there, although no
+output differs. ``make rtl-equiv`` is meant to replace that comparison with a
+sequential one that needs no names. Sign-off's ``equiv`` check already holds the
+layout netlist to the synthesized one, so this check compares only the RTL and the
+synthesized netlist. Set ``RTL_EQUIV_RTL`` and ``RTL_EQUIV_NETLIST`` to check
+another release. The defaults are release 1.4's ``build/r14/src/rtl`` and
+``build/r14/src/build/flow/synth.v``.
+
+The script ``scripts/rtl_equiv.py`` builds both sides in Yosys:
+
+- The RTL is read with ``read_slang`` and the options that synthesis uses. It is
+  mapped to generic gates with synthesis's own Booth and Kogge-Stone maps, and
+  its state encoding is kept.
+- The netlist cells take their functions from the SS Liberty files. The
+  ``DFFHQNx1`` flop is modelled by hand because its Liberty state is the inverted
+  output. The script checks that the Liberty still says so.
+- Each of the three clock gates is replaced by the enable that it samples at the
+  rising edge of ``clk`` (``ENA`` or ``SE``), so that every flop runs on ``clk``.
+- The five SRAM macros are cut. Their read data becomes inputs that both sides
+  share, and their pins become outputs that are compared.
+
+Every flop then starts at 0. Both resets are held low for 16 cycles with
+``ctrl_phase`` high and every other input low, and the proof starts from the
+state this leaves. A bounded search (ABC ``bmc3``) looks first for an output
+difference. Signal correspondence (``&scorr``) and ``dprove`` then try to prove
+that none exists. Within the proof, reset and scan inputs come from several free
+bits each, and the servo gate toggles on three free bits. Every value stays
+possible in every cycle, but random simulation reaches busy lane states.
+
+The result line is ``PASS rtl-equiv`` only when ABC proves the miter.
+A difference, a time-out, a missing file or an undecided proof all end in
+``FAIL rtl-equiv``.
+
+================================ ======================================================== =======
+Run                              Result                                                   Time
+================================ ======================================================== =======
+Release 1.4                      undecided: no difference within 10 cycles, proof timed     25 min
+                                 out with 8,845 of 10,196 miter flops unmatched
+Release 1.0 (``rtl/``)           undecided: no difference within 10 cycles, proof timed     25 min
+                                 out with 8,857 of 10,196 miter flops unmatched
+1.4 netlist with one AND2 in     FAIL, outputs differ 3 cycles after reset                   5 min
+front of an AXI slave state
+flop turned into an OR2
+================================ ======================================================== =======
+
+``make rtl-equiv-selftest`` runs the last two cases side by side. At present it
+reports the real netlist as a miss, because the proof is not decided.
+
+Correspondence matches every ungated flop (bus crossing, ADC capture, clock
+control) to its RTL register. No flop behind the ``dsp``, ``post`` or control
+clock gate is matched. Re-encoding the RTL's state machines as synthesis does
+changed nothing (8,862 left), so the state encoding is not the cause. Until the
+gated flops are matched, the proof is open and ``rtl-equiv`` fails.
+
+The check leaves out the following:
+
+- Clock gates are modelled as ideal enables on one clock. The latch timing of
+  the gate and the real waveform of ``ctrl_clk`` are left to static timing.
+- Only states reachable after this reset sequence from all-zero flops are
+  covered. Power-up states in which registers that synthesis merged hold
+  different values are not.
+- The SRAM macros themselves, and the Liberty functions of the cells, are taken
+  as given.
+- Booth recoding and the adder map are the same on both sides. A fault in those
+  maps would not be seen.
+- Undefined RTL values (four multiplexer inputs) are fixed at 0, which is one
+  legal choice.

@@ -90,3 +90,17 @@ DRC_RUNS ?= $(sort $(wildcard build/signoff/drc_seed*))
 
 drc-coverage:
 	python3 scripts/drc_coverage.py --odb $(FINAL_ODB) $(DRC_RUNS)
+
+# Sequential equivalence of the RTL and the synthesized netlist, release 1.4 by default
+RTL_EQUIV_RTL ?= build/r14/src/rtl
+RTL_EQUIV_NETLIST ?= build/r14/src/build/flow/synth.v
+RTL_EQUIV_WORK ?= $(CHECKS_BUILD)/rtl_equiv
+# Extra options for the script, e.g. --timeout 900
+RTL_EQUIV_OPTIONS ?=
+.PHONY: rtl-equiv rtl-equiv-selftest
+rtl-equiv:
+	python3 scripts/rtl_equiv.py $(RTL_EQUIV_RTL) $(RTL_EQUIV_NETLIST) --work $(RTL_EQUIV_WORK) $(RTL_EQUIV_OPTIONS)
+
+rtl-equiv-selftest:
+	python3 tests/flow/rtl_equiv_selftest.py --rtl $(RTL_EQUIV_RTL) --netlist $(RTL_EQUIV_NETLIST) \
+	    --work $(CHECKS_BUILD)/rtl_equiv_selftest -- $(RTL_EQUIV_OPTIONS)
