@@ -355,7 +355,7 @@ possible in every cycle, but random simulation reaches busy lane states.
 
 The result line is ``PASS rtl-equiv`` only when ABC proves the miter.
 A difference, a time-out, a missing file or an undecided proof all end in
-``FAIL rtl-equiv``.
+``FAIL rtl-equiv``. The runs of run 44, with ``--timeout 900``:
 
 ================================ ======================================================== =======
 Run                              Result                                                   Time

@@ -166,8 +166,21 @@ clone, and for releases 1.0 to 1.3 ``rtl`` passed on it. For 1.4 it leaves the
 burst correlators' sums and terms, the interpolator's products, the field
 decoder's track ID and the Viterbi path metrics unmatched or undecided, with 217
 RTL registers and 11 netlist registers without a partner. No output differs. The
-cause was not traced in this release, so the stand-in for ``rtl`` on 1.4 is
-``equiv`` and the gate-level bench alone.
+cause was not traced in this release. The floorplan netlist of 1.4 merges the
+same correlator registers as 1.0's (33 ``window_offset`` bits over the four
+instances in both), so that merge alone does not explain it. The check's list of
+points holds 389 unmatched registers, 165 undecided ones and one that differs,
+the term of ``u_burst_correlator1``, whose nine bits stand on both sides without
+a partner.
+
+A sequential comparison that needs no register names was written in its place
+(``make rtl-equiv``, ``doc/verification.rst``, section "RTL against the
+synthesized netlist"). Run 44 ran it on 1.4 and on 1.0 with a 900 s limit on each
+step. It found no output difference within 10 cycles of reset on either, but
+signal correspondence matched only the ungated flops, left 8,845 of 10,196 miter
+flops unmatched on 1.4 and timed out, so it is undecided and fails. Its self-test
+fails the netlist with one gate changed, 3 cycles after reset. The stand-in for
+``rtl`` on 1.4 stays ``equiv`` and the gate-level bench.
 
 The sink count was read on every stage database of run 43. It is 32 at most on the
 placed database and 33 on ``u_equalizer.tap[16]`` from the clock tree on. The

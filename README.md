@@ -110,8 +110,11 @@ Open (the sign-off misses stand in `signoff/pending` with their figures):
 
 - `rtl` on every final netlist, under its 'tool:' rows (`runs/rtl_check.rst`). On
   release 1.4 the stand-in, `rtl` on the floorplan database, fails too (390 of
-  5,199 registers unmatched or undecided, no output differing), and it is not yet
-  diagnosed; `equiv` and the gate-level bench stand in.
+  5,199 registers unmatched or undecided, no output differing, cause not found).
+  The project's own sequential comparison of RTL and synthesized netlist
+  (`make rtl-equiv`) is undecided on 1.4 and 1.0: no difference within 10 cycles
+  of reset, but the flops behind the clock gates are not matched and the proof
+  times out (`doc/verification.rst`). `equiv` and the gate-level bench stand in.
 - Release 1.4 has not been rebuilt by one `make signoff` from a clean checkout:
   run 43 built it stage by stage in the working checkout.
 - DRC `M4.W.5` at the RRO pin vias and the DRC window coverage
@@ -163,6 +166,7 @@ ends with a line `ci: N passed, M failed`.
 | `make own-checks`, `make own-checks-selftest` | the own checks on the final database, and their self-tests |
 | `make drc-coverage` | which sign-off DRC windows a set of seeded draws covered |
 | `make rtl-floorplan` | sign-off's `rtl` on the floorplan database, the stand-in for its `rtl` on the final netlist |
+| `make rtl-equiv`, `make rtl-equiv-selftest` | the own sequential comparison of RTL and synthesized netlist (release 1.4's by default, undecided at present), and its self-test on a broken netlist |
 | `make supply-hookup`, `make supply-hookup-selftest` | the supply hookup of two abutted lanes under an SoC grid, read from the abstract, and the check's self-test |
 | `make r14-src`, `make r14-cases`, `make r14-synth` | release 1.4's copy of the project in `build/r14/src` with `eco/tap_rule.patch` and `eco/release_1_4.patch` applied and its vectors written, the design description that sign-off reads from it, and its synthesis |
 | `make r14`, `make r14-views`, `make r14-handoff`, `make r14-image` | release 1.4 from synthesis to the final database in `build/r14` (the 1.2 stages in `build/r14/base`, then the 1.3 scan-enable stage), its views, their copy to `views/1.4/`, and the layout picture |
