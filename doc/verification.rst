@@ -325,12 +325,14 @@ RTL against the synthesized netlist
 Sign-off's ``rtl`` check matches registers by name. Flat synthesis merges equal
 registers across the four burst correlators and re-encodes two state machines to
 one-hot, so about 390 registers of release 1.4 stay unmatched there, although no
-output differs. ``make rtl-equiv`` is meant to replace that comparison with a
-sequential one that needs no names. Sign-off's ``equiv`` check already holds the
-layout netlist to the synthesized one, so this check compares only the RTL and the
-synthesized netlist. Set ``RTL_EQUIV_RTL`` and ``RTL_EQUIV_NETLIST`` to check
-another release. The defaults are release 1.4's ``build/r14/src/rtl`` and
-``build/r14/src/build/flow/synth.v``.
+output differs. ``make rtl-equiv`` replaces that comparison with a sequential
+proof. It pairs registers by name too, but it also pairs the merged and
+re-encoded ones, and it proves every pair by induction. Sign-off's ``equiv``
+check already holds the layout netlist to the synthesized one, so this check
+compares only the RTL and the synthesized netlist. Set ``RTL_EQUIV_RTL`` and
+``RTL_EQUIV_NETLIST`` to check another release. The defaults are release 1.4's
+``build/r14/src/rtl`` and ``build/r14/src/build/flow/synth.v``. The synthesis
+log is read from the folder of the netlist (``--synth-log`` names another).
 
 The script ``scripts/rtl_equiv.py`` builds both sides in Yosys:
 
@@ -348,35 +350,68 @@ The script ``scripts/rtl_equiv.py`` builds both sides in Yosys:
 Every flop then starts at 0. Both resets are held low for 16 cycles with
 ``ctrl_phase`` high and every other input low, and the proof starts from the
 state this leaves. A bounded search (ABC ``bmc3``) looks first for an output
-difference. Signal correspondence (``&scorr``) and ``dprove`` then try to prove
-that none exists. Within the proof, reset and scan inputs come from several free
-bits each, and the servo gate toggles on three free bits. Every value stays
-possible in every cycle, but random simulation reaches busy lane states.
+difference, with reset and scan inputs each driven from several free bits and
+the servo gate toggling on three free bits, so that every value stays possible in
+every cycle.
 
-The result line is ``PASS rtl-equiv`` only when ABC proves the miter.
-A difference, a time-out, a missing file or an undecided proof all end in
-``FAIL rtl-equiv``. The runs of run 44, with ``--timeout 900``:
+The proof is an induction over register pairs:
 
-================================ ======================================================== =======
-Run                              Result                                                   Time
-================================ ======================================================== =======
-Release 1.4                      undecided: no difference within 10 cycles, proof timed     25 min
-                                 out with 8,845 of 10,196 miter flops unmatched
-Release 1.0 (``rtl/``)           undecided: no difference within 10 cycles, proof timed     25 min
-                                 out with 8,857 of 10,196 miter flops unmatched
-1.4 netlist with one AND2 in     FAIL, outputs differ 3 cycles after reset                   5 min
-front of an AXI slave state
-flop turned into an OR2
-================================ ======================================================== =======
+- Each netlist flop is paired with the RTL register it is named after. Synthesis
+  names a flop after its register and bit (``u_equalizer.tap[16]$_SDFFE_PN0P_``
+  stands for bit 16 of ``u_equalizer.tap``).
+- The two state machines that synthesis re-encoded to one-hot
+  (``u_axi_lite_slave.state`` and ``u_servo_field_decoder.decode_state``) are
+  paired through the recoding table in the synthesis log. Each one-hot flop is
+  paired with the RTL term "state equals its code".
+- The reset sequence is simulated on each side alone, and every pair must hold
+  the same value after it.
+- For the induction step every flop is cut. A pair shares one free input for its
+  present state, and the next states of the pair are compared, as are all ports
+  and macro pins. ABC ``&cec`` must prove this combinational miter.
 
-``make rtl-equiv-selftest`` runs the last two cases side by side. At present it
-reports the real netlist as a miss, because the proof is not decided.
+If every pair agrees after reset and the step holds, the pairs agree in every
+reachable state, so the outputs are equal. A pair that is not inductive fails the
+step and the check, even when no output can differ. A flop without a partner
+would be left free, which keeps the proof sound but may make the step fail.
 
-Correspondence matches every ungated flop (bus crossing, ADC capture, clock
-control) to its RTL register. No flop behind the ``dsp``, ``post`` or control
-clock gate is matched. Re-encoding the RTL's state machines as synthesis does
-changed nothing (8,862 left), so the state encoding is not the cause. Until the
-gated flops are matched, the proof is open and ``rtl-equiv`` fails.
+The result line is ``PASS rtl-equiv`` only when the step is proved. A difference
+found by the bounded search, a pair that differs after reset, a failed or
+undecided step, a time-out or a missing file all end in ``FAIL rtl-equiv``.
+The runs of run 44, with ``--timeout 900`` and the defaults otherwise, four
+at a time:
+
+=================================== ================================================ =======
+Run                                 Result                                           Time
+=================================== ================================================ =======
+Release 1.4                         PASS, no difference within 10 cycles, 5,100 of     13 min
+                                    5,100 netlist flops paired, step proved
+Release 1.0 (``rtl/``)              PASS, no difference within 10 cycles, 5,100 of     13 min
+                                    5,100 netlist flops paired, step proved
+1.4 netlist with one AND2 in front  FAIL, outputs differ 3 cycles after reset           6 min
+of an AXI slave state flop turned
+into an OR2
+The same, bounded search skipped    FAIL, the induction step fails                      8 min
+=================================== ================================================ =======
+
+``make rtl-equiv-selftest`` runs the three 1.4 cases side by side. The second
+broken case skips the bounded search (``--frames 0``), so that the induction step
+alone must reject the broken netlist.
+
+Both releases pair every one of their 5,100 netlist flops, and no flop is left
+free on either side. The 5,090 name pairs include the registers that synthesis
+merged across the four burst correlators (``u_burst_correlator1.window_offset``
+and the like). Yosys merges the same registers when it reads the RTL, so the
+merged RTL flop carries both names and pairs with the one netlist flop. The
+synthesis log maps each old code to one one-hot bit. The netlist has no flops
+for the one-hot bits of ``IDLE`` and ``DONE`` in the servo field decoder, so that
+machine keeps two one-hot flops.
+
+The earlier proof by ABC signal correspondence (``&scorr``) matched only the
+ungated flops and left 8,845 of 10,196 miter flops unmatched. Every register pair
+of both releases, gated ones included, is inductive on its own, so the gated
+flops were not unmatched because the two sides behave differently behind the
+clock gates. Both sides model the gates the same way. The candidate classes and
+the pairs dropped at the conflict limit were not traced further.
 
 The check leaves out the following:
 
@@ -385,6 +420,9 @@ The check leaves out the following:
 - Only states reachable after this reset sequence from all-zero flops are
   covered. Power-up states in which registers that synthesis merged hold
   different values are not.
+- The pairing rests on the flop names and the recoding table in the synthesis
+  log. A netlist from another flow that renames flops will leave them free, and
+  the step will then fail.
 - The SRAM macros themselves, and the Liberty functions of the cells, are taken
   as given.
 - Booth recoding and the adder map are the same on both sides. A fault in those

@@ -216,12 +216,218 @@ def prepare(source, target, name):
             "outputs": sorted(port for port, item in ports.items() if item["direction"] == "output")}
 
 
+def fsm_codes(log):
+    """One-hot bit to RTL state value, for each state machine that synthesis re-encoded."""
+    # The log prints each old code MSB first.
+    text = open(require(log), errors="replace").read()
+    codes = {}
+    pattern = r"Recoding FSM `\$fsm\$\\(\S+)\$\d+' .*\n.*one-hot.*\n((?:  [01]+ -> [-1]+\n)+)"
+    for name, table in re.findall(pattern, text):
+        codes[name] = {}
+        for value, hot in re.findall(r"([01]+) -> ([-1]+)", table):
+            codes[name][len(hot) - 1 - hot.index("1")] = int(value, 2)
+    return codes
+
+
+def bit_names(module, visible=True):
+    names = {}
+    for name, net in module["netnames"].items():
+        if visible and net.get("hide_name"):
+            continue
+        for index, bit in enumerate(net["bits"]):
+            names.setdefault(bit, []).append((name, index))
+    return names
+
+
+def flops(module):
+    return {name: cell for name, cell in module["cells"].items() if cell["type"] == "$_DFF_P_"}
+
+
+def pair_registers(reference, netlist, codes):
+    """Pair each netlist flop with the RTL flop that it is named after."""
+    ref_names = bit_names(reference)
+    rtl = {}
+    fsm_bits = {name: {} for name in codes}
+    for cell_name, cell in flops(reference).items():
+        for name, index in ref_names.get(cell["connections"]["Q"][0], []):
+            rtl[(name, index)] = cell_name
+            if name in codes:
+                fsm_bits[name][index] = cell_name
+    machine_cells = {cell for bits in fsm_bits.values() for cell in bits.values()}
+    net_names = bit_names(netlist, False)
+    groups = {}
+    onehot = {name: {} for name in codes}
+    unpaired = []
+    for cell_name, cell in flops(netlist).items():
+        instance = next(name for name, _ in net_names[cell["connections"]["Q"][0]]
+                        if name.endswith(".Q") and "$_" in name)[:-2]
+        found = re.match(r"(.*?)(?:\[(\d+)\])?\$_\w+_$", instance)
+        base, index = found.group(1), int(found.group(2) or 0)
+        if base in codes:
+            onehot[base][index] = cell_name
+        elif (base, index) in rtl and rtl[(base, index)] not in machine_cells:
+            groups.setdefault(rtl[(base, index)], []).append(cell_name)
+        else:
+            unpaired.append(cell_name)
+    return groups, fsm_bits, onehot, unpaired
+
+
+class Builder:
+    """Adds ports and gates to one side of the step circuit."""
+
+    def __init__(self, module):
+        self.module = module
+        self.next_bit = 1 + max(bit for net in module["netnames"].values() for bit in net["bits"] if isinstance(bit, int))
+        for cell in module["cells"].values():
+            for bits in cell["connections"].values():
+                self.next_bit = max([self.next_bit] + [bit + 1 for bit in bits if isinstance(bit, int)])
+        self.count = 0
+
+    def bit(self):
+        self.next_bit += 1
+        return self.next_bit - 1
+
+    def gate(self, kind, inputs, output=None):
+        output = output if output is not None else self.bit()
+        connections = dict(inputs, Y=[output])
+        self.count += 1
+        self.module["cells"][f"$equiv_step${self.count}"] = {
+            "hide_name": 1, "type": kind, "parameters": {}, "attributes": {},
+            "port_directions": {port: "output" if port == "Y" else "input" for port in connections},
+            "connections": connections}
+        return output
+
+    def decode(self, bits, value, output=None):
+        literals = [bit if value >> index & 1 else self.gate("$_NOT_", {"A": [bit]}) for index, bit in enumerate(bits)]
+        result = literals[0]
+        for index, literal in enumerate(literals[1:]):
+            last = index == len(literals) - 2
+            result = self.gate("$_AND_", {"A": [result], "B": [literal]}, output if last else None)
+        if len(literals) == 1 and output is not None:
+            self.gate("$_BUF_", {"A": [result]}, output)
+        return result
+
+    def port(self, name, direction, bits):
+        self.module["ports"][name] = {"direction": direction, "bits": bits}
+
+
+def step_circuits(reference, netlist, codes):
+    """Cut every flop pair into a shared state input and a compared next-state output."""
+    groups, fsm_bits, onehot, unpaired = pair_registers(reference, netlist, codes)
+    ref, net = Builder(reference), Builder(netlist)
+    ref_flops, net_flops = flops(reference), flops(netlist)
+
+    # Paired registers
+    for number, (ref_cell, net_cells) in enumerate(sorted(groups.items())):
+        pins = ref_flops[ref_cell]["connections"]
+        ref.port(f"state{number}", "input", pins["Q"])
+        shared = net.bit()
+        net.port(f"state{number}", "input", [shared])
+        for copy, net_cell in enumerate(net_cells):
+            net_pins = net_flops[net_cell]["connections"]
+            net.gate("$_BUF_", {"A": [shared]}, net_pins["Q"][0])
+            ref.port(f"next{number}_{copy}", "output", pins["D"])
+            net.port(f"next{number}_{copy}", "output", net_pins["D"])
+
+    # Re-encoded state machines, netlist one-hot bits decoded from the RTL state
+    for name, bits in sorted(fsm_bits.items()):
+        width = max(bits) + 1
+        if sorted(bits) != list(range(width)) or not set(onehot[name]) <= set(codes[name]):
+            raise CheckError(f"state machine {name} does not match its recoding in the synthesis log")
+        state = [ref_flops[bits[index]]["connections"]["Q"][0] for index in range(width)]
+        following = [ref_flops[bits[index]]["connections"]["D"][0] for index in range(width)]
+        ref.port(f"fsm_{name}", "input", state)
+        shared = [net.bit() for _ in range(width)]
+        net.port(f"fsm_{name}", "input", shared)
+        for hot, net_cell in sorted(onehot[name].items()):
+            value = codes[name][hot]
+            net_pins = net_flops[net_cell]["connections"]
+            net.decode(shared, value, net_pins["Q"][0])
+            ref.port(f"fsm_next_{name}_{hot}", "output", [ref.decode(following, value)])
+            net.port(f"fsm_next_{name}_{hot}", "output", net_pins["D"])
+
+    # Unpaired flops stay free on their own side
+    paired = set(groups) | {cell for bits in fsm_bits.values() for cell in bits.values()}
+    free = {"reference": [cell for cell in ref_flops if cell not in paired], "netlist": unpaired}
+    for side, cells in free.items():
+        own, other = (ref, net) if side == "reference" else (net, ref)
+        source = ref_flops if side == "reference" else net_flops
+        for number, cell in enumerate(cells):
+            own.port(f"free_{side}{number}", "input", source[cell]["connections"]["Q"])
+            other.port(f"free_{side}{number}", "input", [other.bit()])
+
+    for module in (reference, netlist):
+        for cell in list(flops(module)):
+            del module["cells"][cell]
+    return {"pairs": sum(len(cells) for cells in groups.values()), "groups": len(groups),
+            "fsm": {name: len(bits) for name, bits in onehot.items()},
+            "free_reference": len(free["reference"]), "free_netlist": len(free["netlist"])}, groups, fsm_bits, onehot
+
+
+def reset_state(source, work, label):
+    """Simulate the reset sequence on one side alone and return the value of every flop."""
+    with open(source) as handle:
+        design = json.load(handle)
+    module = design["modules"][label]
+    held = {"ctrl_phase": 1}
+    constants = {}
+    for port, item in list(module["ports"].items()):
+        if item["direction"] == "input" and port != "clk":
+            for bit in item["bits"]:
+                constants[bit] = str(held.get(port, 0))
+            del module["ports"][port]
+    for cell in module["cells"].values():
+        for pin, bits in cell["connections"].items():
+            cell["connections"][pin] = [constants.get(bit, bit) for bit in bits]
+    path = os.path.join(work, f"{label}_reset")
+    with open(f"{path}.json", "w") as handle:
+        json.dump(design, handle)
+    with open(f"{path}.ys", "w") as handle:
+        handle.write(f"read_json {path}.json\nsim -clock clk -n {RESET_CYCLES} -w -q\nwrite_json {path}_done.json\n")
+    run(["yosys", "-q", "-l", f"{path}.log", f"{path}.ys"], f"{path}.out", 1800)
+    with open(f"{path}_done.json") as handle:
+        module = json.load(handle)["modules"][label]
+    values = {}
+    for net in module["netnames"].values():
+        init = net.get("attributes", {}).get("init")
+        if init is None:
+            continue
+        init = init if isinstance(init, str) else format(init, f"0{len(net['bits'])}b")
+        for index, bit in enumerate(net["bits"]):
+            value = init[len(init) - 1 - index] if index < len(init) else "x"
+            if value in "01":
+                if values.get(bit, int(value)) != int(value):
+                    raise CheckError(f"{label}: two names of one net disagree after the reset sequence")
+                values[bit] = int(value)
+    state = {}
+    for cell_name, cell in flops(module).items():
+        bit = cell["connections"]["Q"][0]
+        if bit not in values:
+            raise CheckError(f"{label}: flop {cell_name} has no defined value after the reset sequence")
+        state[cell_name] = values[bit]
+    return state
+
+
+def step_script(work):
+    lines = [
+        f"read_json {work}/reference_step.json",
+        f"read_json {work}/netlist_step.json",
+        "miter -equiv -flatten reference netlist step",
+        "hierarchy -top step",
+        "techmap",
+        "aigmap",
+        "opt_clean",
+        "stat",
+        f"write_aiger -map {work}/step.map {work}/step.aig",
+    ]
+    return "\n".join(lines) + "\n"
+
+
 def harness(inputs):
     """Top level around the miter. Each remapped input still takes any value in any cycle."""
-    # Random simulation inside ABC drives the resets half of the time, which keeps the lane
-    # idle and its candidate classes too coarse to prove. The reset and scan inputs are each
-    # driven from four free bits, and the servo gate toggles when three free bits are set,
-    # so that every value stays reachable in every cycle but the lane gets busy.
+    # The reset and scan inputs are each driven from four free bits, and the servo gate
+    # toggles when three free bits are set, so that every value stays reachable in every
+    # cycle but random stimulus keeps the lane busy.
     ports = ["input clk"]
     connections = [".in_clk(clk)"]
     driven = []
@@ -314,9 +520,10 @@ def main():
     parser.add_argument("netlist", help="synthesized netlist")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "checks", "rtl_equiv"))
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for the proof")
-    parser.add_argument("--frames", type=int, default=25, help="cycles of the bounded search")
+    parser.add_argument("--frames", type=int, default=25, help="cycles of the bounded search, 0 to skip it")
     parser.add_argument("--bmc-timeout", type=int, default=300, help="seconds for the bounded search")
     parser.add_argument("--conflicts", type=int, default=1000, help="SAT conflict limit per node")
+    parser.add_argument("--synth-log", help="synthesis log with the state machine recoding, next to the netlist unless given")
     args = parser.parse_args()
     start = time.time()
 
@@ -365,46 +572,85 @@ def main():
         say(f"  miter: {inputs} inputs, {latches} flops, {ands} AND nodes")
 
         # Search for a difference first, since a bounded run answers that fastest
-        say(f"search for a difference within {args.frames} cycles after reset")
-        commands = f"read_aiger {work}/miter.aig; strash; bmc3 -F {args.frames} -T {args.bmc_timeout} -v"
-        text = run(["yosys-abc", "-c", commands], os.path.join(work, "bmc.log"), args.bmc_timeout + 600)
-        found = re.search(r"Output \d+ of miter .* was asserted in frame (\d+)", text)
-        if found:
-            print(f"FAIL rtl-equiv: outputs differ {found.group(1)} cycles after reset, see {work}/bmc.log "
-                  f"({time.time() - start:.0f} s)")
-            return 1
-        depth = re.search(r"No output asserted in (\d+) frames", text)
-        depth = int(depth.group(1)) if depth else 0
-        say(f"  no difference within {depth} cycles")
+        searched = "bounded search skipped"
+        if args.frames == 0:
+            say("skip the bounded search")
+        else:
+            say(f"search for a difference within {args.frames} cycles after reset")
+            commands = f"read_aiger {work}/miter.aig; strash; bmc3 -F {args.frames} -T {args.bmc_timeout} -v"
+            text = run(["yosys-abc", "-c", commands], os.path.join(work, "bmc.log"), args.bmc_timeout + 600)
+            found = re.search(r"Output \d+ of miter .* was asserted in frame (\d+)", text)
+            if found:
+                print(f"FAIL rtl-equiv: outputs differ {found.group(1)} cycles after reset, see {work}/bmc.log "
+                      f"({time.time() - start:.0f} s)")
+                return 1
+            depth = re.search(r"No output asserted in (\d+) frames", text)
+            depth = int(depth.group(1)) if depth else 0
+            searched = f"no difference within {depth} cycles"
+            say(f"  {searched}")
 
-        # Prove by signal correspondence, then by the full engine on what is left
-        say("prove with signal correspondence and induction")
-        commands = (f"&r {work}/miter.aig; &ps; &scorr -v -C {args.conflicts}; &ps; &w {work}/reduced.aig; "
-                    f"&put; dprove -v")
-        try:
-            text = run(["yosys-abc", "-c", commands], os.path.join(work, "abc.log"), args.timeout)
-        except CheckError as error:
-            partial = open(os.path.join(work, "abc.log"), errors="replace").read()
-            reduced = re.findall(r"REnd = *(\d+)", partial)
-            left = f", {reduced[-1]} of {latches} flops left unmatched by correspondence" if reduced else ""
-            raise CheckError(f"undecided, no difference within {depth} cycles{left}, {error}")
-        for line in text.splitlines():
-            if "RBeg" in line:
-                say("  " + line.strip())
-        elapsed = time.time() - start
-        # A miter that correspondence empties of flops goes to a combinational check
-        differ = re.search(r"Networks are not equivalent|NOT EQUIVALENT|was asserted in frame|^SATISFIABLE", text, re.I | re.M)
-        proved = re.search(r"Networks are equivalent|^UNSATISFIABLE", text, re.M)
+        # Simulate the reset sequence on each side alone
+        say(f"simulate the {RESET_CYCLES}-cycle reset sequence on each side")
+        reset = {label: reset_state(os.path.join(work, f"{label}_cut.json"), work, label)
+                 for label in ("reference", "netlist")}
+
+        # Pair the registers by name
+        say("pair every netlist flop with its RTL register")
+        codes = fsm_codes(args.synth_log or os.path.join(os.path.dirname(netlist), "synth.log"))
+        designs = {}
+        for label in ("reference", "netlist"):
+            with open(os.path.join(work, f"{label}_cut.json")) as handle:
+                designs[label] = json.load(handle)
+        modules = {label: designs[label]["modules"][label] for label in designs}
+        pairing, groups, fsm_bits, onehot = step_circuits(modules["reference"], modules["netlist"], codes)
+        machines = ", ".join(f"{name} {count} one-hot flops" for name, count in sorted(pairing["fsm"].items()))
+        say(f"  {pairing['pairs']} netlist flops paired with {pairing['groups']} RTL flops, {machines}, "
+            f"{pairing['free_reference']} RTL and {pairing['free_netlist']} netlist flops left free")
+
+        # Check the pairing in the state after reset
+        differ = [f"{ref_cell} / {net_cell}" for ref_cell, net_cells in sorted(groups.items()) for net_cell in net_cells
+                  if reset["reference"][ref_cell] != reset["netlist"][net_cell]]
+        for name, bits in sorted(fsm_bits.items()):
+            value = sum(reset["reference"][cell] << index for index, cell in bits.items())
+            differ += [f"{name} one-hot bit {hot}" for hot, cell in sorted(onehot[name].items())
+                       if reset["netlist"][cell] != int(codes[name][hot] == value)]
         if differ:
-            print(f"FAIL rtl-equiv: outputs differ after reset, see {work}/abc.log ({elapsed:.0f} s)")
-            return 1
-        if proved:
-            print(f"PASS rtl-equiv: netlist equals the RTL after reset, {latches} flops in the miter ({elapsed:.0f} s)")
+            raise CheckError(f"{len(differ)} register pairs differ after reset, first {differ[0]}")
+        say("  every pair agrees after reset")
+
+        # Build the induction step: paired state in, outputs and next state compared
+        say("build the induction step over the paired registers")
+        for label in designs:
+            for net in modules[label]["netnames"].values():
+                net.get("attributes", {}).pop("init", None)
+            with open(os.path.join(work, f"{label}_step.json"), "w") as handle:
+                json.dump(designs[label], handle)
+        path = os.path.join(work, "step.ys")
+        with open(path, "w") as handle:
+            handle.write(step_script(work))
+        run(["yosys", "-q", "-l", os.path.join(work, "step.log"), path], os.path.join(work, "step.out"), 1800)
+
+        # Prove the step combinationally
+        say("prove the induction step")
+        commands = f"&r {work}/step.aig; &ps; &cec -m -v -C {args.conflicts}"
+        try:
+            text = run(["yosys-abc", "-c", commands], os.path.join(work, "cec.log"), args.timeout)
+        except CheckError as error:
+            raise CheckError(f"undecided, {searched}, induction step {error}")
+        elapsed = time.time() - start
+        verdicts = re.findall(r"Networks are (equivalent|NOT EQUIVALENT|UNDECIDED)", text)
+        verdict = verdicts[-1] if verdicts else "missing"
+        if verdict == "equivalent":
+            paired = pairing["pairs"] + sum(pairing["fsm"].values())
+            print(f"PASS rtl-equiv: netlist equals the RTL after reset, {paired} netlist flops paired, "
+                  f"{pairing['free_netlist']} free, induction proved ({elapsed:.0f} s)")
             return 0
-        reduced = re.findall(r"REnd = *(\d+)", text)
-        left = f", {reduced[-1]} of {latches} flops left unmatched by correspondence" if reduced else ""
-        print(f"FAIL rtl-equiv: undecided, no difference within {depth} cycles{left}, "
-              f"see {work}/abc.log ({elapsed:.0f} s)")
+        if verdict == "NOT EQUIVALENT":
+            print(f"FAIL rtl-equiv: the induction step fails, {searched}, an output or register pair "
+                  f"differs from some paired state, see {work}/cec.log ({elapsed:.0f} s)")
+            return 1
+        print(f"FAIL rtl-equiv: undecided, {searched}, induction step {verdict.lower()}, "
+              f"see {work}/cec.log ({elapsed:.0f} s)")
         return 1
     except CheckError as error:
         print(f"FAIL rtl-equiv: {error} ({time.time() - start:.0f} s)")

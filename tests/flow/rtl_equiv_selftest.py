@@ -49,12 +49,20 @@ def main():
     broken = os.path.join(args.work, "synth_broken.v")
     print(f"rtl-equiv self-test: changed {break_netlist(args.netlist, broken)}", flush=True)
 
-    # Run both cases side by side
-    cases = {"broken": (broken, "FAIL rtl-equiv: outputs differ"), "real": (args.netlist, "PASS rtl-equiv")}
+    # Run the cases side by side
+    # The broken copy is also run without the bounded search, so that the induction
+    # step alone must reject it.
+    synth_log = os.path.join(os.path.dirname(os.path.abspath(args.netlist)), "synth.log")
+    cases = {
+        "broken": (broken, [], "FAIL rtl-equiv: outputs differ"),
+        "broken-induction": (broken, ["--frames", "0"], "FAIL rtl-equiv: the induction step fails"),
+        "real": (args.netlist, [], "PASS rtl-equiv"),
+    }
     running = {}
-    for label, (netlist, _) in cases.items():
+    for label, (netlist, options, _) in cases.items():
         log = open(os.path.join(args.work, f"{label}.txt"), "w")
-        command = [sys.executable, CHECK, args.rtl, netlist, "--work", os.path.join(args.work, label)] + args.extra
+        command = [sys.executable, CHECK, args.rtl, netlist, "--work", os.path.join(args.work, label),
+                   "--synth-log", synth_log] + args.extra + options
         running[label] = (subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT), log)
         print(f"rtl-equiv self-test: started the {label} netlist", flush=True)
 
@@ -65,7 +73,7 @@ def main():
         lines = open(log.name).read().splitlines()
         verdict = next((line for line in reversed(lines) if line.startswith(("PASS rtl-equiv", "FAIL rtl-equiv"))),
                        "no verdict line")
-        expected = cases[label][1]
+        expected = cases[label][2]
         good = verdict.startswith(expected)
         passed += good
         failed += not good
