@@ -86,9 +86,9 @@ Miss                            Figure and cause
                                 register clones (``runs/rtl_check.rst``); ``rtl``
                                 on the floorplan database, the stand-in of earlier
                                 releases, fails as well (390 of 5,199 registers
-                                unmatched or undecided, not diagnosed), and the
-                                own comparison ``make rtl-equiv`` is undecided;
-                                ``equiv`` and the gate-level bench stand in
+                                unmatched or undecided, not diagnosed); the own
+                                proof ``make rtl-equiv`` (RTL against synthesized
+                                netlist) and ``equiv`` stand in
 Power against the plan          50.17 mW against about 50 mW, inside the goal of
                                 51.15 mW that holds it below release 1.1
 =============================== ===================================================

@@ -56,6 +56,7 @@ Run Netlist (cells) Stage reached                                  WNS (ps)     
 42  52,425          ``make signoff`` of 1.0 to 1.3, clean clone    +20.6          0.0             +8.3   --       0     7,219          ``rebuilds.rst``
 43  52,405          1.4 from synthesis, working checkout           +22.1          0.0             +10.0  0        0     7,208          ``release_1_4.rst``
 44  52,405          1.4 sign-off and own checks on run 43's build  +22.1          0.0             +10.0  --       0     7,208          ``release_1_4.rst``
+45  52,405          1.4 by ``make r14``, clean clone               +22.1          0.0             +10.0  0        0     7,208          ``release_1_4.rst``
 === =============== ============================================== ============== =============== ====== ======== ===== ============== ==========================
 
 Run 5 continued run 4's global placement in a scratch session with the clone
@@ -176,3 +177,5 @@ Run 44 is release 1.4's recorded sign-off on run 43's build, ``make signoff-1.4
 SIGNOFF_FLAGS=--record`` at ``d66fa47``, with its own checks, ``rtl`` on the
 floorplan database and a ``--release`` run beside it. Its figures are those of
 ``signoff.csv`` for ``sdm_lane_1_4``.
+Run 45 is ``make r14`` on a clean clone of ``f7bbf83``, which rebuilt release 1.4's
+final database and DEF byte for byte (``release_1_4.rst``).

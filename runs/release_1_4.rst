@@ -173,14 +173,23 @@ points holds 389 unmatched registers, 165 undecided ones and one that differs,
 the term of ``u_burst_correlator1``, whose nine bits stand on both sides without
 a partner.
 
-A sequential comparison that needs no register names was written in its place
-(``make rtl-equiv``, ``doc/verification.rst``, section "RTL against the
-synthesized netlist"). Run 44 ran it on 1.4 and on 1.0 with a 900 s limit on each
-step. It found no output difference within 10 cycles of reset on either, but
-signal correspondence matched only the ungated flops, left 8,845 of 10,196 miter
-flops unmatched on 1.4 and timed out, so it is undecided and fails. Its self-test
-fails the netlist with one gate changed, 3 cycles after reset. The stand-in for
-``rtl`` on 1.4 stays ``equiv`` and the gate-level bench.
+An own sequential proof was written in its place (``make rtl-equiv``,
+``doc/verification.rst``, section "RTL against the synthesized netlist"). Its
+first form, ABC signal correspondence, left 8,845 of 10,196 miter flops unmatched
+and timed out. The second pairs registers by name, merged correlator registers
+and the one-hot state machines included, and proves the pairs by induction. In
+run 44, at ``d303769`` with a 900 s limit on each step, it passed on 1.4 and on
+1.0 (681 s each, 5,100 netlist flops paired, none free), and its self-test failed
+the netlist with one gate changed both by the bounded search and by the induction
+step alone. It stands in for ``rtl`` on 1.4 with ``equiv``.
+
+Run 45 rebuilt release 1.4 with ``make r14`` from a clean clone of ``f7bbf83``
+(own build folder, default thread counts). The synthesized netlist and every stage
+database through the final one, and the final DEF, are byte-equal to run 43's,
+the stage reports agree line for line. The GDS has the same size and differs in
+1,242 bytes, the first of them in the header's time stamp; the others were not
+read. The clone's stage times add up to 15,007 s. Views and
+sign-off were not run in the clone.
 
 The sink count was read on every stage database of run 43. It is 32 at most on the
 placed database and 33 on ``u_equalizer.tap[16]`` from the clock tree on. The
@@ -250,7 +259,8 @@ in it and printed the committed table line for line.
 Not done
 --------
 
-- 1.4 was not rebuilt by one ``make signoff`` from a clean checkout.
+- 1.4 was not rebuilt by one whole ``make signoff`` from a clean checkout; run 45
+  ran ``make r14`` only.
 - The stored-tap bounds were run at ``lms_shift`` 0 only.
 - The check sessions of the scan-enable stage are release 1.3's script and print
   "release 1.3 clean" for 1.4's database.

@@ -97,6 +97,9 @@ Closed:
   `rtl` under its tool row, `--release` failing on `rtl` alone, 50.17 mW and IR
   drop 0.64%. Register sinks are 32 at most once the check leaves lockup latch
   inputs out, as it already left scan inputs out (`runs/release_1_4.rst`).
+- `make rtl-equiv`: the synthesized netlists of 1.4 and 1.0 proved equal to their
+  RTL after reset (run 44), standing in for `rtl`; its self-test fails two broken
+  netlists.
 - CI checks the release that the SoC takes: its copy's unit tests, bench, mutants,
   coverage and four-state run, beside release 1.0's.
 - Releases 1.0 to 1.3 rebuilt by one `make signoff` from a clean checkout in run 42,
@@ -111,12 +114,15 @@ Open (the sign-off misses stand in `signoff/pending` with their figures):
 - `rtl` on every final netlist, under its 'tool:' rows (`runs/rtl_check.rst`). On
   release 1.4 the stand-in, `rtl` on the floorplan database, fails too (390 of
   5,199 registers unmatched or undecided, no output differing, cause not found).
-  The project's own sequential comparison of RTL and synthesized netlist
-  (`make rtl-equiv`) is undecided on 1.4 and 1.0: no difference within 10 cycles
-  of reset, but the flops behind the clock gates are not matched and the proof
-  times out (`doc/verification.rst`). `equiv` and the gate-level bench stand in.
-- Release 1.4 has not been rebuilt by one `make signoff` from a clean checkout:
-  run 43 built it stage by stage in the working checkout.
+  In its place the project's own sequential proof (`make rtl-equiv`) shows the
+  synthesized netlist of 1.4 and of 1.0 equal to its RTL after reset, by
+  induction over name-paired registers (`doc/verification.rst`), and `equiv`
+  holds the final netlist to the synthesized one.
+- Release 1.4 was rebuilt by `make r14` from a clean clone of `f7bbf83` (run 45):
+  final DEF and every stage database through the final one byte-equal to run 43's,
+  the GDS the same size with 1,242 bytes differing (time stamps among them, the
+  rest not read). Its views and sign-off were not run in the
+  clone, so one whole `make signoff` from a clean checkout is still not done.
 - DRC `M4.W.5` at the RRO pin vias and the DRC window coverage
   (`runs/rro_pin_attempts.rst`, `runs/drc_seeds.rst`).
 - Power against the plan's 50 mW: 50.17 mW in 1.4, 0.17 mW over, though inside
@@ -128,15 +134,14 @@ Open (the sign-off misses stand in `signoff/pending` with their figures):
   released.
 - One control mutant that no port can show (`tb/README.rst`), and `crossings`
   searched in functional mode only.
-- CI took 23 minutes against its 20-minute aim, measured on a clean clone beside a
-  routing stage of run 43 (`.ci/run`, 24 checks, all passing); the release
-  mutants (12 min) and the scan capture self-test (14 min) are the longest checks.
+- CI took 33 minutes against its 20-minute aim, measured on a clean clone beside the
+  routing stages of run 45 (`.ci/run`, 24 checks, all passing); the release
+  mutants (17 min) and the scan capture self-test (18 min) were the longest checks.
 
 CI (`.ci/run` on a clean clone with an empty home folder) passed 24 of 24 checks on
-`cf6f083` in 23 minutes, beside a routing stage of run 43. The commits after it add
-the predictor wedges with sync pattern 0xD728 to the release patch, which the
-release bench, mutants and coverage play, the 1.4 views and documents; they were
-not run through CI in this session.
+`3f5af42` in 33 minutes, beside the routing stages of run 45 and the proof runs of
+`make rtl-equiv`. The commits after it add the induction proof (`make rtl-equiv`,
+not part of CI, since one run takes 11 minutes) and documents.
 
 ## Running it
 
@@ -166,7 +171,7 @@ ends with a line `ci: N passed, M failed`.
 | `make own-checks`, `make own-checks-selftest` | the own checks on the final database, and their self-tests |
 | `make drc-coverage` | which sign-off DRC windows a set of seeded draws covered |
 | `make rtl-floorplan` | sign-off's `rtl` on the floorplan database, the stand-in for its `rtl` on the final netlist |
-| `make rtl-equiv`, `make rtl-equiv-selftest` | the own sequential comparison of RTL and synthesized netlist (release 1.4's by default, undecided at present), and its self-test on a broken netlist |
+| `make rtl-equiv`, `make rtl-equiv-selftest` | the own sequential comparison of RTL and synthesized netlist (release 1.4's by default), and its self-test on a broken netlist |
 | `make supply-hookup`, `make supply-hookup-selftest` | the supply hookup of two abutted lanes under an SoC grid, read from the abstract, and the check's self-test |
 | `make r14-src`, `make r14-cases`, `make r14-synth` | release 1.4's copy of the project in `build/r14/src` with `eco/tap_rule.patch` and `eco/release_1_4.patch` applied and its vectors written, the design description that sign-off reads from it, and its synthesis |
 | `make r14`, `make r14-views`, `make r14-handoff`, `make r14-image` | release 1.4 from synthesis to the final database in `build/r14` (the 1.2 stages in `build/r14/base`, then the 1.3 scan-enable stage), its views, their copy to `views/1.4/`, and the layout picture |
