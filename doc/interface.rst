@@ -158,9 +158,11 @@ modulo 512. A gate rise that the lane ignores (``lane_enable`` clear, or the
 previous wedge not finished) does not count, so write ``WEDGE_NEXT`` again after
 wedges pass with ``lane_enable`` clear. ``rst_n`` clears the known mark, so after a
 datapath reset no RRO correction is applied and no log word is written until
-firmware writes ``WEDGE_NEXT`` again. ``rst_n`` also clears a pending write, so a
-number written before or during a datapath reset is never taken. The register keeps
-the number, so after a write of 100 and a reset ``WEDGE_NEXT`` reads 0x00000064.
+firmware writes ``WEDGE_NEXT`` again. ``rst_n`` also clears a pending write. A write
+whose data handshake comes before the last core edge that samples ``rst_n`` asserted
+is never taken, and one at that edge or later is taken at the next accepted gate
+rise. The register keeps the number, so after a write of 100 and a reset
+``WEDGE_NEXT`` reads 0x00000064.
 
 RRO diagnostic mask
 ~~~~~~~~~~~~~~~~~~~
@@ -214,18 +216,19 @@ tap, one below 64 in magnitude, is loaded at half its magnitude at every wedge, 
 the tap store on or off, while the main tap and any other tap of 64 or more load as
 stored. A word read back after some wedges therefore differs from the one written
 in its side taps as well as by the adaptation. The LMS never changes
-``c1 + c5 + c9`` or ``c3 + c7 + c11``, and the load only halves them, so write a
-word whose odd sums are 0 (the word 128 at tap 2 and 0 elsewhere has them). Put the
-main tap at an even index and at 64 or more, and keep ``EQ_CONFIG.lms_shift`` at 0.
+``c1 + c5 + c9`` or ``c3 + c7 + c11``. The load halves each tap on its own, so at
+``EQ_TAPS`` 12 a sum of 0 can load as -1 or 1, and it stays within 1 LSB of 0.
+Write a word whose odd sums are 0 (the word 128 at tap 2 and 0 elsewhere has
+them). Put the main tap at an even index and at 64 or more, and keep
+``EQ_CONFIG.lms_shift`` at 0.
 A lane can then run a whole revolution of 512 wedges on one head and zone with the
 LMS and the tap store on and no reload, with the gate anywhere in the first 40
 symbols of the preamble, at 1.000 to 1.004 samples per symbol and with changing
 track IDs. In the model's revolutions no side tap moved more than 21 LSB and the
-main tap no more than 25 LSB from the written word, and a revolution lost at most
-2 wedges more than the same wedges with a reload before each
-(:doc:`units/front_end`, section "Tap update of releases 1.1 and 1.4"). Release
-1.0 needed a reload at least every 16 wedges, and release 1.1 lost up to 20 of 512
-wedges with the gate late in the preamble.
+main tap no more than 25 LSB from the written word. A revolution lost at most 8
+wedges more than the same wedges with a reload before each, and about 2 more on
+average at ``EQ_TAPS`` 12 with the gate late in the preamble at 1.002 samples per
+symbol (:doc:`units/front_end`, section "Tap update of releases 1.1 and 1.4").
 
 A wedge that is in progress stores its adapted taps over any word written to its
 head and zone after its tap read (see the table below), in both releases. To load
@@ -276,7 +279,8 @@ Reset asserted      Effect
                     ARREADY are not raised for memory-window addresses at a control edge that
                     follows one that sampled the registered ``rst_n`` asserted, so the refusal
                     starts and ends one control cycle after the reset. The wedge number becomes
-                    unknown, and a pending ``WEDGE_NEXT`` write is dropped.
+                    unknown, and a pending ``WEDGE_NEXT`` write is dropped at the edge given in
+                    section "Wedge number".
 ``ctrl_rst_n``      The AXI slave and the register file return to their defaults, the tap
 alone               staging register and both holding registers are cleared to 0, and every AXI
                     ready and valid output is low. The core side of the bridge finishes or

@@ -89,10 +89,11 @@ Closed:
   mutants, coverage and gate simulation pass on every release.
 - Release 1.4: an ignored gate rise in the drain now reaches no unit, `rst_n`
   clears a pending `WEDGE_NEXT` write, and the side taps are halved at each load,
-  so a revolution with the tap store keeps every tap within 25 LSB and loses about
-  what a reload loses (`runs/release_1_4.rst`). Each repair has a unit or bench test
-  that fails on 1.3's RTL, and the model's sixteen revolutions pass
-  (`make r14-model-run`). A mutant that survived the first 1.4 draw is now caught.
+  so a revolution with the tap store keeps every tap within 25 LSB and loses at
+  most 8 wedges more than a reload before each wedge (`doc/units/front_end.rst`,
+  section "Tap update of releases 1.1 and 1.4", and `runs/release_1_4.rst`). Each
+  repair has a unit or bench test that fails on 1.3's RTL, and the model's sixteen
+  revolutions pass (`make r14-model-run`). A mutant that survived the first 1.4 draw is now caught.
 - Release 1.4 sign-off recorded (run 44): SIGNOFF OPEN with 29 checks passing and
   `rtl` under its tool row, `--release` failing on `rtl` alone, 50.17 mW and IR
   drop 0.64%. Register sinks are 32 at most once the check leaves lockup latch
