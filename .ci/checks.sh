@@ -37,6 +37,8 @@ verification() {
     step unit make unit
     step unit-faults make unit-faults
     step lef-pins-selftest python3 tests/flow/lef_pins_selftest.py views/sdm_lane.lef --work build/ci/lef_pins
+    step short-edge-selftest python3 tests/flow/short_edge_selftest.py --work build/ci/short_edge
+    step drc-whole-die-selftest python3 tests/flow/drc_whole_die_selftest.py --work build/ci/drc_whole_die
     step bench make bench
     step mutants make mutants
     step coverage make coverage
@@ -98,7 +100,7 @@ release &
 layout &
 wait
 
-names=(lock cases phase-sweep unit unit-faults lef-pins-selftest bench mutants coverage release-src release-unit release-bench
+names=(lock cases phase-sweep unit unit-faults lef-pins-selftest short-edge-selftest drc-whole-die-selftest bench mutants coverage release-src release-unit release-bench
     release-mutants release-coverage release-xprop global-place early floorplan floorplan-selftest scan-shift
     scan-shift-selftest scan-capture scan-capture-selftest xprop)
 show "${names[@]}"

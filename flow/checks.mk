@@ -81,6 +81,29 @@ check-clocks-selftest:
 xprop-selftest:
 	python3 tests/flow/own_checks_selftest.py xprop $(XPROP_NETLIST) --work $(CHECKS_BUILD)/selftest
 
+# A stock block for the whole-die DRC: the platform's own gcd design through the
+# platform's own flow, in a build folder of its own. The lane's whole-die DRC and
+# short-edge spacing do not judge a class of marker that this block has too.
+STOCK_BUILD = build/stock
+STOCK_GDS = $(STOCK_BUILD)/results/asap7/gcd/base/6_final.gds
+STOCK_MARKERS = $(STOCK_BUILD)/drc/markers.txt
+STOCK_SHORT_EDGE = $(STOCK_BUILD)/drc/short_edge.txt
+.PHONY: stock-drc
+stock-drc: $(STOCK_MARKERS) $(STOCK_SHORT_EDGE)
+
+$(STOCK_GDS):
+	@mkdir -p $(STOCK_BUILD)
+	env -i PATH="$$PATH" HOME="$$HOME" $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=./designs/asap7/gcd/config.mk \
+	    WORK_HOME=$(abspath $(STOCK_BUILD)) NUM_CORES=$(NUM_CORES) > $(STOCK_BUILD)/flow.log 2>&1 \
+	    || { tail -20 $(STOCK_BUILD)/flow.log; exit 1; }
+
+$(STOCK_MARKERS): $(STOCK_GDS) scripts/drc_whole_die.py
+	python3 scripts/drc_whole_die.py $< --work $(STOCK_BUILD)/drc --baseline
+
+$(STOCK_SHORT_EDGE): $(STOCK_GDS) scripts/short_edge_spacing.py
+	@mkdir -p $(dir $@)
+	python3 scripts/short_edge_spacing.py $< --report $@ --baseline
+
 # Which windows of the sign-off DRC a set of draws covered: the used RRO pins and
 # every macro edge must be among them. Each draw is a signoff run --only drc --seed N
 # with its own --out under build/signoff/.

@@ -223,9 +223,26 @@ r14-model-run: r14-src
 	@mkdir -p $(R14_BUILD)/model
 	set -o pipefail; cd $(R14_SRC) && python3 model/tap_drift.py --revolution | tee ../model/revolution.txt
 
+# Whole-die DRC of release 1.4, since sign-off's drc reads some windows of the die:
+# the kit's deck unchanged on 16 pieces of the GDS, each cut 1 um wider than its own
+# area, then the spacing at the short edges of M1 to M3, whose classes the deck drops
+R14_DRC = $(R14_BUILD)/checks/drc_whole_die
+DRC_PIECES ?= 4x4
+.PHONY: r14-drc
+r14-drc: $(STOCK_MARKERS) $(STOCK_SHORT_EDGE)
+	@test -f $(R14_BUILD)/final.gds || { echo "$(R14_BUILD)/final.gds is missing"; exit 1; }
+	@mkdir -p $(R14_DRC)
+	status=0; \
+	python3 scripts/drc_whole_die.py $(R14_BUILD)/final.gds --work $(R14_DRC) --stock $(STOCK_MARKERS) \
+	    --pieces $(DRC_PIECES) --jobs $(ROUTE_CORES) || status=1; \
+	python3 scripts/short_edge_spacing.py $(R14_BUILD)/final.gds --report $(R14_DRC)/short_edge.txt \
+	    --stock $(STOCK_SHORT_EDGE) || status=1; \
+	exit $$status
+
 # Own checks on release 1.4
 r14-checks:
 	status=0; \
+	$(SUBMAKE) r14-drc || status=1; \
 	$(SUBMAKE) own-checks LAYOUT_ODB=$(R14_FINAL) CLOCKS_ODB=$(R14_FINAL) \
 	    CLOCKS_SPEF=$(R14_BUILD)/final.spef XPROP_NETLIST=$(R14_SRC_SYNTH) CHECKS_BUILD=$(R14_BUILD)/checks || status=1; \
 	python3 scripts/scan_shift.py $(R14_FINAL) --work $(R14_BUILD)/scan_shift_final || status=1; \
