@@ -224,10 +224,10 @@ r14-model-run: r14-src
 	set -o pipefail; cd $(R14_SRC) && python3 model/tap_drift.py --revolution | tee ../model/revolution.txt
 
 # Whole-die DRC of release 1.4, since sign-off's drc reads some windows of the die:
-# the kit's deck unchanged on 16 pieces of the GDS, each cut 1 um wider than its own
+# the kit's deck unchanged on 32 pieces of the GDS, each cut 1 um wider than its own
 # area, then the spacing at the short edges of M1 to M3, whose classes the deck drops
 R14_DRC = $(R14_BUILD)/checks/drc_whole_die
-DRC_PIECES ?= 4x4
+DRC_PIECES ?= 8x4
 .PHONY: r14-drc
 r14-drc: $(STOCK_MARKERS) $(STOCK_SHORT_EDGE)
 	@test -f $(R14_BUILD)/final.gds || { echo "$(R14_BUILD)/final.gds is missing"; exit 1; }

@@ -32,6 +32,20 @@ def deck_layers(deck):
     return found
 
 
+def rule_name(category):
+    """A rule's name from its category.
+
+    The deck's text starts with the name. Some of its outputs pass the name and the
+    text as one string, which doubles the name, and one passes a blank name.
+    """
+    name = category.name().strip() or category.description.split(" : ")[0].strip()
+    name = name.split(" : ")[0].strip()
+    half = len(name) // 2
+    if len(name) % 2 == 0 and name[:half] == name[half:]:
+        name = name[:half]
+    return name
+
+
 def rule_layers(rule, description, names):
     """The deck's layers that a rule names, from its name or else its description."""
     for text in (rule, description.split(" : ")[0]):
@@ -172,7 +186,7 @@ def classify(report, gds, own, names, by_rule):
         return (own.left * dbu <= centre.x < own.right * dbu) and (own.bottom * dbu <= centre.y < own.top * dbu)
 
     for category in markers.each_category():
-        rule = category.name().strip() or category.description.split(" : ")[0].strip()
+        rule = rule_name(category)
         layers = rule_layers(category.name(), category.description, names)
         if layers is None:
             shapes = everything
