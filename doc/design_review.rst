@@ -23,7 +23,7 @@ First review
      - serious
      - The first outline was tall, because the RRO macro's LEF was read as R0 and MX only. Its symmetry allows R90, so the wide outline holds the 166.6 um macro turned a quarter.
      - Outline 1.6 times as wide as tall. The RRO macro is turned R90 along the north edge, pins facing south, supply stripes joined through M5 and M6.
-     - CI floorplan check (aspect 1.55 to 1.65, orientations legal by LEF): passes. Trial route of the RRO pins: the stock vias give no access point (DRT-0073). With the flow's own pin via and the macro on its tracks, a trial block and the full block route clean in the router and in the sign-off ``routing`` check (``runs/route_full.rst``). The KLayout deck flags ``M4.W.5`` twice at each used pin via, whose M4 is as wide as the 24 nm pin. Eight pin-via and placement attempts on a trial block (``runs/rro_pin_attempts.rst``) found none that the router accepts and the deck passes with the macro turned: a wider M4 either enters the obstruction or forms a T with the pin, which the router refuses. The third pass keeps the via, and its 184 markers (92 used pins) stand as an own row of ``signoff/pending``, because the default draw of sign-off's ``drc`` does not reach the pin row (``runs/drc_seeds.rst``). Open for that rule.
+     - CI floorplan check (aspect 1.55 to 1.65, orientations legal by LEF): passes. Trial route of the RRO pins: the stock vias give no access point (DRT-0073). With the flow's own pin via and the macro on its tracks, a trial block and the full block route clean in the router and in the sign-off ``routing`` check (``runs/route_full.rst``). The KLayout deck flags ``M4.W.5`` twice at each used pin via, whose M4 is as wide as the 24 nm pin. Eight pin-via and placement attempts on a trial block (``runs/rro_pin_attempts.rst``) found none that the router accepts and the deck passes with the macro turned: a wider M4 either enters the obstruction or forms a T with the pin, which the router refuses. The third pass keeps the via, and its 184 markers (92 used pins) stand as an own row of ``signoff/pending``, because the default draw of sign-off's ``drc`` does not reach the pin row (``runs/drc_seeds.rst``). The deck on release 1.4's whole die (``make r14-drc``, run 46) finds exactly these 184 markers of the rule, and 3,472 ``M4.W.3`` markers at the supply vias of the same SRAM (``runs/drc_whole_die.rst``). Open for both rules.
    * - R2
      - serious
      - A 16x16 gain multiply with its carry-propagate add in one stage needs 1.05 to 1.14 ns at SS.

@@ -91,10 +91,21 @@ Miss                            Figure and cause
                                 netlist) and ``equiv`` stand in
 Power against the plan          50.17 mW against about 50 mW, inside the goal of
                                 51.15 mW that holds it below release 1.1
+DRC on the whole die            classes that the stock ``gcd`` block does not
+                                have, where sign-off's default draw passed:
+                                ``M4.W.5`` 184 at the RRO pin vias,
+                                ``M4.W.3`` 3,472 at the RRO SRAM's supply vias,
+                                144,678 at the supply grid's via arrays under the
+                                M7 and M8 straps, 1,347 on routed M4 to M6 and
+                                389 at the M1 pads of pin vias
+                                (``runs/drc_whole_die.rst``)
 =============================== ===================================================
 
-Release 1.0's DRC misses at the RRO pin vias and the DRC coverage stand for 1.4 as
-for 1.3.
+Sign-off's ``drc`` reads 55 of the die's 273 windows, and its deck drops the M1 to
+M3 spacing classes of short edges. ``make r14-drc`` runs the deck on the whole die
+and measures those classes. Its short-edge measure finds 1,729 M3 pairs
+at 21 nm against 25 nm beside the pads of supply via stacks, the class that the
+stock ``gcd`` block has too.
 
 Contents
 ~~~~~~~~

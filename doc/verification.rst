@@ -289,8 +289,8 @@ model's ``make r14-model-run``, and 256 wedges of it are the bench's ``tap_walk`
 Own checks
 ----------
 
-Four targets are checked by the project's own scripts, because the sign-off
-command does not measure them. Each was seen to fail on a broken copy of its input
+These targets are checked by the project's own scripts, because the sign-off
+command does not measure them or, for DRC, does not reach the whole die. Each was seen to fail on a broken copy of its input
 (``make own-checks-selftest``).
 
 ======================= =================================================== ==================
@@ -307,7 +307,18 @@ Check                   What it holds                                       Targ
 ``scan-enable-timing``  setup and hold from ``scan_en`` in shift, its case  no miss at SS or FF
                         analysis lifted, 0 to 2 ns from the mean arrival
 ``check_lef_pins.py``   every pin of an abstract against release 1.0's      no difference
+``r14-drc``, whole die  the kit's deck on 32 pieces of release 1.4's GDS,   no class beyond the
+                        markers on the block's drawing                      stock block's
+``r14-drc``, short      spacing of M1 to M3 by the lengths of the two       no class beyond the
+edges                   facing edges (rules S.1 to S.5)                     stock block's
 ======================= =================================================== ==================
+
+Both DRC checks are judged against a stock block, the platform's ``gcd`` design
+through the platform's own flow (``make stock-drc``): a class that it breaks too is
+counted and not judged. Their self-tests (``tests/flow/drc_whole_die_selftest.py``
+and ``tests/flow/short_edge_selftest.py``, run by CI) draw small layouts that
+break rules in the block's own cells and in a kit-like cell, one of them cut across
+a marker, and fail unless each check counts exactly the drawn breaks.
 
 The scan-enable check has no self-test. It was seen to fail on the final databases
 of all three releases (``runs/release_1_2.rst``). The LEF pin check fails on a moved,

@@ -57,6 +57,7 @@ Run Netlist (cells) Stage reached                                  WNS (ps)     
 43  52,405          1.4 from synthesis, working checkout           +22.1          0.0             +10.0  0        0     7,208          ``release_1_4.rst``
 44  52,405          1.4 sign-off and own checks on run 43's build  +22.1          0.0             +10.0  --       0     7,208          ``release_1_4.rst``
 45  52,405          1.4 by ``make r14``, clean clone               +22.1          0.0             +10.0  0        0     7,208          ``release_1_4.rst``
+46  52,405          1.4 by ``make r14``; whole-die DRC             +22.1          0.0             +10.0  0        0     7,208          ``drc_whole_die.rst``
 === =============== ============================================== ============== =============== ====== ======== ===== ============== ==========================
 
 Run 5 continued run 4's global placement in a scratch session with the clone

@@ -131,3 +131,6 @@ In the nine draws of the last three passes no window in columns 19 and 20 (the l
 SRAMs on the east edge) was drawn. The draw favours windows with many wires, and
 the SRAM edges and the RRO pin row hold few, so further seeds are unlikely to reach
 the 72 targets. That coverage stays open.
+
+Release 1.4's whole die, read by the same deck in pieces, is in
+``drc_whole_die.rst``.

@@ -28,7 +28,7 @@ The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers 
 | 1.1 | functional ECO on 1.0: a tap update that runs a revolution without reload (`runs/eco_1_1.rst`) | run 32, the same make; run 42 repeated it | replaced by 1.2 |
 | 1.2 | 1.1's RTL built again from synthesis, with the scan-enable tree and the clock leaves sized for their loads (`runs/release_1_2.rst`) | run 40, `make signoff` on a clean clone of `119d91f` pulled to `4a53d15`; run 42 repeated it | replaced by 1.3 |
 | 1.3 | ECO on 1.2: `scan_en` timed in shift, with a port buffer and its hold repaired (`runs/release_1_3.rst`) | run 42, `make signoff` of all four releases on a clean clone of `2ef6995`, then sign-off at `9242fe0` on the same build | replaced by 1.4 |
-| 1.4 | 1.1's RTL with a second patch (an ignored gate rise in the drain, `WEDGE_NEXT` over `rst_n`, a tap load that holds a revolution), built again from synthesis with the stages of 1.2 and 1.3 (`runs/release_1_4.rst`) | run 43, stage by stage in the working checkout; its recorded sign-off is run 44's, at `d66fa47` on the same build | take this one |
+| 1.4 | 1.1's RTL with a second patch (an ignored gate rise in the drain, `WEDGE_NEXT` over `rst_n`, a tap load that holds a revolution), built again from synthesis with the stages of 1.2 and 1.3 (`runs/release_1_4.rst`) | run 43, stage by stage in the working checkout; its recorded sign-off is run 44's, at `d66fa47` on the same build; whole-die DRC from run 46, a rebuild by `make r14` from `f8583cf` with run 43's figures | take this one |
 
 No release is signed off. Each recorded sign-off ends SIGNOFF OPEN, with `rtl` open
 under a 'tool:' row of `signoff/pending`: the check gives opposite verdicts on
@@ -44,7 +44,10 @@ Release 1.4's recorded sign-off (run 44, `make signoff-1.4 SIGNOFF_FLAGS=--recor
 at `d66fa47` on run 43's build) passed 29 checks, `rebuilt`, `frozen`, `slack`,
 `equiv`, `gatesim`, `bench`, `mutants`, `coverage`, `power`, `ir`, `drc` and
 `goals` among them, with `rtl` open. `rtl` on the floorplan database, which stood
-in for the earlier releases, fails on 1.4 (below).
+in for the earlier releases, fails on 1.4 (below). Sign-off's `drc` reads 55 of the
+die's 273 windows, and its default draw misses the classes that the same deck finds
+on the whole die (`make r14-drc`, run 46, `runs/drc_whole_die.rst`), so 1.4's DRC is
+open.
 
 | Target | Specification | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 |
 |---|---|---|---|---|---|---|
@@ -62,15 +65,18 @@ in for the earlier releases, fails on 1.4 (below).
 | Slew at SS | 320 ps | within | within | within | within | within |
 | Static IR drop | 1% of the supply | 0.64% | 0.64% | 0.64% | 0.64% | 0.64% |
 | Scan | 16 chains that shift | 16, 37 latches | 16, 37 latches | 16, 32 latches | 16, 32 latches; capture passes | 16, 33 latches; capture passes |
-| DRC | no class beyond a stock block's | default draw clean; `M4.W.5` at the RRO pins (open) | as 1.0 | as 1.0 | as 1.0 | as 1.0 |
+| DRC | no class beyond a stock block's | default draw clean; `M4.W.5` at the RRO pins (open) | as 1.0 | as 1.0 | as 1.0 | default draw clean; whole die: `M4.W.5` 184 at the RRO pin vias, `M4.W.3` 3,472 at its supply vias, 144,678 at supply via arrays, 1,347 on routed wires and 389 at pin vias, beyond the stock block's classes (open) |
+| Short-edge spacing, M1 to M3 | as DRC | not run | not run | not run | not run | 1,729 M3 pairs at 21 nm against 25 nm, a stock block's class; none beyond |
 | Routing, LVS, antennas | no open, short or marker | pass | pass | pass | pass | pass |
 | Power, workload | about 50 mW | 51.11 mW | 51.16 mW | 50.28 mW | 50.28 mW | 50.17 mW |
 | Mutants, all and control | 85% and 70% | 30 of 30, 18 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
 | Coverage, lines and branches | 90% | 99.5%, 97.7% | 99.1%, 97.7% | 99.1%, 97.7% | 99.1%, 97.7% | 99.1%, 97.9% |
 
-Setup, hold, slew, IR drop, power, DRC, routing, mutants and coverage are sign-off's
+Setup, hold, slew, IR drop, power, routing, mutants and coverage are sign-off's
 figures, the rest the own checks' (`make own-checks`, `scripts/scan_shift.py`,
-`scripts/scan_capture.py`), all on the build that the release's row names. The
+`scripts/scan_capture.py`), all on the build that the release's row names. DRC is
+sign-off's default draw, and for 1.4 also the own whole-die run and short-edge
+measure of run 46 (`make r14-drc`), judged against the platform's stock `gcd` block. The
 `scan_en` hold of 1.0 and 1.1 is that of run 32's databases and 1.2's that of run
 40's and 42's, by `make scan-enable-timing`; 1.3's is sign-off's own `slack` in
 mode `shift`, which the same check matches; 1.4's comes from the check sessions of
@@ -101,6 +107,10 @@ Closed:
 - `make rtl-equiv`: the synthesized netlists of 1.4 and 1.0 proved equal to their
   RTL after reset (run 44), standing in for `rtl`; its self-test fails two broken
   netlists.
+- Own DRC over release 1.4's whole die and the short-edge spacing of M1 to M3
+  (`make r14-drc`), judged against the platform's stock `gcd` block built by the
+  platform's own flow (`make stock-drc`). Their self-tests fail on drawn bad
+  layouts and run in CI.
 - CI checks the release that the SoC takes: its copy's unit tests, bench, mutants,
   coverage and four-state run, beside release 1.0's.
 - Releases 1.0 to 1.3 rebuilt by one `make signoff` from a clean checkout in run 42,
@@ -124,8 +134,22 @@ Open (the sign-off misses stand in `signoff/pending` with their figures):
   the GDS the same size with 1,242 bytes differing (time stamps among them, the
   rest not read). Its views and sign-off were not run in the
   clone, so one whole `make signoff` from a clean checkout is still not done.
-- DRC `M4.W.5` at the RRO pin vias and the DRC window coverage
-  (`runs/rro_pin_attempts.rst`, `runs/drc_seeds.rst`).
+- DRC of release 1.4 on the whole die (run 46, `runs/drc_whole_die.rst`), in
+  classes that the stock `gcd` block does not have: `M4.W.5` at the 92 RRO pin
+  vias (184 markers), `M4.W.3` at the 1,736 supply via arrays of the RRO SRAM
+  (3,472), the supply grid's via arrays under the M7 and M8 straps (144,678), tip
+  and parallel-run classes of routed M4 to M6 (1,347) and the M1 pads of pin vias
+  (389).
+  None of these was fixed, since each needs another supply grid or router rules
+  and a build from the floorplan. Releases 1.0 to 1.3 share the grid and the pin
+  vias, and their whole die was not run.
+- Sign-off's `drc` cannot serve the block alone (two 'tool:' rows of
+  `signoff/pending`). It reads 55 of the 273 windows, and the deck's M1 to M3
+  spacing rules S.1 to S.5 drop their own markers, so a drawn layout with six short
+  gaps gives none. `make r14-drc` stands in with the deck on the whole die and a
+  short-edge measure of those classes. On 1.4 the measure finds 1,729 M3 pairs
+  at 21 nm against 25 nm beside the pads of supply via stacks, a class that the
+  stock block has too, and none beyond it.
 - Power against the plan's 50 mW: 50.17 mW in 1.4, 0.17 mW over, though inside
   the sign-off goal of 51.15 mW.
 - The stored-tap bounds hold for `lms_shift` 0 only; other step sizes were not
@@ -135,14 +159,14 @@ Open (the sign-off misses stand in `signoff/pending` with their figures):
   released.
 - One control mutant that no port can show (`tb/README.rst`), and `crossings`
   searched in functional mode only.
-- CI took 33 minutes against its 20-minute aim, measured on a clean clone beside the
-  routing stages of run 45 (`.ci/run`, 24 checks, all passing); the release
-  mutants (17 min) and the scan capture self-test (18 min) were the longest checks.
+- CI against its 20-minute aim: 15 and 16 minutes for 26 checks on `f470598` and
+  `2b1375e`, beside the routing stages and whole-die DRC runs of run 46, but 23 to
+  33 minutes in the runs before them. The release mutants and the scan capture self-test are the
+  longest checks.
 
-CI (`.ci/run` on a clean clone with an empty home folder) passed 24 of 24 checks on
-`3f5af42` in 33 minutes, beside the routing stages of run 45 and the proof runs of
-`make rtl-equiv`. The commits after it add the induction proof (`make rtl-equiv`,
-not part of CI, since one run takes 11 minutes) and documents.
+CI (`.ci/run` on a clean clone with an empty home folder) passed 26 of 26 checks on
+`f470598`. The commits after it add documents and the run's records, and no file
+that CI reads.
 
 ## Running it
 
@@ -171,6 +195,7 @@ ends with a line `ci: N passed, M failed`.
 | `make early`, `make check-floorplan`, `make scan-shift` | early sign-off, the floorplan check and the scan shift simulation on the placed block |
 | `make own-checks`, `make own-checks-selftest` | the own checks on the final database, and their self-tests |
 | `make drc-coverage` | which sign-off DRC windows a set of seeded draws covered |
+| `make r14-drc`, `make stock-drc` | the kit's deck on release 1.4's whole die in 32 pieces and the short-edge spacing of M1 to M3, both judged against the stock block that `make stock-drc` builds from the platform's `gcd` design |
 | `make rtl-floorplan` | sign-off's `rtl` on the floorplan database, the stand-in for its `rtl` on the final netlist |
 | `make rtl-equiv`, `make rtl-equiv-selftest` | the own sequential comparison of RTL and synthesized netlist (release 1.4's by default), and its self-test on a broken netlist |
 | `make supply-hookup`, `make supply-hookup-selftest` | the supply hookup of two abutted lanes under an SoC grid, read from the abstract, and the check's self-test |
@@ -207,5 +232,7 @@ The project needs these installed tools: the sign-off command `signoff` (the
 project's sign-off: only its `SIGNOFF PASS` signs the block off), Yosys with
 `read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3
 with NumPy, GNU make, and the ASAP7 platform of OpenROAD-flow-scripts in
-`$FLOW_HOME/platforms/asap7` (cells, SRAM views, extraction rules and layer maps,
-read where they lie).
+`$FLOW_HOME/platforms/asap7` (cells, SRAM views, extraction rules, layer maps and
+the KLayout DRC deck, read where they lie). `make stock-drc` also runs the flow of
+OpenROAD-flow-scripts itself on its `gcd` design, with the work folder in
+`build/stock`.
